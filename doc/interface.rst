@@ -1,0 +1,267 @@
+Hebe-HRE interface specification
+================================
+
+This is what a user of the block sees at its ports and registers. It is
+written to verify from: every rule that a testbench needs is given here or
+in the block specification (``doc/spec.rst``), once.
+
+Ports
+-----
+
+All streams are AXI4-Stream. A transfer happens on a rising clock edge with
+``tvalid`` and ``tready`` both high. Byte k of a word is ``tdata[8k+7:8k]``
+and comes before byte k+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 10 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 115 MHz.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, at least 8 clk cycles.
+   * - ``host_tdata``
+     - in
+     - 32
+     - clk
+     - Host data.
+   * - ``host_tkeep``
+     - in
+     - 4
+     - clk
+     - Valid bytes: 0001, 0011, 0111 or 1111.
+   * - ``host_tlast``
+     - in
+     - 1
+     - clk
+     - Last beat of a record.
+   * - ``host_tvalid``, ``host_tready``
+     - in, out
+     - 1
+     - clk
+     - Handshake.
+   * - ``rdbk_tdata``
+     - in
+     - 32
+     - clk
+     - Readback of the dataset from its reset point, whole words.
+   * - ``rdbk_tkeep``
+     - in
+     - 4
+     - clk
+     - Must be 1111. The engine ignores it.
+   * - ``rdbk_tlast``
+     - in
+     - 1
+     - clk
+     - Last word of the readback.
+   * - ``rdbk_tvalid``, ``rdbk_tready``
+     - in, out
+     - 1
+     - clk
+     - Handshake.
+   * - ``comp_tdata``
+     - out
+     - 32
+     - clk
+     - Compressed stream.
+   * - ``comp_tkeep``
+     - out
+     - 4
+     - clk
+     - Always 1111.
+   * - ``comp_tlast``
+     - out
+     - 1
+     - clk
+     - Word that completes the pad after End of Record, Flush or File Mark.
+   * - ``comp_tvalid``, ``comp_tready``
+     - out, in
+     - 1
+     - clk
+     - Handshake.
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, at least 4 pclk cycles.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - Byte address. Bits [1:0] are ignored.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - APB3 control.
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32
+     - pclk
+     - Write and read data.
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - Wait state and error response.
+   * - ``apb_irq``
+     - out
+     - 1
+     - pclk
+     - Interrupt, active high, level.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - Scan shift enable and test mode. Both 0 in function.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     -
+     - Scan chains 0 to 6 (clk) and 7 (pclk).
+
+The host stream carries records. ``host_tkeep`` must have its ones from
+byte 0 upward, and other patterns give undefined output. ``comp_tkeep`` is
+always 1111, because every record and command ends on a pad.
+
+Registers
+---------
+
+Registers are 32 bits wide. Reserved bits read 0 and ignore writes. An
+address that is not listed reads 0, ignores writes and answers without
+error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x48524501.
+   * - 0x004
+     - ``COMMAND``
+     - WO
+     - [0] ``NEW``: start a new dataset. [1] ``APPEND``: start an append at
+       ``APPEND_N``. [2] ``FLUSH``. [3] ``FILE_MARK``. [8] ``RESET_KIND``:
+       with ``NEW``, 0 for Reset 1 and 1 for Reset 2. Reads 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - [0] ``BUSY``: a start or a command is in progress. [1] ``OPEN``: a
+       dataset is open and the host port can take data. [2] ``REBUILDING``.
+       [3] ``REBUILT``: the last append's rebuild has ended. [4]
+       ``DRAINED``: after an error, all three ports are done. [5]
+       ``ERROR``: any bit of ``ERROR`` is set. [6] ``SCHEME``: 1 when the
+       encoder is in Scheme 2.
+   * - 0x00C
+     - ``APPEND_N``
+     - RW
+     - [31:0] Append offset N in bytes.
+   * - 0x010
+     - ``ERROR``
+     - RW1C
+     - [0] ``FIRST``, [1] ``RESERVED``, [2] ``DISP``, [3] ``AFTER_N``,
+       [4] ``EARLY_END`` (see the block specification).
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - [0] error, [1] rebuild done, [2] drain done, [3] start done.
+   * - 0x018
+     - ``IRQ_STATUS``
+     - RW1C
+     - Same bits as ``IRQ_ENABLE``, set by the event whether enabled or not.
+       ``apb_irq`` is high while any enabled bit is set.
+   * - 0x01C
+     - ``REBUILD_CYCLES``
+     - RO
+     - [23:0] Core cycles of the last rebuild, saturating.
+   * - 0x020
+     - ``BYTES_IN``
+     - RO
+     - [31:0] Host bytes taken since the last start, wrapping.
+
+``ID`` and ``IRQ_ENABLE`` are held in the APB domain. All other registers
+are core registers, and an access to one of them while the core is in reset
+ends with ``apb_pslverr`` and has no effect.
+
+A write to ``COMMAND``, ``APPEND_N`` or a W1C register is carried to the
+core by a handshake. ``apb_pready`` stays low until the core has taken the
+write, which takes at most 10 pclk cycles when the core is running. A read
+of a core register returns a copy that the core refreshes continuously, so
+it can lag the core by up to 10 pclk cycles.
+
+Commands
+~~~~~~~~
+
+``NEW`` and ``APPEND`` are taken at any time. They abort an open dataset
+without ending its output, and run the start sequence of the block
+specification. ``STATUS.BUSY`` is high until the host port opens, and the
+start-done interrupt bit is then set. ``FLUSH`` and ``FILE_MARK`` are taken
+while a dataset is open and enter the stream at the next record boundary.
+A command written while ``BUSY`` is high is ignored. A ``COMMAND`` write
+with more than one of bits [3:0] set is ignored.
+
+Requests that meet
+------------------
+
+These are the cases where two requests can meet on one address or resource,
+with the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A bucket insert and a lookup of the same bucket in the next cycle
+     - The lookup sees the insert, through the in-flight bypass.
+   * - Two lanes of one pair in one bucket
+     - Lane 1 sees lane 0's insert, and one write carries both.
+   * - Two lanes of one pair in one bank, different rows
+     - Lane 1 has no lookup and no insert.
+   * - A rebuild insert against encoder requests to one bank
+     - Encoder requests are served first. A rebuild insert that has waited
+       16 cycles is served in place of the competing encoder lookup, which
+       is dropped. The order of rebuild and encoder entries in a bucket is
+       free.
+   * - A landing write and an encoder write to one word
+     - Both land, each with its own byte mask. A landing byte is dropped
+       when the encoder has already written, or merged for writing, the
+       position 1,024 above it.
+   * - A verifier read and a landing write to one word
+     - The read's bytes at or above W are not used. W moves only after the
+       landing write can be read back.
+   * - A verifier read of bytes in [W, N)
+     - The encoder stalls until W passes them.
+   * - An APB access to a core register during a core reset
+     - ``apb_pslverr``, no effect.
+   * - A command during a start
+     - Ignored.
+   * - ``FLUSH`` or ``FILE_MARK`` in the middle of a record
+     - Taken at the record's end.
+   * - ``NEW`` or ``APPEND`` during a transfer on any port
+     - The open dataset is aborted at once. Host beats that were taken
+       before the command are lost, and the output restarts with the new
+       dataset's first symbol.

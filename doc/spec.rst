@@ -1,0 +1,485 @@
+Hebe-HRE block specification
+============================
+
+Hebe-HRE is the SLDC compression engine of an LTO formatter. It encodes host
+records at two bytes per cycle, and it supports appends: when the host adds
+data to a partly written dataset, the engine reads the dataset back from its
+last history reset point, decodes it to rebuild the 1,024-byte history window
+and the hash table, and encodes the new host data while the rebuild runs. The
+block is built flat on IHP SG13G2 with the yield-approved cell list, at
+115 MHz, with about 31,000 standard cells and ten two-port SRAMs.
+
+This document is the plan of record. The ports and registers, and every case
+where two requests meet on one resource, are in the interface specification
+(``doc/interface.rst``). Integration notes are in ``doc/integration.rst``, and
+the review of this plan is in ``doc/design_review.rst``.
+
+SLDC format
+-----------
+
+The format is ECMA-321, *Streaming Lossless Data Compression Algorithm
+(SLDC)*. The figures below are the only parts of the standard that the
+design depends on. The standard's text was not available to this project, so
+they are taken from the architecture as stated and have not been checked
+against the standard's clauses. A decoder written to the standard is the
+check that closes this, and it stays open in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Encoding
+   * - History window
+     - 1,024 bytes at addresses 0 to 1,023. Every output byte is written at
+       the current address, which then increments modulo 1,024. A Reset sets
+       it to 0.
+   * - Scheme 1 literal
+     - Bit 0, then the byte (9 bits).
+   * - Scheme 1 copy pointer
+     - Bit 1, the match count field, and a 10-bit displacement that is the
+       absolute window address of the first source byte (13 to 23 bits).
+   * - Match count field
+     - ``0x`` for 2 to 3, ``10xx`` for 4 to 7, ``110xxx`` for 8 to 15,
+       ``1110xxxx`` for 16 to 31, ``1111`` and 8 bits for 32 to 271.
+   * - Scheme 2 byte
+     - The byte (8 bits). After a byte 0xFF a 0 bit follows.
+   * - Control symbol
+     - Nine 1 bits and a 4-bit code: Flush 0, Scheme 1 1, Scheme 2 2, File
+       Mark 3, End of Record 4, Reset 1 5, Reset 2 6, End Marker 15. Codes 7
+       to 14 are reserved.
+
+Bits are sent most significant first. The bit stream is cut into bytes, and
+byte k of a 32-bit word travels in ``tdata[8k+7:8k]``, so the first bit of a
+word is ``tdata[7]``. Copies are byte-serial, so a copy whose displacement is
+closer than its length repeats its own output. Both schemes write every byte
+into the window. Because 271 is the largest count, nine 1 bits never occur
+inside a copy pointer.
+
+Padding follows the architecture. After End of Record, Flush and File Mark
+the encoder pads with 0 bits to the next 32-bit boundary of the stream and
+then sends the scheme symbol of the scheme that applies next. A decoder skips
+to the next 32-bit boundary after each of these three symbols, and then
+accepts data or a control symbol. Reset 1 and Reset 2 reset the history and
+are followed here by a Scheme 1 or Scheme 2 symbol, so the scheme after a
+Reset never depends on how a decoder reads the Reset codes.
+
+Operation
+---------
+
+Datasets and appends
+~~~~~~~~~~~~~~~~~~~~
+
+Software starts every dataset with an APB command. A *new dataset* command
+names Reset 1 or Reset 2. An *append* command carries the append offset N,
+the number of bytes from the reset point to the append point. Both commands
+run the same start sequence while the host port is held:
+
+1. The hash banks are cleared in 128 cycles, writing both ports of each bank.
+2. The readback staging FIFO is emptied, and the encoder and output packer
+   drop all state, including packer bits left after the last pad.
+3. A new dataset begins with a word-aligned Reset symbol and its scheme
+   symbol. An append begins with a word-aligned Scheme 1 symbol, because the
+   readback ends at the last pad and the scheme symbol after it is not part
+   of the kept stream.
+4. The host port opens. For an append, the rebuild starts at the same time.
+
+Positions count bytes from the reset point. The encoder's first position is
+S, which is 0 for a new dataset and N for an append.
+
+Records and commands
+~~~~~~~~~~~~~~~~~~~~
+
+Each host record ends at ``host_tlast``. The encoder sends End of Record, the
+pad and the scheme symbol without waiting for the next record, and it ends
+the record's output with ``comp_tlast`` on the word that completes the pad.
+Flush and File Mark are APB commands. Each enters the stream at the next
+record boundary, as its own token, and also ends with ``comp_tlast``.
+
+Append and rebuild
+~~~~~~~~~~~~~~~~~~
+
+The readback stream starts at the reset point's Reset symbol. The rebuild
+decoder decodes it into its own window, which is ``hist3``, and lands every
+decoded byte of the final window [N-1,024, N) in ``hist0`` to ``hist2``. It
+also inserts the hash entries of the final window. After byte N only End of
+Record, File Mark and Flush symbols with their pads may follow, and
+``rdbk_tlast`` comes on the last word of the last of them.
+
+The rebuild stops with an error, sets a bit in ``ERROR`` and raises the
+interrupt (if enabled) on any of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bit
+     - Cause
+   * - ``FIRST``
+     - The first symbol is not Reset 1 or Reset 2, or a later Reset or an End
+       Marker appears.
+   * - ``RESERVED``
+     - A control code from 7 to 14.
+   * - ``DISP``
+     - A copy reads an address not written since the reset.
+   * - ``AFTER_N``
+     - A data symbol (literal, copy byte or Scheme 2 byte) at position N or
+       later.
+   * - ``EARLY_END``
+     - ``rdbk_tlast`` before position N is reached.
+
+After an error the engine aborts the dataset. The host port discards beats
+through the end of the current host record, and the output ends with a Flush
+token and its ``comp_tlast``. The readback port takes and drops words through
+``rdbk_tlast``. ``STATUS.DRAINED`` rises when all three ports are done, and
+software then starts a new dataset.
+
+Encoder
+-------
+
+The encoder is defined below in the order of its pairs, not of its cycles.
+Every rule names the pair it depends on, so its output depends only on its
+input, whatever gaps the host leaves and however the output port stalls.
+The reference model applies the same rules and must match the RTL bit for
+bit outside an append.
+
+Pairs
+~~~~~
+
+The host input aligner packs bytes across beats into pairs. Within a record,
+bytes pair up in order from the record's first byte, and an odd last byte
+forms a one-byte pair. A pair at position q has bytes B[q] and, when it has
+two, B[q+1]. It also carries the lookahead byte B[q+2] when that byte
+belongs to the same record, and a flag that marks the pair that holds the
+record's last byte. A Flush or File Mark command is a command token in the
+same stream, between records. Command tokens do not count as pairs below.
+
+Hash
+~~~~
+
+A position x has a key when B[x+1] belongs to the same record. With
+a = B[x] and c = B[x+1]:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Field
+     - Value
+   * - bank (2 bits)
+     - ``a[1:0] ^ c[1:0]``
+   * - row (8 bits)
+     - ``a ^ {c[5:0], c[7:6]}``
+   * - check (8 bits)
+     - ``c``
+
+A bucket word is ``{check, pos1, pos0}`` in bits [31:24], [23:12] and [11:0],
+and a cleared bucket is all zeros. Positions are stored modulo 4,096.
+Inserting x writes ``{check(x), pos0, x mod 4096}``. A lookup of x returns
+the bucket as it is after all inserts of earlier positions and before the
+insert of x. Its candidates are A = pos0, when the stored check equals
+check(x), and B = pos1.
+
+Lane 0 of a pair is position q and lane 1 is q+1. When both lanes have keys
+and they fall in the same bank but in different rows, lane 1 has neither a
+lookup nor an insert. When they fall in the same bucket, lane 1's lookup
+sees lane 0's insert, and one write carries both.
+
+Candidates and slots
+~~~~~~~~~~~~~~~~~~~~
+
+A candidate c for lane position x has the distance d = (x - c) mod 4,096. It
+is valid when 1 <= d <= 1,008 and d <= x. The largest distance leaves 16
+bytes for the write lead, which is at most 12 bytes (see the pipeline
+table), so no candidate reads an address that the encoder may already have
+overwritten.
+
+Four verifier slots hold one distance each. Slot 0 takes lane 0's candidate
+A, slot 1 lane 0's B, slot 2 lane 1's A and slot 3 lane 1's B. A candidate
+becomes a distance for the whole pair. For a slot at pair j, with a the
+number of pairs since it loaded its distance:
+
+- A slot with a distance keeps it when a <= 2, or when pair j-3 shows no
+  known mismatch in this slot (a >= 3).
+- Otherwise the slot loads its candidate from pair j when that candidate is
+  valid, with a = 0, and is empty when it is not.
+
+A slot therefore holds each new distance for at least three pairs, and
+keeps it while the results three pairs back still match. During an append
+slot 3 is empty from the start until ``hist3`` holds 1,024 encoder bytes
+(see Append below). A Start empties every slot.
+
+Source bytes
+~~~~~~~~~~~~
+
+For a slot with distance d at pair j, the sources of positions q, q+1 and
+the lookahead q+2 are q-d, q+1-d and q+2-d. Each source byte is *known* or
+*unknown*.
+
+- For d < 16 the bytes come from the recent-byte buffer, which holds the
+  last 16 bytes that the encoder accepted. A source byte is known when its
+  position is at least S. The pair's own bytes count, so a distance of 1 or
+  2 compares the pair with itself.
+- For d >= 16 the slot reads one word of its history copy at each pair. At
+  the pair that loads the distance it reads the word of lane 0's source
+  (slots 0 and 1) or of lane 1's source (slots 2 and 3). At later pairs it
+  reads the word of the last source the pair needs: q+2-d with a lookahead,
+  else q+1-d with two bytes, else q-d. The slot keeps the word it read at
+  its previous pair. A source byte is known when its window word is one of
+  these two. A word of the previous pair counts whatever distance it was
+  read for, and an empty slot reads nothing.
+
+A straddling candidate therefore needs no extra read: the slot keeps its
+distance for the next pair, whose read fetches the following word, and the
+bytes it cannot see yet are unknown.
+
+For every position x of the pair and the lookahead, slot s gives MATCH when
+its source byte is known and equal to B[x], MISMATCH when it is known and
+differs, and UNKNOWN otherwise. An empty slot gives UNKNOWN.
+
+Parser
+~~~~~~
+
+The parser takes the positions of each pair in order, q and then q+1. It
+holds at most one active match (slot s, distance d, first position x0,
+length L). Let M(x+1) mean that, at the current pair, slot s has distance d
+and gives MATCH for x+1. For x = q that is lane 1's result, and for
+x = q+1 it is the lookahead's.
+
+- If x is covered by the active match, L grows by one. The match continues
+  to x+1 when x is not the last byte of its record, L < 271 and M(x+1).
+  Otherwise the parser emits the copy pointer (L, (x0 - d) mod 1,024) and
+  the match ends.
+- If x is not covered, a match starts at x in the lowest-numbered slot that
+  gives MATCH for x and for x+1 at the current pair, when x is not the last
+  byte of its record. It then covers x with L = 1. With no such slot, x is a
+  literal.
+
+Every position gives at most one token, so a pair gives at most two byte
+tokens. A match never runs past its record, and a started match has at
+least two bytes. The pair that holds a record's last byte also gives the
+End of Record token after its byte tokens.
+
+Scheme choice
+~~~~~~~~~~~~~
+
+The parser runs the same way in both schemes. In Scheme 2 every position
+gives a Scheme 2 byte token, and copy pointers are not sent. Over each
+record the parser counts the Scheme 1 bits of the tokens it would send in
+Scheme 1 (C1) and the Scheme 2 bits of the record's bytes (C2). At the
+record's end the next scheme is 2 when C2 < C1, 1 when C1 < C2, and
+unchanged when they are equal. The End of Record token carries that scheme,
+so its scheme symbol after the pad is the switch. Both counts then restart.
+A scheme never changes inside a record. A new dataset starts in the scheme
+that its Reset names, and an append starts in Scheme 1.
+
+Append rules
+~~~~~~~~~~~~
+
+During an append the encoder's window below N comes from the rebuild. The
+dependency scoreboard lands decoded bytes of [N-1,024, N) in ``hist0`` to
+``hist2`` and keeps the watermark W. Every byte below W can be read back,
+and W moves only after a landing write that can be read in the next cycle.
+W moves in whole words except at N.
+
+- A source byte below N with d < 16 is unknown, because the recent-byte
+  buffer holds only bytes accepted since Start.
+- A source byte below N in the slot's previous word is unknown until W
+  reaches N, because that word may have been read before the byte landed.
+- When a source byte that the pair needs lies in the current word and in
+  [W, N), the encoder stalls at the read stage until W passes it. The check
+  compares N - source with N - W, an 11-bit compare.
+- A stalled encoder makes no hash requests.
+
+Output during an append is checked by decoding it, not against the model,
+because the stall and the rebuild's timing change which candidates are
+seen.
+
+Rebuild decoder
+---------------
+
+The decoder produces up to DEC_BYTES = 4 bytes a cycle. Its bit unpacker
+takes the readback words from the staging FIFO and decodes symbols from a
+bit window, and its copy expander writes the output into ``hist3``. Sources
+within the last 16 decoded bytes come from a register of those bytes, which
+also serves the start of an overlap repeat. Farther sources come from one
+``hist3`` read a cycle. The decoder also offers two hash inserts a cycle for
+each position x in [N-1,024, N-1), whose key is B[x] and B[x+1], and hands
+every byte of the final window to the scoreboard for landing.
+
+The rebuild ends when position N is reached and the closing symbols up to
+``rdbk_tlast`` have been checked. ``STATUS.REBUILT`` then rises, and
+``REBUILD_CYCLES`` holds the cycles from the start of the rebuild to its end.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a pair is accepted at the aligner output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 1
+     - Hash and check of both lanes, bank requests and the lane rule. The
+       pair's bytes go to the scoreboard's write merge.
+   * - 2
+     - Hash SRAM read.
+   * - 3
+     - Capture at the macro pins, in-flight bypass, candidates and the insert
+       word, which is written at the end of the cycle.
+   * - 4
+     - Distances, slot update, window and watermark check with stall gating,
+       and the history read, issued at the end of the cycle.
+   * - 5
+     - History SRAM read.
+   * - 6
+     - Capture, byte select and compare for every slot and position.
+   * - 7
+     - Parser decision and tokens to the output packer.
+
+The match decision for both lanes of a pair is made in cycle 7, within the
+8 cycles that the requirements allow. An assertion in the parser checks this
+for every pair in every run. The scoreboard writes a pair's bytes into all
+encoder copies by the end of cycle 3. A read in cycle 4 therefore sees every
+byte at least 16 positions back, and no more than 12 newer bytes (those of
+the pairs in cycles 0 to 3 and the lookahead) can have overwritten the
+window ahead of it, which sets the write lead.
+
+The encoder is never stalled by its own resources. Its only stalls are the
+watermark, which holds cycles 0 to 4 and sends bubbles on, and the output
+credit, which holds the host port. The aligner accepts a pair only while the
+output side has room for everything in flight, so tokens are never lost when
+many short records produce several words a cycle.
+
+Output packer
+-------------
+
+The packer takes up to two byte tokens and one control token a cycle, in
+that order. A control token is one of:
+
+- Reset 1 or Reset 2 with the scheme symbol after it,
+- Scheme 1 alone (the start of an append),
+- End of Record, Flush or File Mark with the pad and the scheme symbol.
+
+The packer writes whole words into the output staging FIFO through a small
+word queue, and the AXI side sends them with ``comp_tkeep`` all ones.
+
+Memories
+--------
+
+All ten SRAMs are RM_IHPSG13_2P macros behind one wrapper module per size.
+``A_DLY`` and ``B_DLY`` are tied to 1, the BIST inputs are tied off, and a
+read of a word that the other port writes in the same cycle is never used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``hist0`` to ``hist2``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - Encoder history copies. Port A writes (scoreboard), port B reads for
+       verifier slots 0 to 2.
+   * - ``hist3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - Slot 3's copy, and during an append the rebuild's own window. Port B
+       reads for slot 3 or the copy expander.
+   * - ``hash0`` to ``hash3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - Hash banks. Either port reads or writes as the bank arbiter assigns.
+   * - ``rdbk_stage``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Readback staging FIFO.
+   * - ``out_stage``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Output staging FIFO.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Clock
+     - Port
+     - Period
+     - Notes
+   * - clk
+     - ``clk``
+     - 8.696 ns
+     - Core, 115 MHz. Setup uncertainty 0.26 ns, hold 0.05 ns.
+   * - pclk
+     - ``pclk``
+     - 20 ns
+     - APB, 50 MHz, asynchronous to clk. Same uncertainties.
+
+In scan shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at
+40 ns. Only the APB register block crosses between the clocks, by request
+and acknowledge handshakes through two-flop synchronizers with held data.
+
+Both resets are asserted asynchronously and released through synchronizers,
+which ``test_mode`` bypasses. The minimum lengths are 8 clk cycles for
+``rst_n`` and 4 pclk cycles for ``presetn``.
+
+- ``rst_n`` alone returns the whole core to idle: no dataset is open, the
+  host and readback ports are not ready, ``comp_tvalid`` is low, and the
+  sticky errors clear. The APB side sees the core in reset, answers every
+  access to a core register with ``apb_pslverr``, and drops a command
+  waiting for the core.
+- ``presetn`` alone clears the APB registers (``IRQ_ENABLE``, pending
+  commands) and drives ``apb_irq`` low. The core finishes its dataset.
+- No port accepts a transfer while the logic behind it is in reset.
+
+Clock gates with a test enable (sg13g2_slgcp_1, behind a wrapper) sit on
+the rebuild decoder, the encoder and the output side.
+
+Timing plan
+-----------
+
+Setup is met at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at the
+slow and fast corners. Port delays count from the mean clock arrival. Input
+and output delays are host 3.9 ns, readback 3.5 ns, compressed 4.3 ns and
+APB 10 ns, with a minimum of 0. Every port is driven by sg13g2_buf_2, loaded
+with 15 fF, and registered next to its pin.
+
+An SRAM read takes about 5.3 ns (256x32) or 6.6 ns (512x32) at the slow
+corner, so every DOUT is captured in the channel at the macro pins with no
+logic in front. SRAM inputs need up to about 1.04 ns of hold at the slow
+corner, and delay cells are excluded, so the SRAM clock pins hang on an
+early branch of the tree, about 1.0 ns ahead of the register leaves.
+
+Floorplan
+---------
+
+The outline is about 1.4:1. Utilization is standard-cell area over core area
+less SRAM area, measured on the scan netlist and set to 56% at the
+floorplan. The hash banks sit in the west column and the history copies in
+the east column, each as two pairs facing their pin edges across a shared
+channel of about 100 um. The staging FIFOs lie along the south edge with
+their pins facing north across a south channel of about 190 um. The centre
+column holds the aligner at the top, then the hash front end, parser and
+scoreboard. The rebuild decoder sits beside the readback FIFO, and the
+packer beside the output FIFO. Each region is held to 60% at the floorplan.
+
+Host pins are on the north edge above the centre column, readback and
+compressed pins on the south edge between the FIFOs with ``clk`` and
+``rst_n``, APB pins with ``pclk`` and ``presetn`` on the west edge at a
+channel, and the scan pins on the east edge. Signals route on Metal1 to
+Metal5, and TopMetal1 and TopMetal2 carry power.
+
+Verification
+------------
+
+A Python reference model of the encoder and decoder (``model/``) makes the
+test inputs in ``tests/cases/``. The self-checking top-level testbench is
+written from this specification. It checks every output stream by decoding
+it, and bit for bit against the model's encoder outside an append. One run
+is the sustained workload, which prints ``FIGURE encode_bytes_per_kcycle N``
+(bytes taken by the encoder per 1,000 cycles in steady state with
+``comp_tready`` high) and gives the activity for power.

@@ -1,0 +1,229 @@
+Hebe-HRE unit interfaces
+========================
+
+The block is flat, but its RTL is split into units with the interfaces
+below. All signals are in the clk domain unless marked, active high unless
+their name ends in ``_n``, and registered at the output of the unit that
+drives them unless marked *comb*. Every unit takes ``clk`` and ``rst_n``
+(the synchronized core reset, asserted asynchronously). ``enc_restart`` is
+a one-cycle pulse from the core control that returns every encoder and
+packer register to its idle value, synchronously.
+
+Positions are 32-bit byte counts from the reset point. A window address is
+a position modulo 1,024 and a window word is ``address >> 2``.
+
+Modules
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Contents
+   * - ``hebe_hre``
+     - Top. Ten SRAM wrappers (``hist0`` to ``hist3``, ``hash0`` to
+       ``hash3``, ``rdbk_stage``, ``out_stage``), the units, clock gates,
+       reset synchronizers, the ``hist3`` read-port multiplexer, scan ports.
+   * - ``hre_sram_256x32``, ``hre_sram_512x32``
+     - SRAM wrappers. Ports ``a_men a_wen a_ren a_addr a_din a_bm a_dout``
+       and the same for ``b_``. DLY tied to 1, BIST tied off.
+   * - ``hre_clock_gate``
+     - Wrapper of sg13g2_slgcp_1: ``clk``, ``enable``, ``test_enable``,
+       ``gclk``.
+   * - ``hre_sync2``
+     - Two-flop synchronizer: ``clk``, ``rst_n``, ``d``, ``q``.
+   * - ``hre_reset_sync``
+     - Reset synchronizer with ``test_mode`` bypass: ``clk``,
+       ``rst_in_n``, ``test_mode``, ``rst_out_n``.
+   * - ``hre_host_align``
+     - Host AXI side, pairs and lookahead, command tokens, positions.
+   * - ``hre_hash`` and its submodules
+     - Cycles 1 to 3: hash, lane rule, six-requester bank arbiter, bypass,
+       insert words, clear sequencer.
+   * - ``hre_verify`` and its submodules
+     - Cycles 4 to 6: four slots, recent-byte buffer, watermark stall.
+   * - ``hre_parser``
+     - Cycle 7: greedy parser, scheme choice, token encoding.
+   * - ``hre_packer``, ``hre_out_fifo``
+     - Bit packer, word queue, output staging FIFO, comp AXI side, output
+       credit.
+   * - ``hre_rebuild``, ``hre_rdbk_fifo``, ``hre_bit_unpack``,
+       ``hre_copy_expand``
+     - Rebuild decoder with its staging FIFO and readback AXI side.
+   * - ``hre_scoreboard``
+     - History write ports, encoder write merge, landing, watermark.
+   * - ``hre_apb_regs`` (pclk), ``hre_core_ctrl``, ``hre_cdc_*``
+     - APB3 slave, core-side command sequencer, crossings, interrupt.
+
+Pair bundle
+-----------
+
+The aligner's output register (cycle 0) and the bundle that the hash unit
+hands to the verifiers at the start of cycle 4 carry the same fields, with
+prefixes ``p0_`` and ``s4_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``valid``
+     - 1
+     - A pair or a command token is present.
+   * - ``cmd``
+     - 1
+     - Command token; the byte fields are don't-care.
+   * - ``code``
+     - 4
+     - Command: 5 Reset 1, 6 Reset 2, 1 Scheme 1 (append start), 0 Flush,
+       3 File Mark.
+   * - ``two``
+     - 1
+     - The pair has two bytes.
+   * - ``b0``, ``b1``, ``b2``
+     - 8 each
+     - B[q], B[q+1], lookahead B[q+2].
+   * - ``la``
+     - 1
+     - The lookahead is present (same record).
+   * - ``last``
+     - 1
+     - The pair holds the record's last byte.
+   * - ``pos``
+     - 32
+     - q.
+
+``s4_`` adds the lookup results of both lanes L (0, 1): ``s4_lk[L]`` (the
+lane had a lookup), ``s4_pos0_lL[11:0]``, ``s4_pos1_lL[11:0]`` and
+``s4_chk_lL`` (the stored check equals the lane's check).
+
+``hold`` (comb, from ``hre_verify``) freezes cycles 0 to 4: the aligner, the
+hash pipeline and the verifier's cycle-4 register keep their contents. SRAM
+data that arrives during a hold is kept in a capture register until the
+pipeline moves.
+
+Host aligner
+------------
+
+Inputs: ``host_*``, ``al_enable`` (take host data), ``al_discard`` (drop
+beats through the next ``host_tlast``, then pulse ``al_discard_done``),
+``credit_ok`` (from the packer), ``hold``, ``cmd_valid``, ``cmd_code[3:0]``,
+``start_pos[31:0]`` (S, loaded at ``enc_restart``). Outputs: ``host_tready``,
+``cmd_ready`` (comb; the command is taken this cycle, only at a record
+boundary), the ``p0_`` bundle, ``bytes_in[31:0]``. A pair is issued only
+when its lookahead is known: the next byte has arrived or the record ends.
+Commands have priority over a new record. ``host_tready`` is low while
+``al_enable`` is low, during ``enc_restart`` and in reset.
+
+Hash unit
+---------
+
+Inputs: ``p0_`` bundle, ``hold``, ``clr_req`` (pulse), rebuild inserts
+``rb_ins_valid[1:0]``, ``rb_ins_pos0[11:0]``, ``rb_ins_key0[15:0]``,
+``rb_ins_pos1``, ``rb_ins_key1`` (key = {B[x], B[x+1]}). Outputs: ``s4_``
+bundle, ``rb_ins_ready[1:0]`` (comb), ``clr_busy``, ``clr_done`` (pulse),
+and the ports of ``hash0`` to ``hash3`` (``hashK_a_*``, ``hashK_b_*``).
+Encoder requests come first. A rebuild insert that has waited 16 cycles
+takes the slot of a competing encoder lookup, which is then dropped (its
+lane has no candidates). While ``hold`` is high no encoder request is made.
+
+Verifiers
+---------
+
+Inputs: ``s4_`` bundle, ``start_pos`` (S), ``append``, ``n_pos[31:0]`` (N),
+``wmark[31:0]`` (W), ``landed`` (W has reached N), ``slot3_enable``, and
+``histK_b_dout`` for K = 0 to 3. Outputs: ``hold`` (comb), the read ports
+``histK_b_men``, ``histK_b_ren``, ``histK_b_addr[7:0]``, and the cycle-7
+bundle to the parser. The cycle-6 compare gives, for each slot s and each of
+positions q, q+1, q+2, a two-bit result (MATCH, MISMATCH, UNKNOWN) with the
+slot's distance.
+
+Parser
+------
+
+Outputs to the packer, registered at the end of cycle 7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``pk_n``
+     - 2
+     - Byte tokens this cycle, 0 to 2.
+   * - ``pk_len0``, ``pk_len1``
+     - 5 each
+     - Bits in each token, 8 to 23.
+   * - ``pk_bits0``, ``pk_bits1``
+     - 23 each
+     - Token bits, right-aligned, first bit at ``pk_bitsK[pk_lenK-1]``.
+   * - ``pk_ctl``
+     - 1
+     - A control token follows the byte tokens.
+   * - ``pk_ctl_code``
+     - 4
+     - 5, 6: Reset with scheme symbol. 1, 2: scheme symbol alone. 0, 3, 4:
+       Flush, File Mark, End of Record with pad and scheme symbol.
+   * - ``pk_ctl_scheme2``
+     - 1
+     - The scheme symbol after the control symbol is Scheme 2.
+
+Also ``scheme2`` (status) and the decision-latency assertion.
+
+Packer
+------
+
+Inputs: the parser bundle, ``enc_restart``, ``comp_tready``. Outputs:
+``comp_*``, ``credit_ok`` (the output side can take every token of every
+pair that can be in flight), ``pk_idle`` (no bits, words or FIFO entries
+left), and the ports of ``out_stage``.
+
+Rebuild decoder
+---------------
+
+Inputs: ``rdbk_*``, ``rb_start`` (pulse), ``n_pos``, ``rb_abort`` (pulse),
+``rb_flush`` (empty the staging FIFO, pulse), ``rb_ins_ready[1:0]``,
+``rb_out_ready`` (comb, from the scoreboard), ``hist3_b_dout``. Outputs:
+``rdbk_tready``, ``rb_active``, ``rb_done`` (pulse), ``rb_err[4:0]`` (held
+until the next ``rb_start``), ``rb_drained`` (after an error or abort, the
+readback has been taken through ``rdbk_tlast``), ``rb_cycles[23:0]``, the
+ports of ``rdbk_stage``, the ``hist3`` read port (``rb_h3_b_*``), the
+``hist3`` write request (``rb_h3_a_wen``, ``rb_h3_a_addr``, ``rb_h3_a_din``,
+``rb_h3_a_bm``), hash inserts, and the landing stream ``rb_out_valid``,
+``rb_out_pos[31:0]``, ``rb_out_cnt[2:0]`` (1 to 4), ``rb_out_data[31:0]``
+(byte k of the group is position ``rb_out_pos + k``). A byte that the
+decoder writes to ``hist3`` in cycle t can be read by a read issued in
+cycle t+1 or later.
+
+Scoreboard
+----------
+
+Inputs: encoder writes at cycle 1 (``ew_valid``, ``ew_pos[31:0]``,
+``ew_two``, ``ew_b0``, ``ew_b1``), ``enc_restart``, ``append``, ``n_pos``,
+``rb_active``, the ``hist3`` write request and the landing stream of the
+decoder. Outputs: ``rb_out_ready`` (comb), ``wmark[31:0]``, ``landed``,
+``slot3_enable``, and port A of ``hist0`` to ``hist3``.
+
+Core control and registers
+--------------------------
+
+``hre_control`` holds ``hre_apb_regs`` (pclk), the crossings and
+``hre_core_ctrl`` (clk). It takes the APB ports, ``pclk``, the synchronized
+``presetn`` and both core reset views. Towards the core it drives
+``enc_restart``, ``append``, ``n_pos``, ``start_pos``, ``al_enable``,
+``al_discard``, ``cmd_valid``, ``cmd_code``, ``clr_req``, ``rb_start``,
+``rb_abort``, ``rb_flush`` and the clock-gate enables ``enc_ce``, ``dec_ce``
+and ``out_ce``. It takes ``cmd_ready``, ``clr_done``, ``al_discard_done``,
+``pk_idle``, ``scheme2``, ``bytes_in`` and every ``rb_`` status output.
+
+The start sequence is: ``clr_req`` and ``rb_flush`` with ``al_enable`` low,
+``enc_restart`` once, wait for ``clr_done``, then the first command token
+(Reset 1, Reset 2 or Scheme 1) through ``cmd_valid``, ``rb_start`` for an
+append, and ``al_enable`` high. An error sets ``al_discard``, sends a Flush
+token once the host record is discarded, and reports ``DRAINED`` when
+``al_discard_done``, ``pk_idle`` and ``rb_drained`` have all been seen.
