@@ -1,0 +1,173 @@
+Hebe-HRE design review
+======================
+
+The plan was reviewed before design work by reviewers who had no part in
+it and who had only the requirements and the plan. They worked concrete
+cases through it and reported faults they could show. A second set of cases
+was found later by reading the plan against the requirements. The table
+keeps each finding, the fix in this design, and the test or run that covers
+it. Test names are the testbench runs of ``doc/verification.rst`` and the
+unit tests under ``tests/unit``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A candidate at distance 1,021 to 1,024 is read after the encoder has
+       overwritten it ("AB", 1,022 bytes of "C", "ABAB").
+     - high
+     - Distances above 1,008 are refused. The write lead is at most 12
+       bytes, and the pipeline table gives the write cycle.
+     - RUN_O1
+   * - O2
+     - A copy runs across End of Record ("ABCDAB", "CDxy").
+     - high
+     - Every pair carries the record's last-byte flag, and a match ends at
+       its record's last byte.
+     - RUN_O2
+   * - O3
+     - A record's end waits for the next record (one 5-byte record).
+     - high
+     - The aligner issues the last pair of a record without a lookahead,
+       and End of Record rides on that pair.
+     - RUN_O3
+   * - O4
+     - The copy expander reads ``hist3`` before its own recent output is
+       written.
+     - high
+     - The last 16 decoded bytes are held in registers, which serve every
+       near source and the start of an overlap repeat.
+     - ``tests/unit/rebuild``, RUN_O4
+   * - O5
+     - One ``hist3`` read port cannot feed four bytes a cycle of short
+       copies.
+     - medium
+     - The expander is rated in copies a cycle, and the specification states
+       the measured rebuild time against the planned 4,100 cycles.
+     - RUN_O5
+   * - L1
+     - The watermark check covered only a candidate's first byte.
+     - high
+     - Every source byte that a pair compares is checked in the cycle of its
+       read. W moves only after a landing write can be read back, and bytes
+       from an earlier read below N are unknown until W reaches N.
+     - RUN_L1, ``model/murphi``
+   * - L2
+     - Control symbols at full rate do not fit a two-token packer.
+     - high
+     - End of Record, its pad and the scheme symbol form one control token.
+       Commands are tokens of their own, so a cycle never has two control
+       tokens.
+     - RUN_L2
+   * - L3
+     - The hash clear cannot take 128 cycles with one write port.
+     - medium
+     - The clear writes both ports of each bank.
+     - RUN_L3
+   * - L4
+     - A valid readback was flagged as a late end.
+     - medium
+     - After byte N, End of Record, File Mark and Flush with their pads are
+       accepted, with ``rdbk_tlast`` on the last word.
+     - RUN_L4
+   * - L5
+     - After a rebuild error the next append decodes the old stream's words.
+     - medium
+     - The readback port drains through ``rdbk_tlast``, the staging FIFO is
+       emptied at every start, and ``STATUS.DRAINED`` shows the end.
+     - RUN_L5
+   * - B1
+     - The centre column could not hold its logic (90% local density).
+     - high
+     - The rebuild decoder and the packer sit in the south channel, the
+       pair channels are about 100 um, and each region is held to 60%.
+     - RUN_B1
+   * - B2
+     - The rebuild cannot use a decoder wider than four bytes.
+     - medium
+     - DEC_BYTES is 4, within 2 to 4.
+     - RUN_B2
+   * - B3
+     - The hash banks lacked the ports for two rebuild inserts a cycle.
+     - medium
+     - Either port of a bank reads or writes. Encoder requests come first,
+       and rebuild inserts take what is left.
+     - RUN_B3
+   * - B4
+     - A straddling candidate booked its read port twice.
+     - medium
+     - A slot keeps a new distance for at least three pairs, and the next
+       pair's read fetches the following word. Bytes not yet read are
+       unknown, and the model follows the same rule.
+     - RUN_B4
+   * - B5
+     - The early SRAM clock was too small for SRAM hold at real slews.
+     - low
+     - The SRAM clock branch is planned at about 1.0 ns early.
+     - Not run yet. It needs the first clock tree.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At an append, near matches are checked against stale bytes left in
+       the recent-byte buffer by an earlier dataset.
+     - high
+     - A recent byte is known only when its position is at least the
+       encoder's first position S. Sources below N come from the SRAM under
+       the watermark check.
+     - RUN_R1
+   * - R2
+     - Start leaves packer bits, and an append has no first symbol.
+     - high
+     - Start discards all packer bits. A dataset begins with a word-aligned
+       Reset and its scheme symbol, and an append with a word-aligned
+       Scheme 1 symbol.
+     - RUN_R2
+   * - R3
+     - Back-to-back records of one or two bytes make two output words a
+       cycle.
+     - high
+     - A word queue sits in front of the output FIFO, and the aligner takes
+       a pair only while the output side has room for all that is in
+       flight.
+     - RUN_R3
+   * - R4
+     - After a rebuild error the rest of the aborted record enters the next
+       dataset.
+     - high
+     - Host beats are discarded through the record's ``host_tlast``, the
+       output ends with Flush and ``comp_tlast``, and ``DRAINED`` waits for
+       all three ports.
+     - RUN_R4
+   * - R5
+     - Encoder hash traffic can block the rebuild without limit, and a
+       stalled encoder can deadlock with W.
+     - high
+     - A rebuild insert that has waited 16 cycles takes the slot of the
+       competing encoder lookup. A stalled encoder makes no hash requests.
+     - RUN_R5, ``model/murphi``
+   * - R6
+     - Encoder output depends on host gaps.
+     - high
+     - Every rule that links two pairs is defined in pair order, in the RTL
+       and in the model.
+     - RUN_R6
