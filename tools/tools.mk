@@ -1,0 +1,28 @@
+# SYNTHESIS
+SYNTH_TOOL := gatesyn
+
+# synthesize NETLIST STAGES DONT_USE SDC LOG
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
+
+# reference TOP OUTPUT FILES: the RTL as the equivalence reference, scan outputs off
+reference = $(SYNTH_TOOL) ref --top $(1) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) \
+	--remove-port scan_out --threads 4 -o $(2) $(3)
+
+# LAYOUT
+LAYOUT_TOOL := laypnr
+
+# layout SCRIPT LOG
+layout = $(LAYOUT_TOOL) -threads 4 -no_splash -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
+
+# EQUIVALENCE
+EQUIV_TOOL := eqcheck
+
+# equivalence FOLDER: runs the job in FOLDER, whose inputs lie in FOLDER/in
+equivalence = cd $(1) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1
+
+# SIMULATION
+SIM_TOOL := poppy
+
+# PICTURES
+IMAGE_TOOL := openroad
+image = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_splash -threads 4 -exit $(1) > $(2) 2>&1
