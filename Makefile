@@ -1,0 +1,143 @@
+TOP := hebe_hre
+BUILD_DIR := build
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIBS := $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).lef)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+export TOP BUILD_DIR SLOW_LIB SRAM_SLOW_LIBS TECH_LEF CELL_LEF SRAM_LEFS RTL_FILES
+
+include tools/tools.mk
+-include model/murphi/model.mk
+
+.PHONY: all setup synth floorplan place equiv early checks check-selftest signoff-design ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place equiv checks
+
+# CONTENT STAMPS
+# A stage is rebuilt only when the content of its inputs changes: each stamp
+# holds their hashes and is rewritten only when one differs.
+define stamp
+$(BUILD_DIR)/$(1)/inputs.sha: FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl constraints/func.sdc $(BUILD_DIR)/setup/dont_use.txt tools/tools.mk
+STAGE_DB = $(BUILD_DIR)/$(1)/$(TOP).odb
+
+# SETUP
+setup: $(BUILD_DIR)/setup/dont_use.txt
+
+$(eval $(call stamp,setup,flow/dont_use.tcl $(SLOW_LIB)))
+$(BUILD_DIR)/setup/dont_use.txt: $(BUILD_DIR)/setup/inputs.sha
+	tclsh flow/dont_use.tcl $(SLOW_LIB) $@ > $(@D)/dont_use.log
+
+# SYNTHESIS
+synth: $(BUILD_DIR)/synth/$(TOP).v
+
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc $(BUILD_DIR)/setup/dont_use.txt))
+$(BUILD_DIR)/synth/$(TOP).v: $(BUILD_DIR)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	$(call synthesize,$@,$(@D)/stages,$(BUILD_DIR)/setup/dont_use.txt,constraints/func.sdc,$(@D)/synth.log)
+	tclsh flow/checks/excluded_cells.tcl $(BUILD_DIR)/setup/dont_use.txt $@
+
+# FLOORPLAN, SCAN AND POWER GRID
+floorplan: $(call STAGE_DB,floorplan)
+
+$(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/scan_cells.tcl $(BUILD_DIR)/synth/$(TOP).v))
+$(call STAGE_DB,floorplan): $(BUILD_DIR)/floorplan/inputs.sha
+	$(call layout,flow/floorplan.tcl,$(@D)/floorplan.log)
+
+$(eval $(call stamp,scan,$(FLOW_COMMON) flow/scan.tcl flow/scan_cells.tcl $(call STAGE_DB,floorplan)))
+$(call STAGE_DB,scan): $(BUILD_DIR)/scan/inputs.sha
+	$(call layout,flow/scan.tcl,$(@D)/scan.log)
+
+$(eval $(call stamp,pdn,$(FLOW_COMMON) flow/pdn.tcl $(call STAGE_DB,scan)))
+$(call STAGE_DB,pdn): $(BUILD_DIR)/pdn/inputs.sha
+	$(call layout,flow/pdn.tcl,$(@D)/pdn.log)
+
+# PLACEMENT
+place: $(call STAGE_DB,stitch)
+
+$(eval $(call stamp,place,$(FLOW_COMMON) flow/place.tcl $(call STAGE_DB,pdn)))
+$(call STAGE_DB,place): $(BUILD_DIR)/place/inputs.sha
+	$(call layout,flow/place.tcl,$(@D)/place.log)
+
+$(eval $(call stamp,stitch,$(FLOW_COMMON) flow/stitch.tcl flow/scan_cells.tcl $(call STAGE_DB,place)))
+$(call STAGE_DB,stitch): $(BUILD_DIR)/stitch/inputs.sha
+	$(call layout,flow/stitch.tcl,$(@D)/stitch.log)
+	$(call image,flow/picture.tcl,$(@D)/picture.log)
+
+# EQUIVALENCE
+# The checker refuses linked paths and inputs in its own folder, so it runs in
+# the real build folder with its inputs one level down.
+EQUIV_DIR = $(realpath $(BUILD_DIR))/equiv
+equiv: $(BUILD_DIR)/equiv/pass
+
+$(eval $(call stamp,equiv,$(RTL_FILES) $(call STAGE_DB,stitch) tools/equiv.yaml))
+$(BUILD_DIR)/equiv/pass: $(BUILD_DIR)/equiv/inputs.sha
+	rm -rf $(@D)/in $@
+	mkdir -p $(@D)/in
+	cp -r $(BUILD_DIR)/synth/stages $(@D)/in/stages
+	$(call reference,$(TOP),$(@D)/in/reference.v,$(RTL_FILES)) > $(@D)/reference.log 2>&1
+	EQUIV_DIR=$(EQUIV_DIR) $(call layout,flow/equiv_netlist.tcl,$(@D)/netlist.log)
+	sed 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIB) $(SRAM_SLOW_LIBS)))|' tools/equiv.yaml > $(@D)/job.yaml
+	$(call equivalence,$(EQUIV_DIR))
+	touch $@
+
+# SIGN-OFF, EARLY
+early: $(call STAGE_DB,stitch)
+	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/stitch/$(TOP).def
+
+signoff-design:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+# OWN CHECKS
+checks: $(call STAGE_DB,stitch)
+	mkdir -p $(BUILD_DIR)/checks
+	tclsh flow/checks/excluded_cells.tcl $(BUILD_DIR)/setup/dont_use.txt $(BUILD_DIR)/stitch/$(TOP).v
+	CHECK_DEF=$(BUILD_DIR)/scan/$(TOP).def $(call layout,flow/checks/utilization.tcl,$(BUILD_DIR)/checks/utilization.log)
+	CHECK_DEF=$(BUILD_DIR)/stitch/$(TOP).def $(call layout,flow/checks/hold_buffers.tcl,$(BUILD_DIR)/checks/hold_buffers.log)
+	CHECK_DEF=$(BUILD_DIR)/stitch/$(TOP).def $(call layout,flow/checks/floorplan.tcl,$(BUILD_DIR)/checks/floorplan.log)
+
+# Each check runs once on a bad input made from the real one, and must fail
+# on it with its own verdict.
+SELFTEST := $(BUILD_DIR)/selftest
+check-selftest: $(call STAGE_DB,stitch)
+	rm -rf $(SELFTEST)
+	mkdir -p $(SELFTEST)
+	sed '0,/^ *sg13g2_nand2_1 /s//  sg13g2_nand4_1 /' $(BUILD_DIR)/stitch/$(TOP).v > $(SELFTEST)/excluded.v
+	! tclsh flow/checks/excluded_cells.tcl $(BUILD_DIR)/setup/dont_use.txt $(SELFTEST)/excluded.v > $(SELFTEST)/excluded.log 2>&1
+	grep -q 'sg13g2_nand4_1' $(SELFTEST)/excluded.log
+	sed 's/ sg13g2_inv_1 / sg13g2_inv_16 /; s/ sg13g2_buf_1 / sg13g2_buf_16 /' $(BUILD_DIR)/scan/$(TOP).def > $(SELFTEST)/crowded.def
+	! ( CHECK_DEF=$(SELFTEST)/crowded.def $(call layout,flow/checks/utilization.tcl,$(SELFTEST)/utilization.log) )
+	grep -q '^FAIL:' $(SELFTEST)/utilization.log
+	! ( CHECK_DEF=$(SELFTEST)/missing.def $(call layout,flow/checks/utilization.tcl,$(SELFTEST)/missing.log) )
+	grep -q 'missing' $(SELFTEST)/missing.log
+	sed 's/\(^ *- \|( \)\(_[0-9]*_\) /\1hold\2 /g' $(BUILD_DIR)/stitch/$(TOP).def > $(SELFTEST)/hold.def
+	! ( CHECK_DEF=$(SELFTEST)/hold.def $(call layout,flow/checks/hold_buffers.tcl,$(SELFTEST)/hold_buffers.log) )
+	grep -q '^FAIL:' $(SELFTEST)/hold_buffers.log
+	sed '/^ *- hash0\.u_macro /s/ N ;/ FS ;/' $(BUILD_DIR)/stitch/$(TOP).def > $(SELFTEST)/flipped.def
+	! ( CHECK_DEF=$(SELFTEST)/flipped.def $(call layout,flow/checks/floorplan.tcl,$(SELFTEST)/floorplan.log) )
+	grep -q '^FAIL: hash0 is MX' $(SELFTEST)/floorplan.log
+	@echo "every check failed on its bad input"
+
+# CONTINUOUS INTEGRATION
+ci: signoff-design place equiv early checks
+
+clean:
+	rm -rf $(BUILD_DIR)/*
+
+FORCE:

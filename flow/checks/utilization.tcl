@@ -1,0 +1,23 @@
+source flow/checks/read_layout.tcl
+
+set cell_area 0.0
+foreach inst [logic_cells] {
+    set cell_area [expr {$cell_area + [area $inst]}]
+}
+set sram_area 0.0
+foreach inst [macros] {
+    set sram_area [expr {$sram_area + [area $inst]}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+if {$cell_area == 0 || $sram_area == 0} {
+    error "no standard cells or no SRAMs in $::env(CHECK_DEF)"
+}
+
+set measured [expr {$cell_area / ($core_area - $sram_area)}]
+puts [format "utilization %.2f%% (cells %.0f um2, core %.0f um2, SRAM %.0f um2), target %.0f%%" \
+    [expr {100 * $measured}] $cell_area $core_area $sram_area [expr {100 * $utilization}]]
+if {abs($measured - $utilization) > $utilization_tolerance} {
+    puts "FAIL: utilization is off its target"
+    exit 1
+}

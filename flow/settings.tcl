@@ -1,0 +1,78 @@
+# SETUP
+set top hebe_hre
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set sram_lefs [lmap master $sram_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+    lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set site CoreSite
+set build $::env(BUILD_DIR)
+set dont_use_file $build/setup/dont_use.txt
+set func_sdc constraints/func.sdc
+
+# FLOORPLAN
+set utilization 0.56
+set utilization_tolerance 0.01
+set aspect_ratio 1.4
+set region_density_max 0.60
+set core_margin 20.0        ;# room for the supply ring
+set halo 12.0
+set pair_channel 100.0
+set pair_gap 24.0
+set south_channel_min 190.0
+set centre_column_min 240.0
+
+# Macro columns from the top of the core down
+set west_column {hash0 hash1 hash2 hash3}
+set east_column {hist0 hist1 hist2 hist3}
+set column_orients {R0 MX R0 MX}
+set west_fifo rdbk_stage
+set east_fifo out_stage
+set fifo_orient MX
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set top_routing_layer Metal5
+set layer_adjustment 0.3
+
+# POWER GRID
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 5.0
+
+# SCAN
+set scan_port_in scan_in
+set scan_port_out scan_out
+set scan_enable scan_en
+set core_chains {0 1 2 3 4 5 6}
+set apb_chains {7}
+set sync_first_stage *stage1*
+set scan_band 40.0          ;# height of one serpentine band in um
+
+# PLACEMENT
+set place_density 0.60
+set max_fanout 8
+
+# HOLD REPAIR
+set hold_buffer_pattern hold*
+set hold_buffer_share_max 0.08
