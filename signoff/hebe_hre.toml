@@ -1,0 +1,53 @@
+include = "signoff/hebe_hre.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/hebe_hre.v"
+def = "build/final/hebe_hre.def"
+gds = "build/final/hebe_hre.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through their reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode takes the reset synchronizers out, so the tester drives every reset pin from the port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*request_toggle", "*ack_toggle"]
+reason = "toggle request and acknowledge of the APB handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*request_hold*"]
+reason = "request data held from the toggle until the acknowledge returns, captured after the synchronized request"
