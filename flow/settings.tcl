@@ -1,17 +1,22 @@
 # SETUP
 set top hebe_hre
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Standard cells come from the flow's copy of the kit, which sign-off reads.
+# The kit's own technology LEF names its top via rules otherwise, and a DEF
+# written with them cannot be read there.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set sram_lefs [lmap master $sram_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
-set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
     lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
     lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
-set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_file $platform/setRC.tcl
 set site CoreSite
 set build $::env(BUILD_DIR)
 set dont_use_file $build/setup/dont_use.txt
