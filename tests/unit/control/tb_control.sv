@@ -765,6 +765,11 @@ module tb_control;
         // RESET RELEASE AND FIRST ACCESS
         begin_case("first access after reset");
         #(5 * CLK_PERIOD + 1234);
+        if ($isunknown({enc_restart, append, n_pos, start_pos, al_enable, al_discard, cmd_valid, cmd_code,
+                        clr_req, rb_start, rb_abort, rb_flush, enc_ce, dec_ce, out_ce,
+                        apb_prdata, apb_pready, apb_pslverr, apb_irq})) begin
+            fail("an output is unknown in reset");
+        end
         rst_raw_n = 1'b1;
         #(10 * CLK_PERIOD);
         @(posedge pclk);
@@ -777,6 +782,11 @@ module tb_control;
         apb_access(1'b0, ADDR_ID, 32'd0, rdata, error, waits, aborted);
         if (error || rdata != 32'h4852_4501 || waits != 0) begin
             fail($sformatf("ID read %h error %0d waits %0d", rdata, error, waits));
+        end
+        if ($isunknown({enc_restart, append, n_pos, start_pos, al_enable, al_discard, cmd_valid, cmd_code,
+                        clr_req, rb_start, rb_abort, rb_flush, enc_ce, dec_ce, out_ce,
+                        apb_prdata, apb_pready, apb_pslverr, apb_irq})) begin
+            fail("an output is unknown after reset");
         end
         end_case("first access after reset");
 
