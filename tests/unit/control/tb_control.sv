@@ -296,6 +296,7 @@ module tb_control;
     int         decode_count;
     logic       draining;
 
+    // rb_flush stops the decoder and ends a drain, as the decoder does.
     always @(posedge dec_clk or negedge rst_n) begin
         if (!rst_n) begin
             rb_active    <= 1'b0;
@@ -305,23 +306,28 @@ module tb_control;
             rb_cycles    <= 24'd0;
             draining     <= 1'b0;
             decode_count <= 0;
+        end else if (rb_flush) begin
+            rb_active <= 1'b0;
+            rb_done   <= 1'b0;
+            draining  <= 1'b0;
+        end else if (rb_start) begin
+            rb_active    <= 1'b1;
+            rb_done      <= 1'b0;
+            rb_err       <= 5'd0;
+            rb_drained   <= 1'b0;
+            rb_cycles    <= 24'd0;
+            draining     <= 1'b0;
+            decode_count <= 0;
         end else begin
             rb_done <= 1'b0;
-            if (rb_start) begin
-                rb_active    <= 1'b1;
-                rb_err       <= 5'd0;
-                rb_drained   <= 1'b0;
-                rb_cycles    <= 24'd0;
-                draining     <= 1'b0;
+            if (rb_abort) begin
+                rb_active    <= 1'b0;
+                draining     <= 1'b1;
                 decode_count <= 0;
             end else if (rb_active) begin
                 rb_cycles    <= rb_cycles + 24'd1;
                 decode_count <= decode_count + 1;
-                if (rb_abort) begin
-                    rb_active    <= 1'b0;
-                    draining     <= 1'b1;
-                    decode_count <= 0;
-                end else if (decode_count == decode_length) begin
+                if (decode_count == decode_length) begin
                     rb_active <= 1'b0;
                     if (decode_error != 5'd0) begin
                         rb_err       <= decode_error;
@@ -349,6 +355,7 @@ module tb_control;
     int   starts = 0;
     logic clear_done_seen = 1'b0;
     logic header_seen = 1'b0;
+    logic flushed = 1'b0;
     logic [31:0] expect_n;
 
     always @(negedge clk) begin
@@ -364,6 +371,18 @@ module tb_control;
             end
             if (rb_abort && !rb_active) begin
                 fail("rb_abort while the decoder is idle");
+            end
+            if (rb_flush && (draining || rb_abort)) begin
+                fail("rb_flush cuts a readback drain short");
+            end
+            if (rb_flush) begin
+                flushed = 1'b1;
+            end
+            if (rb_start) begin
+                if (!flushed) begin
+                    fail("rb_start without a flush after the last stream");
+                end
+                flushed = 1'b0;
             end
             if (enc_restart) begin
                 restarts++;
@@ -960,6 +979,23 @@ module tb_control;
             fail("append after an abort did not start the rebuild");
         end
         wait_status(STATUS_REBUILT, 1'b1, 200);
+        decode_length = 30;
+        decode_error = 5'b00001;
+        drain_length = 300;
+        count_before = flushes;
+        start_append(32'd2048);
+        wait_status(STATUS_ERROR, 1'b1, 100);
+        start_dataset(1'b0);
+        if (flushes != count_before + 1) begin
+            fail("a start during a drain flushed the readback");
+        end
+        decode_error = 5'd0;
+        start_append(32'd300);
+        if (flushes != count_before + 2) begin
+            fail($sformatf("%0d flushes for a start after a drain", flushes - count_before - 1));
+        end
+        wait_status(STATUS_REBUILT, 1'b1, 200);
+        apb_write(ADDR_ERROR, 32'h0000_001F);
         end_case("restart during rebuild");
 
         // WRITE LATENCY
