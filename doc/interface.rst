@@ -208,20 +208,40 @@ ends with ``apb_pslverr`` and has no effect.
 
 A write to ``COMMAND``, ``APPEND_N`` or a W1C register is carried to the
 core by a handshake. ``apb_pready`` stays low until the core has taken the
-write, which takes at most 10 pclk cycles when the core is running. A read
-of a core register returns a copy that the core refreshes continuously, so
-it can lag the core by up to 10 pclk cycles.
+write, which takes at most 10 pclk cycles when the core is running, and the
+registers read afterwards show the write. A read of a core register returns
+a copy that the core refreshes continuously, so it can lag the core by up
+to 10 pclk cycles. Writes to the read-only core registers complete at once
+and have no effect.
+
+The APB side sees a core reset up to 3 pclk cycles after ``rst_n`` changes.
+An access that starts within 3 pclk cycles after ``rst_n`` rises can still
+end with ``apb_pslverr``, and an access right after ``presetn`` rises waits
+up to 3 pclk cycles for the first copy of the core registers. A write that
+``presetn`` cuts is either taken once or dropped, never taken twice.
+``IRQ_STATUS`` and ``ERROR`` survive ``presetn`` and clear with ``rst_n``,
+and ``apb_irq`` is low while ``IRQ_ENABLE`` is clear.
 
 Commands
 ~~~~~~~~
 
-``NEW`` and ``APPEND`` are taken at any time. They abort an open dataset
-without ending its output, and run the start sequence of the block
-specification. ``STATUS.BUSY`` is high until the host port opens, and the
-start-done interrupt bit is then set. ``FLUSH`` and ``FILE_MARK`` are taken
-while a dataset is open and enter the stream at the next record boundary.
-A command written while ``BUSY`` is high is ignored. A ``COMMAND`` write
-with more than one of bits [3:0] set is ignored.
+``NEW`` and ``APPEND`` are taken at any time except while ``BUSY`` is high,
+and also during an error drain. They abort an open dataset without ending
+its output, and run the start sequence of the block specification.
+``STATUS.BUSY`` is high during a start and while a ``FLUSH`` or
+``FILE_MARK`` waits for its record boundary. The start-done interrupt bit
+is set when the host port opens. ``FLUSH`` and ``FILE_MARK`` are taken while
+a dataset is open and enter the stream at the next record boundary, and are
+ignored when no dataset is open. A command written while ``BUSY`` is high
+is ignored. A ``COMMAND`` write with more than one of bits [3:0] set is
+ignored. ``REBUILT`` and ``DRAINED`` clear at each start. ``ERROR`` bits
+are set when a rebuild error is found and clear only by a write of 1 or by
+``rst_n``.
+
+After an error the host port takes and drops beats through the end of the
+current record. When the host is between records at that moment, nothing
+is dropped. While ``FLUSH`` or ``FILE_MARK`` waits at a record boundary,
+``host_tready`` stays low.
 
 Requests that meet
 ------------------

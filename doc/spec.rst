@@ -94,7 +94,9 @@ Each host record ends at ``host_tlast``. The encoder sends End of Record, the
 pad and the scheme symbol without waiting for the next record, and it ends
 the record's output with ``comp_tlast`` on the word that completes the pad.
 Flush and File Mark are APB commands. Each enters the stream at the next
-record boundary, as its own token, and also ends with ``comp_tlast``.
+record boundary, as its own token, and also ends with ``comp_tlast``. While
+a command waits at a boundary the host port is held, so a command goes
+ahead of the next record.
 
 Append and rebuild
 ~~~~~~~~~~~~~~~~~~
@@ -180,10 +182,23 @@ the bucket as it is after all inserts of earlier positions and before the
 insert of x. Its candidates are A = pos0, when the stored check equals
 check(x), and B = pos1.
 
+Each bank starts at most one read-modify-write a cycle. It reads on port A
+and writes the new bucket on port B two cycles later, and an in-flight
+bypass merges every write that a read cannot see yet, so a lookup always
+sees every earlier insert. The clear writes both ports.
+
 Lane 0 of a pair is position q and lane 1 is q+1. When both lanes have keys
 and they fall in the same bank but in different rows, lane 1 has neither a
 lookup nor an insert. When they fall in the same bucket, lane 1's lookup
 sees lane 0's insert, and one write carries both.
+
+A rebuild insert uses a bank in a cycle that no encoder request needs.
+One that has waited 16 cycles takes the bank, and the competing encoder
+lane loses both its lookup and its insert (both lanes, when they share a
+bucket). When both rebuild ports want one bank, the one that has waited
+longer wins, and port 0 wins a tie. The arbiter sees the watermark hold one
+cycle late, so in the first cycle after a hold a rebuild insert can take a
+bank that the encoder needs. This happens only during an append.
 
 Candidates and slots
 ~~~~~~~~~~~~~~~~~~~~
@@ -200,7 +215,8 @@ becomes a distance for the whole pair. For a slot at pair j, with a the
 number of pairs since it loaded its distance:
 
 - A slot with a distance keeps it when a <= 2, or when pair j-3 shows no
-  known mismatch in this slot (a >= 3).
+  known mismatch in this slot at its present positions (q, and q+1 with two
+  bytes), which applies when a >= 3.
 - Otherwise the slot loads its candidate from pair j when that candidate is
   valid, with a = 0, and is empty when it is not.
 
@@ -233,6 +249,9 @@ A straddling candidate therefore needs no extra read: the slot keeps its
 distance for the next pair, whose read fetches the following word, and the
 bytes it cannot see yet are unknown.
 
+A slot with d < 16 reads no word, so the next pair has no previous word
+from it. Positions are full 32-bit counts, and lane 1's position is q+1.
+
 For every position x of the pair and the lookahead, slot s gives MATCH when
 its source byte is known and equal to B[x], MISMATCH when it is known and
 differs, and UNKNOWN otherwise. An empty slot gives UNKNOWN.
@@ -242,8 +261,9 @@ Parser
 
 The parser takes the positions of each pair in order, q and then q+1. It
 holds at most one active match (slot s, distance d, first position x0,
-length L). Let M(x+1) mean that, at the current pair, slot s has distance d
-and gives MATCH for x+1. For x = q that is lane 1's result, and for
+length L). Let M(x+1) mean that, at the current pair, slot s holds the same
+distance d (a reload of the same distance counts) and gives MATCH for
+x+1. For x = q that is lane 1's result, and for
 x = q+1 it is the lookahead's.
 
 - If x is covered by the active match, L grows by one. The match continues
@@ -266,8 +286,9 @@ Scheme choice
 The parser runs the same way in both schemes. In Scheme 2 every position
 gives a Scheme 2 byte token, and copy pointers are not sent. Over each
 record the parser counts the Scheme 1 bits of the tokens it would send in
-Scheme 1 (C1) and the Scheme 2 bits of the record's bytes (C2). At the
-record's end the next scheme is 2 when C2 < C1, 1 when C1 < C2, and
+Scheme 1 (C1) and the Scheme 2 bits of the record's bytes (C2), as one
+24-bit signed difference C1 - C2 that saturates at -2^23 and 2^23 - 1, which
+is exact for every record of up to 512 KiB. At the record's end the next scheme is 2 when C2 < C1, 1 when C1 < C2, and
 unchanged when they are equal. The End of Record token carries that scheme,
 so its scheme symbol after the pad is the switch. Both counts then restart.
 A scheme never changes inside a record. A new dataset starts in the scheme
@@ -284,11 +305,18 @@ W moves in whole words except at N.
 
 - A source byte below N with d < 16 is unknown, because the recent-byte
   buffer holds only bytes accepted since Start.
-- A source byte below N in the slot's previous word is unknown until W
-  reaches N, because that word may have been read before the byte landed.
-- When a source byte that the pair needs lies in the current word and in
-  [W, N), the encoder stalls at the read stage until W passes it. The check
-  compares N - source with N - W, an 11-bit compare.
+- A source byte below N in the slot's previous word is known only if W
+  had reached N when that word was read, because the word may have been
+  read before the byte landed.
+- The encoder holds when W < N and the source of a present position (q,
+  q+1 with two bytes, q+2 with a lookahead) lies in the slot's current read
+  word and in [W, N). A slot with d < 16 never holds. The check compares
+  N - source with N - W, an 11-bit compare. While a pair is held its read
+  is issued again each cycle, and only the read of the cycle in which it
+  moves on is used.
+- After a rebuild error or an abort the scoreboard sets W to N, so a held
+  pair moves on and the closing Flush can reach the packer. The output of
+  the aborted dataset is not valid and is ended by that Flush.
 - A stalled encoder makes no hash requests.
 
 Output during an append is checked by decoding it, not against the model,
@@ -342,7 +370,9 @@ Cycle 0 is the cycle in which a pair is accepted at the aligner output.
 
 The match decision for both lanes of a pair is made in cycle 7, within the
 8 cycles that the requirements allow. An assertion in the parser checks this
-for every pair in every run. The scoreboard writes a pair's bytes into all
+for every pair in every run. It counts from the cycle in which a token
+leaves cycle 0, leaves out the cycles it is held in cycles 0 to 4, and fails
+when the decision comes more than 8 cycles later. The scoreboard writes a pair's bytes into all
 encoder copies by the end of cycle 3. A read in cycle 4 therefore sees every
 byte at least 16 positions back, and no more than 12 newer bytes (those of
 the pairs in cycles 0 to 3 and the lookahead) can have overwritten the
@@ -364,8 +394,19 @@ that order. A control token is one of:
 - Scheme 1 alone (the start of an append),
 - End of Record, Flush or File Mark with the pad and the scheme symbol.
 
-The packer writes whole words into the output staging FIFO through a small
-word queue, and the AXI side sends them with ``comp_tkeep`` all ones.
+The packer writes whole words into the output staging FIFO through a word
+queue of 27 entries, and the AXI side sends them with ``comp_tkeep`` all
+ones. A record end can give three words in one cycle, and long runs of one-
+and two-byte records give two words a cycle, while the FIFO takes one.
+
+The output credit is derived as follows. When ``credit_ok`` is computed,
+nine more pairs can still arrive (seven inside the encoder and two that the
+aligner can take before it sees the credit fall), each with at most three
+words and one ``comp_tlast`` mark. The queue passes at least ten words to
+the FIFO while they arrive. ``credit_ok`` is therefore high only while the
+queue holds at most 27 - 27 + 10 = 10 words, the queue and FIFO together
+at most 512 - 27 = 485 words, and the 16-entry mark FIFO at most 7 marks.
+With long records the queue stays near one word and the credit stays high.
 
 Memories
 --------
