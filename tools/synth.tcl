@@ -26,6 +26,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+# A count by unit keeps the units' borders; the flow's netlist is flat.
+if {[info exists ::env(KEEP_UNITS)]} {
+    set_keep_hierarchy $::env(KEEP_UNITS)
+}
 read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 link_design $::env(TOP)
 read_sdc -read_dir /opt/signoff $sdc_file
@@ -39,7 +43,7 @@ write_netlist $netlist_file
 
 # REPORTS
 report_design_area
-report_cell_usage -flat
+report_cell_usage
 report_checks -path_count 10 -group_path_count 10
 report_wns
 report_tns
