@@ -20,7 +20,7 @@ export TOP BUILD_DIR SLOW_LIB SRAM_SLOW_LIBS TECH_LEF CELL_LEF SRAM_LEFS RTL_FIL
 include tools/tools.mk
 -include model/murphi/model.mk
 
-.PHONY: all setup synth floorplan place equiv early checks check-selftest signoff-design ci clean FORCE
+.PHONY: all setup synth units floorplan place equiv early checks check-selftest signoff-design ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place equiv checks
@@ -53,6 +53,16 @@ $(BUILD_DIR)/synth/$(TOP).v: $(BUILD_DIR)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	$(call synthesize,$@,$(@D)/stages,$(BUILD_DIR)/setup/dont_use.txt,constraints/func.sdc,$(@D)/synth.log)
 	tclsh flow/checks/excluded_cells.tcl $(BUILD_DIR)/setup/dont_use.txt $@
+
+# Cell count by unit, from a second build that keeps the units' borders
+UNITS := hre_host_align hre_hash hre_verify hre_parser hre_packer hre_rebuild hre_scoreboard hre_control
+units: $(BUILD_DIR)/units/$(TOP).v
+
+$(eval $(call stamp,units,$(RTL_FILES) tools/synth.tcl constraints/func.sdc $(BUILD_DIR)/setup/dont_use.txt))
+$(BUILD_DIR)/units/$(TOP).v: $(BUILD_DIR)/units/inputs.sha
+	rm -rf $(@D)/stages
+	KEEP_UNITS="$(UNITS)" $(call synthesize,$@,$(@D)/stages,$(BUILD_DIR)/setup/dont_use.txt,constraints/func.sdc,$(@D)/synth.log)
+	grep -E '^=== |cells$$' $(@D)/synth.log | paste - - > $(@D)/cells.txt
 
 # FLOORPLAN, SCAN AND POWER GRID
 floorplan: $(call STAGE_DB,floorplan)
@@ -111,7 +121,8 @@ checks: $(call STAGE_DB,stitch)
 	tclsh flow/checks/excluded_cells.tcl $(BUILD_DIR)/setup/dont_use.txt $(BUILD_DIR)/stitch/$(TOP).v
 	CHECK_DEF=$(BUILD_DIR)/scan/$(TOP).def $(call layout,flow/checks/utilization.tcl,$(BUILD_DIR)/checks/utilization.log)
 	CHECK_DEF=$(BUILD_DIR)/stitch/$(TOP).def $(call layout,flow/checks/hold_buffers.tcl,$(BUILD_DIR)/checks/hold_buffers.log)
-	CHECK_DEF=$(BUILD_DIR)/stitch/$(TOP).def $(call layout,flow/checks/floorplan.tcl,$(BUILD_DIR)/checks/floorplan.log)
+	CHECK_DEF=$(BUILD_DIR)/stitch/$(TOP).def CHECK_FLOORPLAN_DEF=$(BUILD_DIR)/scan/$(TOP).def \
+		$(call layout,flow/checks/floorplan.tcl,$(BUILD_DIR)/checks/floorplan.log)
 
 # Each check runs once on a bad input made from the real one, and must fail
 # on it with its own verdict.
@@ -131,7 +142,8 @@ check-selftest: $(call STAGE_DB,stitch)
 	! ( CHECK_DEF=$(SELFTEST)/hold.def $(call layout,flow/checks/hold_buffers.tcl,$(SELFTEST)/hold_buffers.log) )
 	grep -q '^FAIL:' $(SELFTEST)/hold_buffers.log
 	sed '/^ *- hash0\.u_macro /s/ N ;/ FS ;/' $(BUILD_DIR)/stitch/$(TOP).def > $(SELFTEST)/flipped.def
-	! ( CHECK_DEF=$(SELFTEST)/flipped.def $(call layout,flow/checks/floorplan.tcl,$(SELFTEST)/floorplan.log) )
+	! ( CHECK_DEF=$(SELFTEST)/flipped.def CHECK_FLOORPLAN_DEF=$(BUILD_DIR)/scan/$(TOP).def \
+		$(call layout,flow/checks/floorplan.tcl,$(SELFTEST)/floorplan.log) )
 	grep -q '^FAIL: hash0 is MX' $(SELFTEST)/floorplan.log
 	@echo "every check failed on its bad input"
 

@@ -28,9 +28,9 @@ set utilization_tolerance 0.01
 set aspect_ratio 1.4
 set region_density_max 0.60
 set core_margin 20.0        ;# room for the supply ring
-set halo 12.0
+set halo 10.0
 set pair_channel 100.0
-set pair_gap 24.0
+set pair_gap 20.0
 set south_channel_min 190.0
 set centre_column_min 240.0
 

@@ -112,6 +112,18 @@ report_tns -digits 3
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay max -digits 3
 
+# Worst endpoint of each unit
+set units {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && [string first . [$inst getName]] > 0} {
+        lappend units [lindex [split [$inst getName] .] 0]
+    }
+}
+foreach unit [lsort -unique $units] {
+    puts "unit $unit"
+    report_checks -path_delay max -to [get_pins $unit.*/D] -format end
+}
+
 # SAVE
 write_db $build/stitch/$top.odb
 write_def $build/stitch/$top.def

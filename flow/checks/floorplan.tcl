@@ -103,30 +103,53 @@ foreach column [list $west_column $east_column] side {west east} {
     }
 }
 
+# Density counts the cells of the scan netlist at their placed sites, over the
+# region's area less its macros, as utilization does. Cells that placement
+# repair added are left out, since the target holds at the floorplan.
+set floorplan_cells [dict create]
+set handle [open $::env(CHECK_FLOORPLAN_DEF)]
+set in_components 0
+while {[gets $handle line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+        set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+        break
+    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+        dict set floorplan_cells $name $master
+    }
+}
+close $handle
+if {[dict size $floorplan_cells] == 0} {
+    error "$::env(CHECK_FLOORPLAN_DEF) holds no components"
+}
+set db [ord::get_db]
+
 dict for {name box} $regions {
     lassign $box lx ly ux uy
-    set row_area 0.0
-    foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        set width [expr {min($ux, [$row_box xMax]) - max($lx, [$row_box xMin])}]
-        set height [expr {min($uy, [$row_box yMax]) - max($ly, [$row_box yMin])}]
+    set free [expr {($ux - $lx) * double($uy - $ly) / ($dbu * $dbu)}]
+    foreach macro [macros] {
+        set macro_box [$macro getBBox]
+        set width [expr {min($ux, [$macro_box xMax]) - max($lx, [$macro_box xMin])}]
+        set height [expr {min($uy, [$macro_box yMax]) - max($ly, [$macro_box yMin])}]
         if {$width > 0 && $height > 0} {
-            set row_area [expr {$row_area + $width * double($height) / ($dbu * $dbu)}]
+            set free [expr {$free - $width * double($height) / ($dbu * $dbu)}]
         }
     }
     set cell_area 0.0
     foreach inst [logic_cells] {
+        if {![dict exists $floorplan_cells [$inst getName]]} continue
         lassign [$inst getLocation] x y
         if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
-            set cell_area [expr {$cell_area + [area $inst]}]
+            set master [$db findMaster [dict get $floorplan_cells [$inst getName]]]
+            set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
         }
     }
-    if {$row_area == 0} {
-        fail "region $name holds no rows"
+    if {$free <= 0} {
+        fail "region $name has no room"
         continue
     }
-    set density [expr {$cell_area / $row_area}]
-    puts [format "region %-16s %6.1f%% of %8.0f um2" $name [expr {100 * $density}] $row_area]
+    set density [expr {$cell_area / $free}]
+    puts [format "region %-16s %6.1f%% of %8.0f um2" $name [expr {100 * $density}] $free]
     if {$density > $region_density_max} {
         fail [format "region $name is %.1f%% full, over %.0f%%" [expr {100 * $density}] [expr {100 * $region_density_max}]]
     }
