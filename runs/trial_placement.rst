@@ -88,10 +88,11 @@ or at the core control's command code through the aligner's ``cmd_ready``:
     u_control.u_core_ctrl.cmd_code[1]$_DFFE_PP0P_/D         8.06    8.07    0.00 (VIOLATED)
 
 Every other unit meets timing at placement, the closest being the hash
-bank's read valid (+0.07 ns) and the aligner's queue (+0.12 ns). The spread
-between trial 2 and trial 3 on this path, 1.2 ns, comes from placement alone,
-so the path needs a register stage or a shorter ``hold`` cone in the RTL, not
-a flow setting.
+bank's read valid (+0.07 ns) and the aligner's queue (+0.12 ns). The RTL of
+several units changed between trial 2 and trial 3, and this path moved by
+1.2 ns with it, so it has no margin either way. It needs a register stage or
+a shorter ``hold`` cone in the RTL rather than a flow setting. The flow itself
+repeats: trial 3 run again from the same netlist gave the same slacks.
 
 Views
 -----
