@@ -20,6 +20,7 @@ OP_EXPECT = 0x30
 OP_LOOPBACK = 0x40
 OP_ERROR = 0x50
 OP_SETTINGS = 0x60
+OP_SCHEME = 0x70
 OP_END = 0xFF
 
 FLAG_WAIT_EACH_RECORD = 1
@@ -147,9 +148,19 @@ def new_dataset_case(name, items, reset_kind=1, rng=None, beat_mode="full", **se
     case.settings(**settings)
     case.op(OP_NEW, reset_kind)
     case.host(items, rng, beat_mode)
-    expected = sldc.encode_dataset(items, reset_kind)
+    encoder = sldc.Encoder()
+    encoder.new_dataset(reset_kind)
+    for item in items:
+        if item == "flush":
+            encoder.flush()
+        elif item == "file_mark":
+            encoder.file_mark()
+        else:
+            encoder.record(item)
+    expected = encoder.output()
     check_round_trip(expected, items)
     case.words(OP_EXPECT, expected)
+    case.op(OP_SCHEME, encoder.scheme)
     case.write()
     return expected
 
