@@ -47,6 +47,25 @@ routing stages exist. Area is the standard-cell area of the placed design.
      - 726,981
      - ``trial_placement.rst``
 
+   * - first full
+     - stitch
+     - -0.828
+     - -6.515
+     -
+     -
+     -
+     - not kept
+     - below
+
+The first full run took every unit of the RTL (39,389 cells after
+synthesis, 713,836 um2 of scan-netlist cells, 55.8% utilization, core
+1812.5 x 1296.5 um). After global placement the slow corner met with
++0.970 ns. After stitching, the enable tree and repair, the worst paths run
+from the cycle-4 pair register through the verifiers' ``hold`` to the hash
+banks' memory enables (-0.83 ns) and to the hash banks' read valid
+(-0.61 ns), then to the parser's match start (-0.38 ns) and the core
+control's command code (-0.18 ns). Every region stayed at or under 60%.
+
 The trials ran on the RTL as it stood before the scoreboard was written, with
 a throwaway scoreboard that only registers its inputs in its place. Their
 figures are estimates of the full design and are kept only for the decisions
