@@ -1,0 +1,108 @@
+{
+  "top": "hebe_hre",
+  "files": [
+    "rtl/hre_apb_regs.v",
+    "rtl/hre_bit_unpack.v",
+    "rtl/hre_cdc_handshake.v",
+    "rtl/hre_cdc_registers.v",
+    "rtl/hre_cdc_reset_view.v",
+    "rtl/hre_clock_gate.v",
+    "rtl/hre_control.v",
+    "rtl/hre_copy_expand.v",
+    "rtl/hre_core_ctrl.v",
+    "rtl/hre_hash.v",
+    "rtl/hre_hash_arbiter.v",
+    "rtl/hre_hash_bank.v",
+    "rtl/hre_hash_clear.v",
+    "rtl/hre_history_port.v",
+    "rtl/hre_host_align.v",
+    "rtl/hre_out_fifo.v",
+    "rtl/hre_packer.v",
+    "rtl/hre_parser.v",
+    "rtl/hre_rdbk_fifo.v",
+    "rtl/hre_rebuild.v",
+    "rtl/hre_rebuild_out.v",
+    "rtl/hre_recent_buf.v",
+    "rtl/hre_register_queue.v",
+    "rtl/hre_reset_sync.v",
+    "rtl/hre_scoreboard.v",
+    "rtl/hre_sram_256x32.v",
+    "rtl/hre_sram_512x32.v",
+    "rtl/hre_sync2.v",
+    "rtl/hre_verify.v",
+    "rtl/hre_verify_slot.v",
+    "rtl/hebe_hre.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.696,
+      "target_ns": 8.696
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hebe_hre_tb",
+    "files": [
+      "tb/sldc_decoder_pkg.sv",
+      "tb/hebe_bench_pkg.sv",
+      "tb/hebe_hre_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=encode",
+      "+test=lengths",
+      "+test=gaps",
+      "+test=review",
+      "+test=append",
+      "+test=errors",
+      "+test=closing",
+      "+test=resets",
+      "+test=registers",
+      "+test=workload",
+      "+test=rebuild"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sldc.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_encode_bytes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
