@@ -370,6 +370,8 @@ class Encoder:
                 slot.word = (source % WINDOW) >> 2
 
         # Compare
+        # The keep rule reads a pair's own positions. Its lookahead is
+        # compared again as the first position of the next pair.
         results = []
         for slot in self.slots:
             per_position = {}
@@ -377,7 +379,7 @@ class Encoder:
             for x in positions:
                 outcome = self._compare(slot, x)
                 per_position[x] = outcome
-                if outcome == MISMATCH:
+                if outcome == MISMATCH and x <= q + 1:
                     mismatch = True
             slot.mismatch_history.append(mismatch)
             results.append(per_position)
@@ -559,6 +561,44 @@ class Decoder:
             self._put(self.window[address], limit)
 
 
+def list_symbols(words):
+    """Each symbol as (word, bit, position, text), for reading a stream."""
+    decoder = Decoder()
+    reader = BitReader(words)
+    symbols = []
+    first = True
+    while reader.bits_left() >= 9:
+        start = reader.position
+        position = decoder.position
+        if reader.get(9) == 0x1FF:
+            code = reader.get(4)
+            decoder._control(code, first)
+            first = False
+            symbols.append((start >> 5, start & 31, position, "control %d" % code))
+            if code in (END_OF_RECORD, FLUSH, FILE_MARK):
+                reader.align()
+            continue
+        reader.position = start
+        if decoder.scheme == 2:
+            value = reader.get(8)
+            if value == 0xFF:
+                reader.get(1)
+            decoder._put(value, None)
+            text = "byte %02x" % value
+        elif reader.get(1) == 0:
+            value = reader.get(8)
+            decoder._put(value, None)
+            text = "literal %02x" % value
+        else:
+            length = decoder._count(reader)
+            displacement = reader.get(10)
+            decoder._copy(length, displacement, None)
+            text = "copy %d from %d (distance %d)" % (length, displacement,
+                                                    (position - displacement) % WINDOW)
+        symbols.append((start >> 5, start & 31, position, text))
+    return symbols
+
+
 def decode_stream(words, reset_expected=True):
     decoder = Decoder()
     events = decoder.decode(words, expect_reset=reset_expected, check_pads=True)
@@ -611,6 +651,7 @@ def main(argv=None):
     decode.add_argument("output")
     decode.add_argument("--append-n", type=int, default=None,
                         help="check the input as a readback up to this offset")
+    decode.add_argument("--symbols", action="store_true", help="list every symbol")
 
     arguments = parser.parse_args(argv)
     if arguments.command == "encode":
@@ -632,6 +673,10 @@ def main(argv=None):
         names = [name for bit, name in ERROR_NAMES.items() if bits & bit]
         print("rebuild reached %d, errors %s" % (position, " ".join(names) or "none"))
         data = bytes(decoder.data)
+    elif arguments.symbols:
+        for word, bit, position, text in list_symbols(words):
+            print("word %d bit %d byte %d: %s" % (word, bit, position, text))
+        data, _ = decode_stream(words)
     else:
         data, events = decode_stream(words)
         for position, code, word in events:
