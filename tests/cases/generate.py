@@ -24,6 +24,8 @@ OP_SCHEME = 0x70
 OP_END = 0xFF
 
 FLAG_WAIT_EACH_RECORD = 1
+FLAG_HOST_AFTER_READBACK = 2
+FLAG_HOST_AFTER_REBUILD = 4
 
 WORDS = (
     "the of and to in is that for it as was with be by on not he this are or his from at "
@@ -337,17 +339,22 @@ def main():
                     [base[n:n + 700], text_bytes(rng, 300)], rng=rng, beat_mode="random",
                     host_gap=15, readback_stall=20)
 
-    stall_prefix = mixed_bytes(rng, 3000)
+    stall_prefix = text_bytes(rng, 3000)
     stall_items = split_records(rng, stall_prefix, 700, 1500)
-    stall_host = [stall_prefix[-1000:-600] + stall_prefix[-200:], stall_prefix[-900:]]
+    stall_host = [stall_prefix[2200:3000], stall_prefix[2300:3000]]
     append_case("append_stall", readback_for(stall_items), len(stall_prefix), stall_host,
-                readback_stall=85)
+                readback_stall=95, flags=FLAG_HOST_AFTER_READBACK)
 
     previous = text_bytes(rng, 1992) + bytes(range(0x41, 0x49))
     new_dataset_case("append_stale_previous", [previous])
     rebuilt = text_bytes(rng, 1992) + bytes([0x41, 0x42, 0x43, 0x44, 0x58, 0x58, 0x58, 0x58])
     append_case("append_stale", readback_for([rebuilt]), 2000,
                 [bytes(range(0x41, 0x49)) + text_bytes(rng, 200)])
+
+    settled = text_bytes(rng, 2600)
+    append_case("append_after_rebuild", readback_for(split_records(rng, settled, 600, 900)),
+                2600, [settled[1700:2600], settled[2000:2400]],
+                flags=FLAG_HOST_AFTER_REBUILD)
 
     after_full = split_records(rng, mixed_bytes(rng, 4000), 1000, 2000)
     append_case("append_commands", readback_for(after_full + ["file_mark"]), 4000,
@@ -385,6 +392,35 @@ def main():
                     [text_bytes(rng, 30)])
     items = [text_bytes(rng, 45), "file_mark", "file_mark", "flush"]
     append_case("closing_marks", readback_for(items), 45, [text_bytes(rng, 20)])
+
+    # SCOREBOARD
+    boundary = mixed_bytes(rng, 2050)
+    boundary_host = [boundary[2026:2050] * 3 + boundary[1500:1800], boundary[2026:2050] * 4]
+    append_case("scoreboard_boundary", readback_for(split_records(rng, boundary, 500, 900)),
+                2050, boundary_host, readback_stall=90, flags=FLAG_HOST_AFTER_READBACK)
+
+    dropped = text_bytes(rng, 3001)
+    append_case("scoreboard_dropped", readback_for(split_records(rng, dropped, 700, 1200)),
+                3001, [random_bytes(rng, 2400)], readback_stall=95)
+
+    period16 = text_bytes(rng, 16)
+    short_prefix = (period16 * 130)[:1999]
+    append_case("scoreboard_distance16", readback_for([short_prefix]), 1999,
+                [(period16 * 20)[1999 % 16:][:3] for _ in range(60)], readback_stall=30)
+    period1008 = random_bytes(rng, 1008)
+    long_prefix = (period1008 * 3)[:2222]
+    append_case("scoreboard_distance1008", readback_for(split_records(rng, long_prefix, 600, 900)),
+                2222, [(period1008 * 4)[2222 % 1008:][:2400]], readback_stall=30)
+
+    bank_bytes = bytes(range(0x40, 0x80, 4))
+    bank_data = bytes(rng.choice(bank_bytes) for _ in range(600)) * 5
+    append_case("scoreboard_bank", readback_for(split_records(rng, bank_data[:3000], 700, 1000)),
+                3000, [bank_data[2000:3000], bank_data[1000:2500]], readback_stall=80,
+                flags=FLAG_HOST_AFTER_READBACK)
+
+    early = mixed_bytes(rng, 3000)
+    append_case("scoreboard_early_stop", readback_for(split_records(rng, early, 600, 1000)),
+                3333, [mixed_bytes(rng, 2000)], error=sldc.ERROR_EARLY_END, readback_stall=50)
 
     # RESETS AND REGISTERS
     new_dataset_case("resets_small", [text_bytes(rng, 90), random_bytes(rng, 40)])
