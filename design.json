@@ -81,7 +81,8 @@
       "+test=resets",
       "+test=registers",
       "+test=workload",
-      "+test=rebuild"
+      "+test=rebuild",
+      "+test=scoreboard"
     ]
   },
   "spec": "doc/spec.rst",
