@@ -469,7 +469,6 @@ class Decoder:
         self.position = 0
         self.scheme = None
         self.data = bytearray()
-        self.events = []
 
     def _put(self, byte, limit):
         if limit is not None and self.position >= limit:

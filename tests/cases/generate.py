@@ -178,8 +178,7 @@ def readback_for(items, reset_kind=1):
     return as_readback(sldc.encode_dataset(items, reset_kind))
 
 
-def append_case(name, readback, n, items, error=0, rng=None, beat_mode="full",
-                prefix=None, **settings):
+def append_case(name, readback, n, items, error=0, rng=None, beat_mode="full", **settings):
     case = Case(name)
     case.settings(**settings)
     bits, position, decoder = sldc.rebuild([word for word, _ in readback],
@@ -191,8 +190,7 @@ def append_case(name, readback, n, items, error=0, rng=None, beat_mode="full",
     case.words(OP_READBACK, readback)
     case.host(items, rng, beat_mode)
     if not error:
-        history = bytes(decoder.data) if prefix is None else prefix
-        loopback = sldc.encode_dataset(items, prefix=history)
+        loopback = sldc.encode_dataset(items, prefix=bytes(decoder.data))
         check_round_trip(loopback, items, reset_expected=False, prefix_decoder=decoder)
     else:
         encoder = sldc.Encoder()
