@@ -289,11 +289,11 @@ in the four-state simulator. All twelve pass in loopback.
      - 2,000
      - at least 2,000
    * - ``rebuild_cycles_16k`` (workload readback)
-     - 5,332
+     - 5,337
      - about 4,100
 
 The encoder rate is the host port's limit at two bytes a cycle. The rebuild
-of the workload readback takes 5,332 cycles, which is 30% over the
+of the workload readback takes 5,337 cycles, which is 30% over the
 requirement's figure of about 4,100 at four bytes a cycle.
 
 When host data arrives while the rebuild is running, the engine finds fewer
