@@ -27,88 +27,88 @@ First review
      - high
      - Distances above 1,008 are refused. The write lead is at most 12
        bytes, and the pipeline table gives the write cycle.
-     - RUN_O1
+     - ``review``
    * - O2
      - A copy runs across End of Record ("ABCDAB", "CDxy").
      - high
      - Every pair carries the record's last-byte flag, and a match ends at
        its record's last byte.
-     - RUN_O2
+     - ``review``
    * - O3
      - A record's end waits for the next record (one 5-byte record).
      - high
      - The aligner issues the last pair of a record without a lookahead,
        and End of Record rides on that pair.
-     - RUN_O3
+     - ``review``, ``lengths``
    * - O4
      - The copy expander reads ``hist3`` before its own recent output is
        written.
      - high
      - The last 16 decoded bytes are held in registers, which serve every
        near source and the start of an overlap repeat.
-     - ``tests/unit/rebuild``, RUN_O4
+     - ``review``, ``tests/unit/rebuild``
    * - O5
      - One ``hist3`` read port cannot feed four bytes a cycle of short
        copies.
      - medium
      - The expander is rated in copies a cycle, and the specification states
        the measured rebuild time against the planned 4,100 cycles.
-     - RUN_O5
+     - ``rebuild`` (5,337 cycles for 16 KB, see the block specification)
    * - L1
      - The watermark check covered only a candidate's first byte.
      - high
      - Every source byte that a pair compares is checked in the cycle of its
        read. W moves only after a landing write can be read back, and bytes
        from an earlier read below N are unknown until W reaches N.
-     - RUN_L1, ``model/murphi``
+     - ``append``, ``scoreboard``, ``model/murphi``
    * - L2
      - Control symbols at full rate do not fit a two-token packer.
      - high
      - End of Record, its pad and the scheme symbol form one control token.
        Commands are tokens of their own, so a cycle never has two control
        tokens.
-     - RUN_L2
+     - ``lengths``, ``workload``
    * - L3
      - The hash clear cannot take 128 cycles with one write port.
      - medium
      - The clear writes both ports of each bank.
-     - RUN_L3
+     - ``review``
    * - L4
      - A valid readback was flagged as a late end.
      - medium
      - After byte N, End of Record, File Mark and Flush with their pads are
        accepted, with ``rdbk_tlast`` on the last word.
-     - RUN_L4
+     - ``closing``
    * - L5
      - After a rebuild error the next append decodes the old stream's words.
      - medium
      - The readback port drains through ``rdbk_tlast``, the staging FIFO is
        emptied at every start, and ``STATUS.DRAINED`` shows the end.
-     - RUN_L5
+     - ``errors``
    * - B1
      - The centre column could not hold its logic (90% local density).
      - high
      - The rebuild decoder and the packer sit in the south channel, the
        pair channels are about 100 um, and each region is held to 60%.
-     - RUN_B1
+     - First placement, region density in ``runs/trial_placement.rst``
    * - B2
      - The rebuild cannot use a decoder wider than four bytes.
      - medium
      - DEC_BYTES is 4, within 2 to 4.
-     - RUN_B2
+     - Count by unit at the first synthesis, in ``runs/trial_placement.rst``
    * - B3
      - The hash banks lacked the ports for two rebuild inserts a cycle.
      - medium
      - Either port of a bank reads or writes. Encoder requests come first,
        and rebuild inserts take what is left.
-     - RUN_B3
+     - ``rebuild``, ``scoreboard``
    * - B4
      - A straddling candidate booked its read port twice.
      - medium
      - A slot keeps a new distance for at least three pairs, and the next
        pair's read fetches the following word. Bytes not yet read are
        unknown, and the model follows the same rule.
-     - RUN_B4
+     - ``encode``, ``workload``
    * - B5
      - The early SRAM clock was too small for SRAM hold at real slews.
      - low
@@ -134,14 +134,14 @@ Second review
      - A recent byte is known only when its position is at least the
        encoder's first position S. Sources below N come from the SRAM under
        the watermark check.
-     - RUN_R1
+     - ``append``
    * - R2
      - Start leaves packer bits, and an append has no first symbol.
      - high
      - Start discards all packer bits. A dataset begins with a word-aligned
        Reset and its scheme symbol, and an append with a word-aligned
        Scheme 1 symbol.
-     - RUN_R2
+     - ``review``, ``append``
    * - R3
      - Back-to-back records of one or two bytes make two output words a
        cycle.
@@ -149,7 +149,7 @@ Second review
      - A word queue sits in front of the output FIFO, and the aligner takes
        a pair only while the output side has room for all that is in
        flight.
-     - RUN_R3
+     - ``lengths``
    * - R4
      - After a rebuild error the rest of the aborted record enters the next
        dataset.
@@ -157,17 +157,17 @@ Second review
      - Host beats are discarded through the record's ``host_tlast``, the
        output ends with Flush and ``comp_tlast``, and ``DRAINED`` waits for
        all three ports.
-     - RUN_R4
+     - ``errors``
    * - R5
      - Encoder hash traffic can block the rebuild without limit, and a
        stalled encoder can deadlock with W.
      - high
      - A rebuild insert that has waited 16 cycles takes the slot of the
        competing encoder lookup. A stalled encoder makes no hash requests.
-     - RUN_R5, ``model/murphi``
+     - ``scoreboard``, ``append``, ``model/murphi``
    * - R6
      - Encoder output depends on host gaps.
      - high
      - Every rule that links two pairs is defined in pair order, in the RTL
        and in the model.
-     - RUN_R6
+     - ``gaps``

@@ -408,6 +408,95 @@ queue holds at most 27 - 27 + 10 = 10 words, the queue and FIFO together
 at most 512 - 27 = 485 words, and the 16-entry mark FIFO at most 7 marks.
 With long records the queue stays near one word and the credit stays high.
 
+Size
+----
+
+The plan put the logic at about 30,000 cells at DEC_BYTES = 4, and the
+requirements at about 31,000. The first synthesis of the whole RTL at the
+slow corner, with the approved cells and every register kept, gave 39,389
+cells. A second synthesis that keeps the unit borders gives the count by
+unit below (38,889 cells, a little less because nothing is shared across a
+border).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Unit
+     - Plan
+     - Synthesis
+     - Main cause of the difference
+   * - Rebuild decoder
+     - 8,000
+     - 11,305
+     - Symbol and group queues between the unpacker, the expander and the
+       landing and insert ports.
+   * - Output packer
+     - 3,500
+     - 8,630
+     - The 27-word queue and the 16-entry mark FIFO that the output credit
+       needs for three words a cycle.
+   * - Verifiers and parser
+     - 7,500
+     - 7,872
+     - Close to plan.
+   * - Hash and aligner
+     - 3,800
+     - 5,833
+     - Per-bank read-modify-write pipelines with their bypass, and the pair
+       registers that a hold must keep.
+   * - Scoreboard
+     - 2,500
+     - 2,770
+     - Close to plan.
+   * - APB registers and control
+     - 2,000
+     - 2,286
+     - The 104-bit register copies on both sides of the crossing.
+   * - Top and wrappers
+     - 2,500
+     - 193
+     - The wrappers hold almost no logic.
+
+DEC_BYTES hardly moves the count. The rebuild decoder alone synthesizes to
+10,645 cells at DEC_BYTES = 2, 10,798 at 3 and 11,173 at 4, because most of
+its logic is the bit window, the queues and the copy planner, which do not
+scale with the output width. DEC_BYTES therefore stays at 4, which gives the
+fastest rebuild, and the planned size is corrected to about 39,000 cells.
+Nothing was added to reach a size and no function was cut.
+
+Rebuild time
+~~~~~~~~~~~~
+
+The requirements plan about 4,100 cycles for a 16 KB run at four bytes a
+cycle. The decoder's unit test measured, with the landing and insert ports
+always ready:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Readback of 16 KB
+     - Cycles
+     - Limit
+   * - Literals only
+     - 4,880
+     - The 32-bit readback, 4,610 words.
+   * - Two-byte copies, far sources
+     - 10,264
+     - One ``hist3`` read a cycle.
+   * - Two-byte copies, near sources
+     - 8,205
+     - One copy a cycle.
+   * - Greedy-encoded text
+     - 7,647
+     - Reads and one ``hist3`` write a cycle.
+
+The top-level ``rebuild`` run, with the real hash arbiter and landing,
+rebuilds its 16 KB readback in 5,337 cycles. The gap to 4,100 cycles comes
+from the single ``hist3`` read and write port, as the design review
+expected, and stays open.
+
 Memories
 --------
 
