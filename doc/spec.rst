@@ -87,6 +87,11 @@ run the same start sequence while the host port is held:
 Positions count bytes from the reset point. The encoder's first position is
 S, which is 0 for a new dataset and N for an append.
 
+The readback ends with the word that completes the last pad, so the scheme
+symbol after that pad is not part of it. A readback for N = 0 is the Reset,
+its scheme symbol, and a Flush with its pad. The scheme symbol after the
+last pad of a dataset stays in the packer and is dropped at the next start.
+
 Records and commands
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -96,7 +101,8 @@ the record's output with ``comp_tlast`` on the word that completes the pad.
 Flush and File Mark are APB commands. Each enters the stream at the next
 record boundary, as its own token, and also ends with ``comp_tlast``. While
 a command waits at a boundary the host port is held, so a command goes
-ahead of the next record.
+ahead of the next record. A Flush or File Mark with no record before it
+is sent at once, after the Reset and its scheme symbol.
 
 Append and rebuild
 ~~~~~~~~~~~~~~~~~~
@@ -230,7 +236,7 @@ Source bytes
 
 For a slot with distance d at pair j, the sources of positions q, q+1 and
 the lookahead q+2 are q-d, q+1-d and q+2-d. Each source byte is *known* or
-*unknown*.
+*unknown*, and a source at a position below 0 is always unknown.
 
 - For d < 16 the bytes come from the recent-byte buffer, which holds the
   last 16 bytes that the encoder accepted. A source byte is known when its
@@ -286,9 +292,10 @@ Scheme choice
 The parser runs the same way in both schemes. In Scheme 2 every position
 gives a Scheme 2 byte token, and copy pointers are not sent. Over each
 record the parser counts the Scheme 1 bits of the tokens it would send in
-Scheme 1 (C1) and the Scheme 2 bits of the record's bytes (C2), as one
-24-bit signed difference C1 - C2 that saturates at -2^23 and 2^23 - 1, which
-is exact for every record of up to 512 KiB. At the record's end the next scheme is 2 when C2 < C1, 1 when C1 < C2, and
+Scheme 1 (C1) and the Scheme 2 bits of the record's bytes (C2). Only byte
+tokens count. The parser keeps one 24-bit signed difference C1 - C2 that
+saturates at -2^23 and 2^23 - 1, which is exact for every record of up to
+512 KiB. At the record's end the next scheme is 2 when C2 < C1, 1 when C1 < C2, and
 unchanged when they are equal. The End of Record token carries that scheme,
 so its scheme symbol after the pad is the switch. Both counts then restart.
 A scheme never changes inside a record. A new dataset starts in the scheme
