@@ -77,3 +77,15 @@ reason = "toggle request and acknowledge of the APB handshakes"
 scheme = "qualified"
 from = ["*request_hold*"]
 reason = "request data held from the toggle until the acknowledge returns, captured after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst.stage2"]
+to = ["u_control.u_cdc_registers.u_reset_view.u_core_up_sync.stage1"]
+reason = "the released core reset is sampled into pclk by a two-flop synchronizer so that APB accesses see the core in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_cdc_registers.write_response", "u_control.u_cdc_registers.refresh_response"]
+to = ["u_control.u_cdc_registers.snapshot"]
+reason = "core register words captured in clk with the acknowledge toggle and held until the next request, copied into the snapshot after the synchronized acknowledge"
