@@ -11,8 +11,9 @@ reference = $(SYNTH_TOOL) ref --top $(1) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_
 # LAYOUT
 LAYOUT_TOOL := laypnr
 
-# layout SCRIPT LOG
-layout = $(LAYOUT_TOOL) -threads 4 -no_splash -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
+# layout SCRIPT LOG; the stages after stitching run on more threads
+LAYOUT_THREADS ?= 4
+layout = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
 
 # EQUIVALENCE
 EQUIV_TOOL := eqcheck
@@ -22,6 +23,10 @@ equivalence = cd $(1) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1
 
 # SIMULATION
 SIM_TOOL := poppy
+
+# four_state FILES TOP LOG: a four-state run of a netlist with the kit's cell
+# models and no timing, which fails on $$error
+four_state = $(SIM_TOOL) sim -nospecify --top $(2) --seed 1 $(1) > $(3) 2>&1
 
 # PICTURES
 IMAGE_TOOL := openroad
