@@ -20,7 +20,7 @@ export TOP BUILD_DIR SLOW_LIB SRAM_SLOW_LIBS TECH_LEF CELL_LEF SRAM_LEFS RTL_FIL
 include tools/tools.mk
 -include model/murphi/model.mk
 
-.PHONY: all setup synth units floorplan place equiv early checks check-selftest signoff-design ci clean FORCE
+.PHONY: all setup synth units floorplan place equiv early checks check-selftest signoff-design mutants ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place equiv checks
@@ -92,21 +92,31 @@ $(call STAGE_DB,stitch): $(BUILD_DIR)/stitch/inputs.sha
 	$(call image,flow/picture.tcl,$(@D)/picture.log)
 
 # EQUIVALENCE
-# The checker refuses linked paths and inputs in its own folder, so it runs in
-# the real build folder with its inputs one level down.
+# The checker refuses linked paths and inputs in its own folder, so each job
+# runs in the real build folder with its inputs one level down. The synthesis
+# netlist is proved before the placed one, so that a failure names its stage.
 EQUIV_DIR = $(realpath $(BUILD_DIR))/equiv
-equiv: $(BUILD_DIR)/equiv/pass
+EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(strip $(SLOW_LIB) $(SRAM_SLOW_LIBS)))
+equiv: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/stitch/pass
 
-$(eval $(call stamp,equiv,$(RTL_FILES) $(call STAGE_DB,stitch) tools/equiv.yaml))
-$(BUILD_DIR)/equiv/pass: $(BUILD_DIR)/equiv/inputs.sha
-	rm -rf $(@D)/in $@
-	mkdir -p $(@D)/in
-	cp -r $(BUILD_DIR)/synth/stages $(@D)/in/stages
-	$(call reference,$(TOP),$(@D)/in/reference.v,$(RTL_FILES)) > $(@D)/reference.log 2>&1
-	EQUIV_DIR=$(EQUIV_DIR) $(call layout,flow/equiv_netlist.tcl,$(@D)/netlist.log)
-	sed 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIB) $(SRAM_SLOW_LIBS)))|' tools/equiv.yaml > $(@D)/job.yaml
-	$(call equivalence,$(EQUIV_DIR))
-	touch $@
+define prove
+rm -rf $(@D)/in $@
+mkdir -p $(@D)/in
+cp -r $(BUILD_DIR)/synth/stages $(@D)/in/stages
+$(call reference,$(TOP),$(@D)/in/reference.v,$(RTL_FILES)) > $(@D)/reference.log 2>&1
+EQUIV_SOURCE=$(1) EQUIV_NETLIST=$(EQUIV_DIR)/$(2)/in/netlist.v $(call layout,flow/equiv_netlist.tcl,$(@D)/netlist.log)
+sed 's|@LIBS@|$(EQUIV_LIBS)|' tools/equiv.yaml > $(@D)/job.yaml
+$(call equivalence,$(EQUIV_DIR)/$(2))
+touch $@
+endef
+
+$(eval $(call stamp,equiv/synth,$(RTL_FILES) $(BUILD_DIR)/synth/$(TOP).v flow/equiv_netlist.tcl tools/equiv.yaml))
+$(BUILD_DIR)/equiv/synth/pass: $(BUILD_DIR)/equiv/synth/inputs.sha
+	$(call prove,$(BUILD_DIR)/synth/$(TOP).v,synth)
+
+$(eval $(call stamp,equiv/stitch,$(RTL_FILES) $(call STAGE_DB,stitch) flow/equiv_netlist.tcl tools/equiv.yaml))
+$(BUILD_DIR)/equiv/stitch/pass: $(BUILD_DIR)/equiv/stitch/inputs.sha $(BUILD_DIR)/equiv/synth/pass
+	$(call prove,$(call STAGE_DB,stitch),stitch)
 
 # SIGN-OFF, EARLY
 early: $(call STAGE_DB,stitch)
@@ -147,8 +157,26 @@ check-selftest: $(call STAGE_DB,stitch)
 	grep -q '^FAIL: hash0 is MX' $(SELFTEST)/floorplan.log
 	@echo "every check failed on its bad input"
 
+# MUTANTS
+# Needs a bench whose every run passes.
+mutants:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+
 # CONTINUOUS INTEGRATION
-ci: signoff-design place equiv early checks
+# Every step runs even after one fails, and the last line counts them.
+CI_STEPS := signoff-design place equiv early checks
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); \
+			echo "ci: step $$step failed"; \
+		fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)/*

@@ -1,5 +1,9 @@
 source flow/settings.tcl
-set input_db $build/stitch/$top.odb
+if {[file extension $::env(EQUIV_SOURCE)] eq ".odb"} {
+    set input_db $::env(EQUIV_SOURCE)
+} else {
+    set input_netlist $::env(EQUIV_SOURCE)
+}
 source flow/setup.tcl
 
 # Scan outputs are not compared, so they leave the netlist.
@@ -8,4 +12,4 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
-write_verilog $::env(EQUIV_DIR)/in/netlist.v
+write_verilog $::env(EQUIV_NETLIST)
