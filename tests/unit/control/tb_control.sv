@@ -136,6 +136,8 @@ module tb_control;
         .clr_done        (clr_done),
         .al_discard_done (al_discard_done),
         .pk_idle         (pk_idle),
+        .pk_ctl          (token_pipe[7]),
+        .pk_ctl_code     (4'd0),
         .scheme2         (scheme2),
         .bytes_in        (bytes_in),
         .rb_active       (rb_active),
@@ -190,7 +192,7 @@ module tb_control;
     int         file_mark_tokens;
     int         accept_percent = 30;
 
-    assign cmd_ready = cmd_valid & accept_slot;
+    assign cmd_ready = cmd_valid & accept_slot & ~pipe_hold;
 
     always @(posedge enc_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -247,12 +249,15 @@ module tb_control;
     end
 
     // ENCODER PIPELINE AND PACKER MODEL
-    // A taken token reaches the packer eight encoder cycles later and keeps
-    // it busy for a few output cycles.
+    // A taken token reaches the packer eight encoder cycles later, or later
+    // when the watermark holds the pipeline, and keeps it busy for a few
+    // output cycles.
     logic [7:0] token_pipe;
     logic [7:0] flush_pipe;
     logic [3:0] packer_busy;
     logic       closing_flush_out;
+    logic       pipe_hold;
+    int         hold_percent = 0;
 
     always @(posedge enc_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -261,9 +266,21 @@ module tb_control;
         end else if (enc_restart) begin
             token_pipe <= 8'd0;
             flush_pipe <= 8'd0;
+        end else if (pipe_hold) begin
+            token_pipe[7] <= 1'b0;
+            flush_pipe[7] <= 1'b0;
         end else begin
             token_pipe <= {token_pipe[6:0], cmd_valid & cmd_ready};
             flush_pipe <= {flush_pipe[6:0], cmd_valid & cmd_ready & (cmd_code == 4'd0) & ~al_enable};
+        end
+    end
+
+    // The aligner takes no command while the pipeline is held.
+    always @(posedge enc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pipe_hold <= 1'b0;
+        end else begin
+            pipe_hold <= ($urandom_range(99) < hold_percent);
         end
     end
 
@@ -282,7 +299,8 @@ module tb_control;
             end else if (packer_busy != 4'd0) begin
                 packer_busy <= packer_busy - 4'd1;
             end
-            pk_idle <= (packer_busy == 4'd0) & ~token_pipe[7] & ~(|token_pipe[6:0]);
+            // Like the packer's own, this sees nothing still in the encoder.
+            pk_idle <= (packer_busy == 4'd0) & ~token_pipe[7];
             if (flush_pipe[7]) begin
                 closing_flush_out <= 1'b1;
             end
@@ -931,6 +949,7 @@ module tb_control;
         decode_length = 60;
         decode_error = 5'b00100;
         drain_length = 150;
+        hold_percent = 70;
         count_before = flush_tokens;
         start_append(32'd777);
         wait_status(STATUS_DRAINED, 1'b1, 400);
@@ -957,6 +976,7 @@ module tb_control;
         expect_read(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0000_0010);
         apb_write(ADDR_ERROR, 32'h0000_001F);
         decode_error = 5'd0;
+        hold_percent = 0;
         start_dataset(1'b0);
         expect_read(ADDR_STATUS, 32'h0000_0030, 32'd0);
         end_case("error and drain");
