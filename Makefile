@@ -182,3 +182,5 @@ clean:
 	rm -rf $(BUILD_DIR)/*
 
 FORCE:
+
+include flow/backend.mk

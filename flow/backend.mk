@@ -1,0 +1,81 @@
+.PHONY: cts route final picture checks-routed check-selftest-routed signoff signoff-quick
+
+# The stages after stitching are the long ones and run on eight threads.
+BACKEND_STAGES := $(call STAGE_DB,cts) $(call STAGE_DB,route) $(call STAGE_DB,final)
+$(BACKEND_STAGES): private LAYOUT_THREADS := 8
+
+PYTHON_EXE ?= python3
+PLATFORM_LYT := $(PLATFORM)/sg13g2.lyt
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/gds/$(master).gds)
+FINAL := $(BUILD_DIR)/final/$(TOP)
+
+# CLOCK TREE
+cts: $(call STAGE_DB,cts)
+
+$(eval $(call stamp,cts,$(FLOW_COMMON) flow/corners.tcl flow/cts.tcl flow/sram_clock_offset.tcl $(call STAGE_DB,stitch)))
+$(call STAGE_DB,cts): $(BUILD_DIR)/cts/inputs.sha
+	$(call layout,flow/cts.tcl,$(@D)/cts.log)
+
+# ROUTING
+route: $(call STAGE_DB,route)
+
+$(eval $(call stamp,route,$(FLOW_COMMON) flow/corners.tcl flow/route.tcl $(call STAGE_DB,cts)))
+$(call STAGE_DB,route): $(BUILD_DIR)/route/inputs.sha
+	$(call layout,flow/route.tcl,$(@D)/route.log)
+
+# FILL, FINAL VIEWS AND GDS
+final: $(FINAL).gds
+
+$(eval $(call stamp,final,$(FLOW_COMMON) flow/corners.tcl flow/finish.tcl flow/sram_clock_offset.tcl $(call STAGE_DB,route)))
+$(call STAGE_DB,final): $(BUILD_DIR)/final/inputs.sha
+	$(call layout,flow/finish.tcl,$(@D)/finish.log)
+
+$(FINAL).gds: $(call STAGE_DB,final) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(TOP) $(FINAL).def $@ $(PLATFORM_LYT) \
+		$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS) $(SRAM_GDS) > $(@D)/gds.log 2>&1
+
+picture: $(FINAL).png
+
+$(FINAL).png: $(call STAGE_DB,final) flow/layout_picture.tcl
+	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ $(call image,flow/layout_picture.tcl,$(@D)/picture.log)
+
+# OWN CHECKS ON THE ROUTED DESIGN
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/verilog/$(master).v) \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+ROUTED_CHECKS := $(BUILD_DIR)/checks/routed
+checks-routed: $(FINAL).gds
+	mkdir -p $(ROUTED_CHECKS)
+	tclsh flow/checks/excluded_cells.tcl $(BUILD_DIR)/setup/dont_use.txt $(FINAL).v
+	CHECK_DEF=$(FINAL).def $(call layout,flow/checks/hold_buffers.tcl,$(ROUTED_CHECKS)/hold_buffers.log)
+	CHECK_DEF=$(FINAL).def $(call layout,flow/checks/routed_area.tcl,$(ROUTED_CHECKS)/routed_area.log)
+	flow/checks/scan_flush.sh $(FINAL).v $(ROUTED_CHECKS)/scan_flush
+	$(call four_state,flow/checks/reset_known_tb.sv $(FINAL).v $(CELL_MODELS),hebe_hre_reset_tb,$(ROUTED_CHECKS)/reset_known.log)
+	grep -q '^RESET KNOWN PASS' $(ROUTED_CHECKS)/reset_known.log
+
+# Each check on the routed design also runs once on a bad copy of its input.
+ROUTED_SELFTEST := $(BUILD_DIR)/selftest_routed
+check-selftest: check-selftest-routed
+check-selftest-routed: $(FINAL).gds
+	rm -rf $(ROUTED_SELFTEST)
+	mkdir -p $(ROUTED_SELFTEST)
+	sed '0,/\.SCD(\([^)]*\))/s//.SCD(1'"'"'b0)/' $(FINAL).v > $(ROUTED_SELFTEST)/broken_chain.v
+	! flow/checks/scan_flush.sh $(ROUTED_SELFTEST)/broken_chain.v $(ROUTED_SELFTEST)/scan_flush
+	grep -q 'never came out\|bit .* is' $(ROUTED_SELFTEST)/scan_flush/run.log
+	sed 's/\.\([XYQ]\)(host_tready)/.\1(host_tready_cut)/' $(FINAL).v > $(ROUTED_SELFTEST)/cut_output.v
+	! $(call four_state,flow/checks/reset_known_tb.sv $(ROUTED_SELFTEST)/cut_output.v $(CELL_MODELS),hebe_hre_reset_tb,$(ROUTED_SELFTEST)/reset_known.log)
+	grep -q 'RESET KNOWN FAIL' $(ROUTED_SELFTEST)/reset_known.log
+	grep -v ' FILLER_' $(FINAL).def > $(ROUTED_SELFTEST)/unfilled.def
+	! ( CHECK_DEF=$(ROUTED_SELFTEST)/unfilled.def $(call layout,flow/checks/routed_area.tcl,$(ROUTED_SELFTEST)/routed_area.log) )
+	grep -q '^FAIL: rows are not filled' $(ROUTED_SELFTEST)/routed_area.log
+	@echo "every routed check failed on its bad input"
+
+# SIGN-OFF
+# Rebuilds every level from the sources, runs the sign-off command and the own
+# checks. The command's verdict is OPEN while signoff/pending lists misses.
+signoff: $(FINAL).gds checks checks-routed
+	signoff run signoff/$(TOP).toml
+
+signoff-quick: $(FINAL).gds
+	signoff run signoff/$(TOP).toml --only slack,electrical
