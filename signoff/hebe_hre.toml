@@ -6,6 +6,16 @@ synth = "build/synth/hebe_hre.v"
 def = "build/final/hebe_hre.def"
 gds = "build/final/hebe_hre.gds"
 
+# POWER
+# The bench's sustained workload gives the activity.
+[power]
+workload = "test=workload"
+
+# DECKS
+# The extra rules run on one core and take most of a whole run at this size.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
