@@ -141,6 +141,35 @@ The host stream carries records. ``host_tkeep`` must have its ones from
 byte 0 upward, and other patterns give undefined output. ``comp_tkeep`` is
 always 1111, because every record and command ends on a pad.
 
+When the ports are closed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host side, the rebuild decoder and the output side each run on a gated
+clock, so a port is closed whenever the logic behind it is idle. A word
+offered to a closed port waits there and is not lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Signal
+     - Low
+   * - ``host_tready``
+     - In reset, from a core reset or a start until the host port opens
+       (``STATUS.OPEN``), while ``FLUSH`` or ``FILE_MARK`` waits at a record
+       boundary, and after an error once the current record has been
+       dropped.
+   * - ``rdbk_tready``
+     - Whenever no rebuild is running or draining. That covers reset, the
+       time before the first append, the time from a start until the
+       append's rebuild starts one cycle after the host port opens, and the
+       time after the rebuild ends or its drain has taken ``rdbk_tlast``.
+       Readback words offered before the rebuild starts wait at the port.
+   * - ``comp_tvalid``
+     - In reset, and from a core reset until the first word of the next
+       dataset. A start also drops a word that has not been taken, because
+       the output restarts with the new dataset.
+
 Registers
 ---------
 
@@ -243,6 +272,12 @@ current record. When the host is between records at that moment, nothing
 is dropped. While ``FLUSH`` or ``FILE_MARK`` waits at a record boundary,
 ``host_tready`` stays low.
 
+After an error the watermark moves to N as soon as no landing write is in
+flight, so the encoder never waits for the stopped rebuild and the closing
+Flush reaches the output. ``DRAINED`` rises when the word with the closing
+Flush's ``comp_tlast`` has been transferred and the readback port has taken
+``rdbk_tlast``, in either order.
+
 Requests that meet
 ------------------
 
@@ -285,3 +320,8 @@ with the outcome.
      - The open dataset is aborted at once. Host beats that were taken
        before the command are lost, and the output restarts with the new
        dataset's first symbol.
+   * - ``APPEND`` while the readback of an earlier append still runs or
+       drains
+     - The earlier readback is taken and dropped through its
+       ``rdbk_tlast``. The new start waits with ``BUSY`` high until then,
+       and its rebuild reads only the words that follow.
