@@ -193,6 +193,12 @@ and writes the new bucket on port B two cycles later, and an in-flight
 bypass merges every write that a read cannot see yet, so a lookup always
 sees every earlier insert. The clear writes both ports.
 
+The banks are arbitrated while a pair is in cycle 0, and the requests are
+registered as the pair moves on, so the hash SRAM pins are driven from
+registers. A pair requests its banks exactly once. Once issued, a lookup
+runs to its end whatever the hold does, and when the pair is held its
+result waits with it in cycle 1, 2 or 3.
+
 Lane 0 of a pair is position q and lane 1 is q+1. When both lanes have keys
 and they fall in the same bank but in different rows, lane 1 has neither a
 lookup nor an insert. When they fall in the same bucket, lane 1's lookup
@@ -324,7 +330,8 @@ W moves in whole words except at N.
 - After a rebuild error or an abort the scoreboard sets W to N, so a held
   pair moves on and the closing Flush can reach the packer. The output of
   the aborted dataset is not valid and is ended by that Flush.
-- A stalled encoder makes no hash requests.
+- A stalled encoder makes no hash requests, because a pair makes them only
+  in the cycle in which it leaves cycle 0.
 
 Output during an append is checked by decoding it, not against the model,
 because the stall and the rebuild's timing change which candidates are
@@ -357,9 +364,12 @@ Cycle 0 is the cycle in which a pair is accepted at the aligner output.
 
    * - Cycle
      - Work
+   * - 0
+     - Hash and check of both lanes, the lane rule and the bank arbitration.
+       The bank requests are registered as the pair moves on.
    * - 1
-     - Hash and check of both lanes, bank requests and the lane rule. The
-       pair's bytes go to the scoreboard's write merge.
+     - The request registers drive the hash SRAM pins. The pair's bytes go
+       to the scoreboard's write merge.
    * - 2
      - Hash SRAM read.
    * - 3
@@ -379,11 +389,11 @@ The match decision for both lanes of a pair is made in cycle 7, within the
 8 cycles that the requirements allow. An assertion in the parser checks this
 for every pair in every run. It counts from the cycle in which a token
 leaves cycle 0, leaves out the cycles it is held in cycles 0 to 4, and fails
-when the decision comes more than 8 cycles later. The scoreboard writes a pair's bytes into all
-encoder copies by the end of cycle 3. A read in cycle 4 therefore sees every
-byte at least 16 positions back, and no more than 12 newer bytes (those of
-the pairs in cycles 0 to 3 and the lookahead) can have overwritten the
-window ahead of it, which sets the write lead.
+when the decision comes more than 8 cycles later. The scoreboard writes a
+pair's bytes into all encoder copies by the end of cycle 3. A read in cycle
+4 therefore sees every byte at least 16 positions back, and no more than 12
+newer bytes (those of the pairs in cycles 0 to 3 and the lookahead) can
+have overwritten the window ahead of it, which sets the write lead.
 
 The encoder is never stalled by its own resources. Its only stalls are the
 watermark, which holds cycles 0 to 4 and sends bubbles on, and the output

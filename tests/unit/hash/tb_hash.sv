@@ -326,9 +326,8 @@ module tb_hash;
 
     result_t expected_results [$];
 
-    // Cycle 1 as the model sees it, loaded when the pipeline moves.
+    // Pair as the model issues it, when it moves into cycle 1.
     item_t shadow;
-    logic  shadow_valid = 1'b0;
     logic  hold_before = 1'b0;
     int    wait_cycles [0:1] = '{0, 0};
     int    max_wait = 0;
@@ -437,27 +436,23 @@ module tb_hash;
             if (accepted[0] && accepted[1] && taken_banks[0] == taken_banks[1]) fail("two rebuild inserts granted on one bank");
             if (|accepted && clr_busy) fail("rebuild insert granted during a clear");
 
-            // Cycle 1 issues when the pipeline moves.
+            // A pair issues as it moves from cycle 0 into cycle 1.
             if (enc_restart) begin
-                shadow_valid = 1'b0;
                 expected_results.delete();
-            end else if (!hold) begin
-                if (shadow_valid) model_issue(taken_banks, accepted);
-                shadow_valid = p0_valid;
-                if (p0_valid) begin
-                    shadow.optional = 1'b0;
-                    shadow.cmd = p0_cmd;
-                    shadow.code = p0_code;
-                    shadow.two = p0_two;
-                    shadow.b0 = p0_b0;
-                    shadow.b1 = p0_b1;
-                    shadow.b2 = p0_b2;
-                    shadow.la = p0_la;
-                    shadow.last = p0_last;
-                    shadow.pos = p0_pos;
-                    check_pair(shadow);
-                    if (!p0_cmd) issued_writes.push_back(shadow);
-                end
+            end else if (!hold && p0_valid) begin
+                shadow.optional = 1'b0;
+                shadow.cmd = p0_cmd;
+                shadow.code = p0_code;
+                shadow.two = p0_two;
+                shadow.b0 = p0_b0;
+                shadow.b1 = p0_b1;
+                shadow.b2 = p0_b2;
+                shadow.la = p0_la;
+                shadow.last = p0_last;
+                shadow.pos = p0_pos;
+                check_pair(shadow);
+                model_issue(taken_banks, accepted);
+                if (!p0_cmd) issued_writes.push_back(shadow);
             end
             for (int p = 0; p < 2; p++) begin
                 if (accepted[p]) model_insert(p);
