@@ -264,6 +264,11 @@ bytes it cannot see yet are unknown.
 A slot with d < 16 reads no word, so the next pair has no previous word
 from it. Positions are full 32-bit counts, and lane 1's position is q+1.
 
+The history macro of a slot is enabled at every pair for which the slot
+holds a distance or is offered a candidate, before the distance is checked,
+so that its enable does not wait for the checks. A word that the rules
+above do not read is not used.
+
 For every position x of the pair and the lookahead, slot s gives MATCH when
 its source byte is known and equal to B[x], MISMATCH when it is known and
 differs, and UNKNOWN otherwise. An empty slot gives UNKNOWN.
@@ -324,9 +329,10 @@ W moves in whole words except at N.
 - The encoder holds when W < N and the source of a present position (q,
   q+1 with two bytes, q+2 with a lookahead) lies in the slot's current read
   word and in [W, N). A slot with d < 16 never holds. The check compares
-  N - source with N - W, an 11-bit compare. While a pair is held its read
-  is issued again each cycle, and only the read of the cycle in which it
-  moves on is used.
+  N - source with N - W, an 11-bit compare. N - W is taken from the
+  previous cycle. W only rises within a dataset, so an older W can only
+  hold a pair longer. While a pair is held its read is issued again each
+  cycle, and only the read of the cycle in which it moves on is used.
 - After a rebuild error or an abort the scoreboard sets W to N, so a held
   pair moves on and the closing Flush can reach the packer. The output of
   the aborted dataset is not valid and is ended by that Flush.
