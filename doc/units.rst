@@ -219,11 +219,12 @@ Core control and registers
 ``al_discard``, ``cmd_valid``, ``cmd_code``, ``clr_req``, ``rb_start``,
 ``rb_abort``, ``rb_flush`` and the clock-gate enables ``enc_ce``, ``dec_ce``
 and ``out_ce``. It takes ``cmd_ready``, ``clr_done``, ``al_discard_done``,
-``pk_idle``, ``scheme2``, ``bytes_in`` and every ``rb_`` status output.
+``pk_idle``, ``pk_ctl``, ``pk_ctl_code``, ``scheme2``, ``bytes_in`` and every ``rb_`` status output.
 
 The start sequence is: ``clr_req`` and ``rb_flush`` with ``al_enable`` low,
 ``enc_restart`` once, wait for ``clr_done``, then the first command token
 (Reset 1, Reset 2 or Scheme 1) through ``cmd_valid``, ``rb_start`` for an
 append, and ``al_enable`` high. An error sets ``al_discard``, sends a Flush
 token once the host record is discarded, and reports ``DRAINED`` when
-``al_discard_done``, ``pk_idle`` and ``rb_drained`` have all been seen.
+``al_discard_done`` and ``rb_drained`` have been seen, every command token
+has reached the packer, and ``pk_idle`` is high.
