@@ -120,10 +120,10 @@ $(BUILD_DIR)/equiv/stitch/pass: $(BUILD_DIR)/equiv/stitch/inputs.sha $(BUILD_DIR
 
 # SIGN-OFF, EARLY
 early: $(call STAGE_DB,stitch)
-	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/stitch/$(TOP).def
+	signoff run -j 4 signoff/$(TOP).toml --early $(BUILD_DIR)/stitch/$(TOP).def
 
 signoff-design:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run -j 4 signoff/$(TOP).toml --only lock,design,bench
 
 # OWN CHECKS
 checks: $(call STAGE_DB,stitch)
@@ -158,13 +158,13 @@ check-selftest: $(call STAGE_DB,stitch)
 	@echo "every check failed on its bad input"
 
 # MUTANTS
-# Needs a bench whose every run passes.
 mutants:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+	signoff run -j 4 signoff/$(TOP).toml --only lock,design,bench,mutants
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after one fails, and the last line counts them.
-CI_STEPS := signoff-design place equiv early checks
+# Every step runs even after one fails, and the last line counts them. The
+# mutant run holds the lock, design and bench checks as well.
+CI_STEPS := mutants place equiv early checks
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
