@@ -7,7 +7,7 @@ foreach file $sram_lefs {
 read_def $::env(PICTURE_DEF)
 
 # Fill and the supply straps are left out, so that cells and signal wires show.
-save_image -width 900 \
+save_image -width 640 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/TopMetal1 false} \
