@@ -65,6 +65,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement"
 
+# PORTS THAT CARRY NO INFORMATION
+[[allow]]
+what = "constant_output"
+names = ["comp_tkeep"]
+reason = "every record and command ends on a pad, so each compressed word keeps all four bytes"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are word-addressed and the two low address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["host_tkeep[0]"]
+reason = "a host beat keeps its bytes from byte 0 upward, so byte 0 is always valid"
+
+[[allow]]
+what = "unread_input"
+names = ["rdbk_tkeep"]
+reason = "the readback carries whole words and its keep must be 1111, which the engine ignores"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
