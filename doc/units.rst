@@ -39,10 +39,12 @@ Modules
    * - ``hre_host_align``
      - Host AXI side, pairs and lookahead, command tokens, positions.
    * - ``hre_hash`` and its submodules
-     - Cycles 1 to 3: hash, lane rule, six-requester bank arbiter, bypass,
-       insert words, clear sequencer.
+     - Cycles 0 to 3: hash, lane rule and bank arbitration in cycle 0 with
+       registered bank requests, then the bypass, insert words and the clear
+       sequencer.
    * - ``hre_verify`` and its submodules
-     - Cycles 4 to 6: four slots, recent-byte buffer, watermark stall.
+     - Cycles 4 to 6: four slots, recent-byte buffer, watermark stall. It
+       holds the parser and drives the packer's inputs.
    * - ``hre_parser``
      - Cycle 7: greedy parser, scheme choice, token encoding.
    * - ``hre_packer``, ``hre_out_fifo``
@@ -133,11 +135,12 @@ lane has no candidates). While ``hold`` is high no encoder request is made.
 Verifiers
 ---------
 
-Inputs: ``s4_`` bundle, ``start_pos`` (S), ``append``, ``n_pos[31:0]`` (N),
+Inputs: ``s4_`` bundle, ``p0_valid`` (for the latency assertion),
+``start_pos`` (S), ``append``, ``n_pos[31:0]`` (N),
 ``wmark[31:0]`` (W), ``landed`` (W has reached N), ``slot3_enable``, and
 ``histK_b_dout`` for K = 0 to 3. Outputs: ``hold`` (comb), the read ports
-``histK_b_men``, ``histK_b_ren``, ``histK_b_addr[7:0]``, and the cycle-7
-bundle to the parser. The cycle-6 compare gives, for each slot s and each of
+``histK_b_men``, ``histK_b_ren``, ``histK_b_addr[7:0]``, and the parser's
+outputs below. The cycle-6 compare gives, for each slot s and each of
 positions q, q+1, q+2, a two-bit result (MATCH, MISMATCH, UNKNOWN) with the
 slot's distance.
 
