@@ -1,0 +1,232 @@
+Continuous integration from a clean clone
+=========================================
+
+CI runs ``.ci/run`` in a fresh clone of main with an empty home folder. The
+script installs the Debian packages that the flow needs where they are
+missing and calls ``make ci``. That target runs five steps in order, each
+one even after an earlier one failed, and ends with a line such as
+``ci: 4 passed, 1 failed``:
+
+- ``mutants``: sign-off's lock, design, bench and mutant checks
+- ``place``: synthesis, floorplan, scan swap, power grid, global placement
+  and scan stitching
+- ``equiv``: the synthesis netlist and then the stitched netlist proved
+  equal to the RTL
+- ``early``: the early sign-off run on the stitched DEF
+- ``checks``: excluded cells, utilization, hold buffers, and the floorplan
+  and scan targets
+
+Every sign-off run is held to four cores. Until the bench passed, the first
+step ran lock, design and bench alone. The bench first passed all eleven runs
+in a clean clone of ``45b9b56``, so the mutant check joined CI then. The
+runs in this record are from that commit and from ``ae2813b``.
+
+Timing
+------
+
+The last clean-clone run took 8 min 27 s, on a machine that other runs
+shared. The figures below are from its logs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Step
+     - Time
+     - Result
+   * - Lock, design, bench, mutants
+     - 5 min 49 s
+     - Bench 16 of 16 items in 19 s. Mutants fail, 20 of 30 caught
+       (85% needed) and 16 of 20 in control logic (70% needed).
+   * - Flow to stitching
+     - 14 s
+     - 39,533 cells after synthesis, worst slack +0.341 ns after stitching
+   * - Equivalence
+     - 12 s
+     - Both netlists equivalent
+   * - Early sign-off
+     - 31 s
+     - ``SIGNOFF PARTIAL``, see below
+   * - Own checks
+     - 1 min 41 s
+     - All pass. The halo and region loops of the floorplan check take most
+       of it.
+
+Without the core limit the same step took 3 min 51 s. The whole of CI stays
+well inside its 20 minutes.
+
+Mutants
+-------
+
+The ten survivors of the general draw and four of the control draw are the
+next work for the bench. Those of the general draw are:
+
+- ``hre_scoreboard.v:360``, bit 8 of ``queue_data[0]`` stuck at 1
+- ``hre_bit_unpack.v:82``, ``copy_bits[19]`` stuck at 1 in ``copy_fits``
+- ``hre_copy_expand.v:144``, ``last_read_valid`` stuck at 0
+- ``hre_verify_slot.v:129``, ``load_high_hit`` of slot 1 stuck at 0
+- ``hre_cdc_registers.v:69``, ``refresh_send`` stuck at 1
+- ``hre_hash_clear.v:11``, ``clr_busy`` never reset
+- ``hre_clock_gate.v:9``, the decoder gate's test enable stuck at 1
+- ``hre_reset_sync.v:12``, ``u_apb_rst.stage1`` never reset
+- ``hre_cdc_reset_view.v:37``, ``core_running`` stuck at 1
+- ``hre_scoreboard.v:239``, ``~push_word`` stuck at 0 in ``push_last``
+
+In the control draw the survivors are ``cand_diff != 0`` stuck at 1 in slot
+0's ``cand_limit``, ``starved0`` inverted in the hash arbiter, and
+``stage_done`` and ``give1_first`` inverted in the rebuild output. An
+earlier draw on the RTL of ``45b9b56`` caught 21 of 30 and 15 of 20.
+
+Failures of the flow on bad inputs
+----------------------------------
+
+The flow must stop on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro and an unconnected supply. Each fault was put once
+into a copy of the sources in the build folder, and ``make place`` was run
+on it. Every copy failed at the step below, with the tool's line kept in the
+tools notes (Log excerpts, Layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Fault
+     - Bad input
+     - Failed step and cause
+   * - Unconstrained endpoint
+     - The output delays of ``comp_*`` removed
+     - Stitching, 34 unconstrained endpoints
+   * - Constraint that matches nothing
+     - A false path from a port that does not exist
+     - Floorplan, port not found and an empty exception
+   * - Illegal macro
+     - The gap between the macro pairs set to -20 um
+     - Floorplan, ``hash2`` overlaps ``hash1``
+   * - Unconnected supply
+     - The ``VDDARRAY!`` connection of the SRAMs left out
+     - Power grid, ``VDDARRAY!`` of every SRAM unconnected
+
+Equivalence
+-----------
+
+On the third trial placement the proof of the placed netlist never ended,
+with or without the resets in the job, and the checker suspected the
+registers ``rb_out_cnt`` and ``rb_out_data`` of the rebuild output. Their
+data come from the head of a register queue of five entries whose read
+pointer has three bits. The reference leaves a read past the fifth entry as
+unknown, and the job asked that the netlist agree with every value of that
+unknown. That holds only because the pointer wraps at the fifth entry, a
+fact about reachable states that the search did not establish within its
+budget.
+
+The job now lets that unknown take any value. It is the only unknown in the
+reference, and the RTL never reads it. Both netlists were then proved
+within seconds, so the design is proved whole and not unit by unit. A
+wrong gate put into a copy of the stitched netlist was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 20 15
+
+   * - Netlist
+     - Job
+     - Verdict
+     - Time
+   * - Trial 3, stitched
+     - No reset
+     - No answer
+     - 5 min
+   * - Trial 3, stitched
+     - Both resets, 8 cycles
+     - No answer
+     - 900 s budget
+   * - First full run, synthesis
+     - Unknown must match every value
+     - No answer, stopped
+     - 300 s
+   * - First full run, synthesis
+     - Unknown takes any value
+     - Equivalent
+     - 7 s
+   * - First full run, stitched
+     - Unknown takes any value
+     - Equivalent
+     - 7 s
+   * - First full run, stitched, one NAND2 made a NOR2
+     - Unknown takes any value
+     - Not equivalent
+     - 132 s
+   * - CI clone, both netlists
+     - Unknown takes any value
+     - Equivalent
+     - 5 s each
+
+The budget is 600 s, so that a design the search cannot close still ends
+inside CI's time. With the two clocks the job turns the control rule off,
+so glitches and crossings are left to the crossings check.
+
+Early sign-off on the placement
+-------------------------------
+
+The early run on the stitched DEF of the last CI run gave:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   placement    an early run judges only taps, and this kit needs none
+    PASS  constrained  19 of 19 items passed, 30 s
+            note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+    PASS  exceptions   3 of 3 items passed, 30 s
+    PASS  sdc          21 of 21 items passed, 30 s
+    figures: timed_endpoints=31906 exceptions=16 excepted_endpoints=3318 max_delays_ns=32
+    SIGNOFF PARTIAL hebe_hre (not signed off): 4 passed; not applicable: placement
+
+The first full run's placement gave the same verdict, with 30,626 timed
+endpoints. ``SIGNOFF PARTIAL`` is the best verdict an early run can give.
+
+Crossings
+---------
+
+The crossings check needs the final DEF that the configuration names, which
+no run had made yet. It was run once with a copy of the configuration that
+named the stitched DEF instead. It found 209 crossings without an entry:
+
+::
+
+    fail unlisted/func: 209 crossings with no [[crossing]] entry:
+        u_control.u_cdc_registers.refresh_response[9] (clk) to u_control.u_cdc_registers.snapshot[9] (pclk),
+        u_control.u_cdc_registers.write_response[9] (clk) to u_control.u_cdc_registers.snapshot[9] (pclk),
+        u_core_rst.stage2 (clk) to u_control.u_cdc_registers.u_reset_view.u_core_up_sync.stage1 (pclk)
+
+The existing entries for the toggles and the held request data were all
+verified. Two entries were added. The core reset view samples the released
+core reset with a two-flop synchronizer, and the 208 response bits are held
+from the acknowledge toggle until the next request and copied into the
+snapshot after the synchronized acknowledge, which is a qualified crossing.
+The check then passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Entry
+     - Crossings
+   * - reset, ``rst_n`` and ``presetn``
+     - 4
+   * - synchroniser, request and acknowledge toggles
+     - 4
+   * - qualified, held request data
+     - 36
+   * - synchroniser, core reset view
+     - 1
+   * - qualified, held response words
+     - 208
+
+The shift mode only shifts the chains and was not searched, and the
+``other`` entry for the reset bypass in shift mode is taken on its reason.
+
+Not run
+-------
+
+- Coverage, which joins CI at RTL freeze.
+- The crossings check in CI, until the flow writes the final DEF.
