@@ -19,7 +19,9 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+# Sign-off times the slow corner with 1.12 times the nominal wire capacitance
+# that the flow extracts, so slew and load limits keep a margin above that.
+repair_design -cap_margin 15 -slew_margin 15
 repair_timing -setup -setup_margin 0.03
 repair_timing -hold -hold_margin 0.1
 detailed_placement
