@@ -245,8 +245,10 @@ and have no effect.
 
 The APB side sees a core reset up to 3 pclk cycles after ``rst_n`` changes.
 An access that starts within 3 pclk cycles after ``rst_n`` rises can still
-end with ``apb_pslverr``, and an access right after ``presetn`` rises waits
-up to 3 pclk cycles for the first copy of the core registers. A write that
+end with ``apb_pslverr``. A read that ends without ``apb_pslverr`` after a
+core reset shows the core as it is after that reset, never a copy taken
+before it. An access right after ``presetn`` rises waits up to 3 pclk
+cycles for the first copy of the core registers. A write that
 ``presetn`` cuts is either taken once or dropped, never taken twice.
 ``IRQ_STATUS`` and ``ERROR`` survive ``presetn`` and clear with ``rst_n``,
 and ``apb_irq`` is low while ``IRQ_ENABLE`` is clear.

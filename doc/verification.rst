@@ -133,7 +133,10 @@ Runs
        must finish bit-exactly), both resets together, register accesses
        during a core reset, an access in the first pclk cycle after each
        reset, and each reset in each of the first 12 pclk cycles of a
-       ``COMMAND`` write. Both resets start at their minimum lengths.
+       ``COMMAND`` write. Both resets start at their minimum lengths. After
+       a long core reset during a dataset, every read of ``STATUS`` from
+       the release on must end with ``apb_pslverr`` or show no open
+       dataset.
    * - ``registers``
      - ``ID``, unlisted addresses, reserved bits, ``APPEND_N``, the
        start-done and rebuild-done interrupts with and without their
