@@ -1,10 +1,14 @@
 Runs
 ====
 
-Each row is one run of the flow at 115 MHz. Timing is at the slow corner
-(1.08 V, 125 C) with 5% derates, ideal clocks and parasitics estimated from
-the placement. Hold, overflow and DRC are blank until the clock tree and
-routing stages exist. Area is the standard-cell area of the placed design.
+Each row is one run of the flow at 115 MHz. Up to stitching, timing is at
+the slow corner (1.08 V, 125 C) with 5% derates, ideal clocks and parasitics
+estimated from the placement, and hold, overflow and DRC are blank. For
+routed runs, WNS and TNS are sign-off's setup figures at the slow corner on
+extracted parasitics, hold is the worst hold slack over both modes and all
+corners, overflow is that of global routing and DRC counts sign-off's
+markers. Area is the standard-cell area of the placed or routed design,
+without fill.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +60,51 @@ routing stages exist. Area is the standard-cell area of the placed design.
      -
      - not kept
      - below
+   * - tree trials
+     - clock tree
+     - +1.009
+     - 0
+     - +0.100
+     -
+     -
+     - 787,344
+     - ``clock_tree.rst``
+   * - routed 0
+     - GDS
+     - not kept
+     -
+     -
+     -
+     -
+     - not kept
+     - ``first_signoff.rst``
+   * - routed 1
+     - sign-off
+     - +1.319
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 784,742
+     - ``first_signoff.rst``
+   * - routed 2
+     - sign-off
+     - +1.710
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 802,450
+     - ``first_signoff.rst``
+   * - routed 3
+     - sign-off
+     - +1.646
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 802,467
+     - ``first_signoff.rst``
 
 The first full run took every unit of the RTL (39,389 cells after
 synthesis, 713,836 um2 of scan-netlist cells, 55.8% utilization, core
@@ -65,6 +114,13 @@ from the cycle-4 pair register through the verifiers' ``hold`` to the hash
 banks' memory enables (-0.83 ns) and to the hash banks' read valid
 (-0.61 ns), then to the parser's match start (-0.38 ns) and the core
 control's command code (-0.18 ns). Every region stayed at or under 60%.
+
+The tree trials ran on the RTL of the first full run and stopped after the
+clock tree and its repair, with timing on placement estimates at both
+corners. The routed runs each start from a fresh clone of the committed
+state, and routed 1 is the first whole sign-off run. Routed 3 is the run of
+record, whose figures stand in ``signoff.csv``, with its verdict OPEN on the
+two misses in ``signoff/pending``.
 
 The trials ran on the RTL as it stood before the scoreboard was written, with
 a throwaway scoreboard that only registers its inputs in its place. Their
