@@ -100,3 +100,12 @@ flow lets ``scan_en`` switch, which the functional SDC holds at 0, so that
 the shift paths between neighbouring flops are repaired too. On the
 committed RTL, repair at the tree stage added 1,139 hold buffers and repair
 on the global routes 130 more, 1.23% of cell area against the limit of 8%.
+
+Clock slew
+----------
+
+Neither SDC limits the slew on clock paths (no ``set_max_transition
+-clock_path``), so the project has no own check of it. The tree builder aims
+at 83.6 ps at the register clock pins at the slow corner, and sign-off's
+clock check, which holds them to 150 ps at the typical corner, read 65.8 ps
+at worst in the run of record.
