@@ -4,7 +4,8 @@ set tree_built 1
 source flow/corners.tcl
 
 # FILL
-# Plain fill cells only: the decap cells break rule M1.b next to some cells.
+# Only plain fill cells are placed, because the decap cells break rule M1.b
+# next to some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
