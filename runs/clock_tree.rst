@@ -92,6 +92,16 @@ FIFO DIN) and +0.151 ns at the fast corner (a hash bank DIN), and the hash
 banks' memory enables, which missed by 0.83 ns after stitching with ideal
 clocks, meet setup with +1.41 ns.
 
+Clock gates
+-----------
+
+The three clock gates (``u_enc_cg``, ``u_dec_cg`` and ``u_out_cg``) sit on
+the register tree, and the builder balances the gated branches with the free
+ones. Each gate is reached about 1.4 ns before the last register, which the
+builder reports as skew, and the registers of clk lie within 0.27 ns of each
+other with derates. Sign-off's clock gating checks passed in every mode and
+corner.
+
 Hold repair
 -----------
 
