@@ -99,8 +99,8 @@ The three clock gates (``u_enc_cg``, ``u_dec_cg`` and ``u_out_cg``) sit on
 the register tree, and the builder balances the gated branches with the free
 ones. Each gate is reached about 1.4 ns before the last register, which the
 builder reports as skew, and the registers of clk lie within 0.27 ns of each
-other with derates. Sign-off's clock gating checks passed in every mode and
-corner.
+other with derates. The gates' enables are timed as setup and hold ends, which
+passed in every mode and corner of the run of record.
 
 Hold repair
 -----------
