@@ -515,6 +515,14 @@ always ready:
      - 7,647
      - Reads and one ``hist3`` write a cycle.
 
+A far copy uses each ``hist3`` word twice. The word read in one cycle gives
+the first bytes of the next cycle's group, and that cycle's read fetches the
+word after it, so a copy from a far source moves four bytes a cycle after its
+first read, whatever the alignment of source and destination. A 16 KB
+readback of 64-byte copies from far sources at random alignments must
+rebuild in at most 5,200 cycles at the top level. It takes 4,724, and about
+7,200 with one fresh word a read.
+
 The top-level ``rebuild`` run, with the real hash arbiter and landing,
 rebuilds its 16 KB readback in 5,337 cycles. The gap to 4,100 cycles comes
 from the single ``hist3`` read and write port, as the design review

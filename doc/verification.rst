@@ -149,8 +149,10 @@ Runs
        activity for power.
    * - ``rebuild``
      - Appends that rebuild 16 KB readbacks of literals only, of two-byte
-       copies only, and of workload data. The last prints ``FIGURE
-       rebuild_cycles_16k`` from ``REBUILD_CYCLES``.
+       copies only, of workload data and of 64-byte copies from far
+       sources. The workload readback prints ``FIGURE rebuild_cycles_16k``
+       from ``REBUILD_CYCLES``, and the far copies must rebuild within the
+       specification's 5,200 cycles.
    * - ``scoreboard``
      - The top-level cases of the scoreboard models: the boundary word at
        N = 2,050, dropped landing words at N = 3,001, distances 16 and

@@ -460,6 +460,23 @@ def main():
     append_case("rebuild_workload", readback_for(rebuild_items), 16384,
                 [workload[16384:16384 + 2000]])
 
+    # The cases below draw from their own seed, so the ones above stay as they are.
+    extra = random.Random(20240917)
+
+    far_copies = sldc.BitWriter()
+    far_copies.put(*sldc.control_bits(sldc.RESET1))
+    far_copies.put(*sldc.control_bits(sldc.SCHEME1))
+    for byte in random_bytes(extra, 1024):
+        far_copies.put(*sldc.literal_token(byte))
+    position = 1024
+    while position < 16384:
+        distance = 17 + extra.randrange(900)
+        far_copies.put(*sldc.copy_token(64, (position - distance) % 1024))
+        position += 64
+    far_copies.put(*sldc.control_bits(sldc.END_OF_RECORD))
+    far_copies.pad_and_mark()
+    append_case("rebuild_far", stream_words(far_copies), position, [text_bytes(extra, 64)])
+
 
 if __name__ == "__main__":
     main()
