@@ -118,8 +118,9 @@ Runs
    * - ``append``
      - Appends at N = 0, 701, 1,027 and 5,003, the watermark stall, an
        append after the rebuild has ended, the stale-history case at
-       N = 2,000, and an append to a dataset that ends with a File Mark,
-       with commands in the new data.
+       N = 2,000, an append to a dataset that ends with a File Mark,
+       with commands in the new data, and an append whose host data
+       differs from the landed window only in lane 1 of each source word.
    * - ``errors``
      - Each of the five rebuild errors in the middle of host traffic, the
        drain, and a good append after each.

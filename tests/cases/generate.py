@@ -477,6 +477,22 @@ def main():
     far_copies.pad_and_mark()
     append_case("rebuild_far", stream_words(far_copies), position, [text_bytes(extra, 64)])
 
+    # Each word of the rebuilt window holds one byte in lane 0 and zeros, with
+    # no lane-0 value twice. The host repeats short runs of it from lane 3 on,
+    # with 01 in place of every lane-1 zero, so a copy may cover that byte only
+    # if landing changed it.
+    landed = bytearray(2000)
+    for word in range(500):
+        landed[4 * word] = 2 + (word * 37) % 254
+    lane_host = bytearray()
+    for index in range(40):
+        source = 1003 + 24 * index
+        for offset in range(12):
+            position = source + offset
+            lane_host.append(1 if position % 4 == 1 else landed[position])
+    append_case("append_landed_lanes", readback_for([bytes(landed)]), 2000,
+                [bytes(lane_host)], flags=FLAG_HOST_AFTER_REBUILD)
+
 
 if __name__ == "__main__":
     main()
