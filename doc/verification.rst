@@ -323,3 +323,67 @@ Not covered
 - A ``FLUSH`` or ``FILE_MARK`` written in the middle of a record is not
   sent. The testbench writes commands between records, so that the model
   knows where they enter.
+
+Mutant survivors
+----------------
+
+Sign-off's mutant check draws 30 mutants over the whole RTL and 20 more in
+control logic. The cases ``append_landed_lanes``, ``rebuild_far`` and the
+reads after a long core reset were added for survivors of that draw. The
+survivors below remain, and we found no input sequence that shows them at
+the ports or in an assertion, except the one for slot 2, which we have not
+reached yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Mutant
+     - Reason
+   * - ``hre_scoreboard.v:239``, ``~push_word`` stuck at 0 in
+       ``push_last``
+     - Unreachable. The copy expander never gives a group that crosses a
+       word, so the landing never holds a full last word in ``cur_full``
+       and ``push_last`` never fires.
+   * - ``hre_bit_unpack.v:82``, bit 4 of the fourth copy length stuck at 1
+       in ``copy_fits``
+     - A short copy after three literals then waits for 16 more bits in the
+       window. The group ends after the literals and the copy goes out
+       alone in the next cycle, so only the timing changes, by a cycle that
+       the readback rate or the expander absorbs.
+   * - ``hre_verify_slot.v:119``, bit 6 of slot 2's ``load_base`` stuck
+       at 0
+     - The kept distance's watermark edge moves by 64 bytes, so a later
+       pair of that slot may read a source in [W, N) without a hold. It
+       shows only when that word still holds bytes of an earlier dataset
+       equal to the host's, during the rebuild. No case reaches it yet.
+   * - ``hre_cdc_registers.v:69``, ``refresh_send`` stuck at 1
+     - Refreshes go on during a write. One sent with or after the write is
+       served after it, and one sent before it is marked stale, so every
+       read after the write still shows it. Only the time at which
+       ``apb_irq`` follows an event changes, within the allowed lag.
+   * - ``hre_hash_clear.v:11``, ``clr_busy`` not reset
+     - A flag left set by a core reset during a clear only writes zeros to
+       hash rows while the encoder clock is stopped, and the next start's
+       clear writes them again before any lookup or insert.
+   * - ``hre_clock_gate.v:9``, the output gate's test enable stuck at 1
+     - The output clock then also runs while no dataset is open and the
+       packer is idle, a state in which every output register holds.
+   * - ``hre_reset_sync.v:12``, ``u_apb_rst.stage1`` not reset
+     - The APB side leaves reset one pclk cycle earlier. The interface
+       bounds that delay only from above, and the second flop guards
+       against metastability, which a simulation does not show.
+
+The control draw keeps four survivors: ``cand_diff != 0`` stuck at 1 in
+slot 0's ``cand_limit``, ``starved0`` inverted in the hash arbiter, and
+``stage_done`` and ``give1_first`` inverted in the rebuild output. A case
+with a candidate exactly 4,096 positions back did not catch the first,
+because a distance of 0 gives no match and only delays the next load.
+
+The mutant check simulates Yosys's reading of the RTL. In that reading the
+scoreboard writes only byte 0 of each landing word into ``hist0`` to
+``hist2``, while the RTL in Verilator writes all four. Every output still
+decodes, but no append copies from the rebuilt history there unless the
+window's bytes 1 to 3 are zero, which ``append_landed_lanes`` uses. The
+cause has not been found, and it matters for the netlist, which follows
+synthesis's reading.

@@ -477,10 +477,10 @@ def main():
     far_copies.pad_and_mark()
     append_case("rebuild_far", stream_words(far_copies), position, [text_bytes(extra, 64)])
 
-    # Each word of the rebuilt window holds one byte in lane 0 and zeros, with
-    # no lane-0 value twice. The host repeats short runs of it from lane 3 on,
-    # with 01 in place of every lane-1 zero, so a copy may cover that byte only
-    # if landing changed it.
+    # Each word of the rebuilt window holds one byte in lane 0 and zeros, and
+    # no lane-0 value comes twice within 254 words. The host repeats short
+    # runs of it from lane 3 on, with 01 in place of every lane-1 zero, so a
+    # copy may cover that byte only if landing changed it.
     landed = bytearray(2000)
     for word in range(500):
         landed[4 * word] = 2 + (word * 37) % 254
