@@ -381,9 +381,11 @@ with a candidate exactly 4,096 positions back did not catch the first,
 because a distance of 0 gives no match and only delays the next load.
 
 The mutant check simulates Yosys's reading of the RTL. In that reading the
-scoreboard writes only byte 0 of each landing word into ``hist0`` to
-``hist2``, while the RTL in Verilator writes all four. Every output still
-decodes, but no append copies from the rebuilt history there unless the
-window's bytes 1 to 3 are zero, which ``append_landed_lanes`` uses. The
-cause has not been found, and it matters for the netlist, which follows
-synthesis's reading.
+scoreboard of commit ``f32bcfd`` wrote only byte 0 of each landing word into
+``hist0`` to ``hist2``, while the RTL in Verilator wrote all four. The cause
+was a loop that chose the destination lane with a variable index, which one
+front end read as lane 0. Each lane now picks its source byte with a
+constant index (commit ``b43987a``), and the scoreboard unit test passes on
+both readings. The whole bench was also run on Yosys's reading of the full
+RTL (read_slang, written back as Verilog), and all twelve runs pass with
+the same counts of copies from the rebuilt history as the RTL.
