@@ -9,6 +9,11 @@ source flow/corners.tcl
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
+
+# METAL FILL
+# The routed metal alone stays under the kit's minimum densities on Metal1 to
+# TopMetal2, so the empty tracks get the kit's floating fill shapes.
+density_fill -rules $platform/fill.json
 check_wiring
 
 # SAVE
