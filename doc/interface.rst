@@ -248,7 +248,11 @@ An access that starts within 3 pclk cycles after ``rst_n`` rises can still
 end with ``apb_pslverr``. A read that ends without ``apb_pslverr`` after a
 core reset shows the core as it is after that reset, never a copy taken
 before it. An access right after ``presetn`` rises waits up to 3 pclk
-cycles for the first copy of the core registers. A write that
+cycles for the first copy of the core registers. The APB side leaves reset
+at the second rising edge of ``pclk`` at which ``presetn`` is high, and its
+answer is registered, so ``apb_pready`` is low at the first three of these
+edges. An access that starts in the first cycle after ``presetn`` rises
+therefore completes no earlier than the fourth. A write that
 ``presetn`` cuts is either taken once or dropped, never taken twice.
 ``IRQ_STATUS`` and ``ERROR`` survive ``presetn`` and clear with ``rst_n``,
 and ``apb_irq`` is low while ``IRQ_ENABLE`` is clear.

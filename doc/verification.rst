@@ -84,7 +84,8 @@ Each case is one dataset, read from a file in ``tests/cases`` with
 - While ``rst_n`` is low, and from a core reset until the next start
   command, ``host_tready`` and ``rdbk_tready`` must be low and
   ``comp_tvalid`` must be low. While ``presetn`` is low no APB access may
-  complete.
+  complete, and ``apb_pready`` must be low at the first three rising edges
+  of ``pclk`` after ``presetn`` rises.
 - After each new dataset, ``BYTES_IN`` must equal the host bytes sent and
   ``STATUS`` must show the dataset open in the scheme that the model ends
   in.
@@ -133,11 +134,12 @@ Runs
        output backpressure, the APB reset during a dataset (which the core
        must finish bit-exactly), both resets together, register accesses
        during a core reset, an access in the first pclk cycle after each
-       reset, and each reset in each of the first 12 pclk cycles of a
-       ``COMMAND`` write. Both resets start at their minimum lengths. After
-       a long core reset during a dataset, every read of ``STATUS`` from
-       the release on must end with ``apb_pslverr`` or show no open
-       dataset.
+       reset, which after the APB reset may complete no earlier than the
+       fourth rising edge, and each reset in each of the first 12 pclk
+       cycles of a ``COMMAND`` write. Both resets start at their minimum
+       lengths. After a long core reset during a dataset, every read of
+       ``STATUS`` from the release on must end with ``apb_pslverr`` or show
+       no open dataset.
    * - ``registers``
      - ``ID``, unlisted addresses, reserved bits, ``APPEND_N``, the
        start-done and rebuild-done interrupts with and without their
@@ -328,8 +330,9 @@ Mutant survivors
 ----------------
 
 Sign-off's mutant check draws 30 mutants over the whole RTL and 20 more in
-control logic. The cases ``append_landed_lanes``, ``rebuild_far`` and the
-reads after a long core reset were added for survivors of that draw. The
+control logic. The cases ``append_landed_lanes``, ``rebuild_far``, the
+reads after a long core reset and the check of ``apb_pready`` after the APB
+reset were added for survivors of that draw. The
 survivors below remain, and we found no input sequence that shows them at
 the ports or in an assertion, except the one for slot 2, which we have not
 reached yet.
@@ -369,10 +372,6 @@ reached yet.
    * - ``hre_clock_gate.v:9``, the output gate's test enable stuck at 1
      - The output clock then also runs while no dataset is open and the
        packer is idle, a state in which every output register holds.
-   * - ``hre_reset_sync.v:12``, ``u_apb_rst.stage1`` not reset
-     - The APB side leaves reset one pclk cycle earlier. The interface
-       bounds that delay only from above, and the second flop guards
-       against metastability, which a simulation does not show.
 
 The control draw keeps four survivors: ``cand_diff != 0`` stuck at 1 in
 slot 0's ``cand_limit``, ``starved0`` inverted in the hash arbiter, and
