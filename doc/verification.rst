@@ -105,7 +105,9 @@ Runs
    * - ``encode``
      - Text, random and zero-run data in both schemes, a dataset that starts
        with Reset 2, Flush and File Mark commands between records and at the
-       start, random host beat sizes, output stalls. Bit-exact.
+       start, random host beat sizes, output stalls, and a key whose bucket
+       entry lies exactly 4,096 positions back, followed by a copy that slot
+       0 alone can start. Bit-exact.
    * - ``lengths``
      - Records of every length from 1 to 9 back to back at full rate, 300
        one-byte and 300 two-byte records at full rate (two output words a
@@ -373,11 +375,12 @@ reached yet.
      - The output clock then also runs while no dataset is open and the
        packer is idle, a state in which every output register holds.
 
-The control draw keeps four survivors: ``cand_diff != 0`` stuck at 1 in
-slot 0's ``cand_limit``, ``starved0`` inverted in the hash arbiter, and
-``stage_done`` and ``give1_first`` inverted in the rebuild output. A case
-with a candidate exactly 4,096 positions back did not catch the first,
-because a distance of 0 gives no match and only delays the next load.
+In the control draw, ``encode_wrapped_key`` catches ``cand_diff != 0``
+stuck at 1 in slot 0's ``cand_limit``. The distance of 0 gives no match,
+but it holds slot 0 for three pairs, so the copy that the model starts in
+slot 0 at the next pair becomes a literal. The survivors left there are
+``starved0`` inverted in the hash arbiter, ``stage_done`` and
+``give1_first`` inverted in the rebuild output, and ``enc_ce`` not reset.
 
 The mutant check simulates Yosys's reading of the RTL. In that reading the
 scoreboard of commit ``f32bcfd`` wrote only byte 0 of each landing word into

@@ -245,6 +245,50 @@ def injected_readback(items, code=None, copy=None):
     return as_readback(encoder.output())
 
 
+def key_bucket(first, second):
+    return sldc.hash_bank(first, second), sldc.hash_row(first, second)
+
+
+def extend_unique(rng, data, count, used, avoid):
+    """Append bytes whose keys are new and miss the buckets in avoid."""
+    while count > 0:
+        byte = rng.randrange(256)
+        if data:
+            key = (data[-1], byte)
+            if key in used or key_bucket(*key) in avoid:
+                continue
+            used.add(key)
+        data.append(byte)
+        count -= 1
+
+
+def wrapped_key_record(rng, x):
+    """Position x repeats the key of x - 4,096, then copies from a distance D."""
+    first = x - 4096
+    while True:
+        data = bytearray()
+        used = set()
+        extend_unique(rng, data, first + 2, used, set())
+        wrapped = key_bucket(data[first], data[first + 1])
+        extend_unique(rng, data, x - first - 2, used, {wrapped})
+        if (data[-1], data[first]) in used or key_bucket(data[-1], data[first]) == wrapped:
+            continue
+        data += data[first:first + 2]
+        for distance in range(16, 1009, 4):
+            source = x + 2 - distance
+            s0, s1, s2 = data[source:source + 3]
+            later = [key_bucket(data[k], data[k + 1]) for k in range(source + 1, x + 1)]
+            later.append(key_bucket(data[x + 1], s0))
+            if key_bucket(s0, s1) in later or (data[x + 1], s0) in used:
+                continue
+            if key_bucket(s0, s1)[0] != key_bucket(s1, s2)[0] or key_bucket(s0, s1) == key_bucket(s1, s2):
+                continue
+            data += data[source:source + 24]
+            used.update(zip(data[x:], data[x + 1:]))
+            extend_unique(rng, data, 200, used, {wrapped})
+            return bytes(data)
+
+
 def closing_readback(rng, offset, closer):
     """A short dataset whose End of Record ends at bit offset (1 to 32) of a word."""
     while True:
@@ -492,6 +536,12 @@ def main():
             lane_host.append(1 if position % 4 == 1 else landed[position])
     append_case("append_landed_lanes", readback_for([bytes(landed)]), 2000,
                 [bytes(lane_host)], flags=FLAG_HOST_AFTER_REBUILD)
+
+    # A key stored exactly 4,096 positions back gives the distance 0, which
+    # is refused. Slot 0 must then be free to load the copy at x + 2. The
+    # lookup of x + 3 shares a bank with x + 2 and is dropped, so no other
+    # slot can start the copy at x + 2.
+    new_dataset_case("encode_wrapped_key", [wrapped_key_record(random.Random(7), 5296)])
 
 
 if __name__ == "__main__":
