@@ -334,10 +334,10 @@ Mutant survivors
 Sign-off's mutant check draws 30 mutants over the whole RTL and 20 more in
 control logic. The cases ``append_landed_lanes``, ``rebuild_far``, the
 reads after a long core reset and the check of ``apb_pready`` after the APB
-reset were added for survivors of that draw. The
-survivors below remain, and we found no input sequence that shows them at
-the ports or in an assertion, except the one for slot 2, which we have not
-reached yet.
+reset were added for survivors of that draw. The survivors below remain.
+We found no input sequence that shows the first five at the ports or in an
+assertion. The one in slot 2 can be shown, but only by a case that we have
+not been able to build.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ reached yet.
 
    * - Mutant
      - Reason
-   * - ``hre_scoreboard.v:239``, ``~push_word`` stuck at 0 in
+   * - ``hre_scoreboard.v:240``, ``~push_word`` stuck at 0 in
        ``push_last``
      - Unreachable. The copy expander never gives a group that crosses a
        word, so the landing never holds a full last word in ``cur_full``
@@ -353,15 +353,25 @@ reached yet.
    * - ``hre_bit_unpack.v:82``, bit 4 of the fourth copy length stuck at 1
        in ``copy_fits``
      - A short copy after three literals then waits for 16 more bits in the
-       window. The group ends after the literals and the copy goes out
-       alone in the next cycle, so only the timing changes, by a cycle that
-       the readback rate or the expander absorbs.
+       window, and goes out alone in the next cycle. That happens only with
+       40 to 55 bits in the window, when the unpacker is waiting on the
+       readback, and the expander spends the same cycles on the literals and
+       the copy in one group or in two. On 16 KB readbacks of three
+       literals and a copy of 2 to 7 bytes repeated, near and far, and on
+       30 readbacks that mix literal runs and short copies, the mutant
+       changed ``REBUILD_CYCLES`` by at most one cycle. No rate that the
+       design meets with margin can show that.
    * - ``hre_verify_slot.v:119``, bit 6 of slot 2's ``load_base`` stuck
        at 0
-     - The kept distance's watermark edge moves by 64 bytes, so a later
-       pair of that slot may read a source in [W, N) without a hold. It
-       shows only when that word still holds bytes of an earlier dataset
-       equal to the host's, during the rebuild. No case reaches it yet.
+     - The kept distance's watermark edge moves 64 bytes too low, so a
+       pair whose source lies in the last 64 bytes below N can read a word
+       in [W, N) without a hold. A stale word equal to the host's bytes then
+       gives a copy that decodes wrongly. But lane 0's candidate at the next
+       pair gives slot 0 the same distance, and slot 0's correct hold holds
+       the whole pair. Appends that copy from 70 to 126 bytes below N, with
+       stale bytes of an earlier dataset in the last 64, decode correctly
+       under the mutant. A case needs slot 0 to hold another distance
+       meanwhile, which takes a hash collision built for each lane 0 key.
    * - ``hre_cdc_registers.v:69``, ``refresh_send`` stuck at 1
      - Refreshes go on during a write. One sent with or after the write is
        served after it, and one sent before it is marked stale, so every
