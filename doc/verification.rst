@@ -335,9 +335,9 @@ Sign-off's mutant check draws 30 mutants over the whole RTL and 20 more in
 control logic. The cases ``append_landed_lanes``, ``rebuild_far``, the
 reads after a long core reset and the check of ``apb_pready`` after the APB
 reset were added for survivors of that draw. The survivors below remain.
-We found no input sequence that shows the first five at the ports or in an
-assertion. The one in slot 2 can be shown, but only by a case that we have
-not been able to build.
+We found no input sequence that shows them at the ports or in an
+assertion, except the one in slot 2, which only a case that we have not
+been able to build can show.
 
 .. list-table::
    :header-rows: 1
