@@ -286,7 +286,10 @@ Results
 -------
 
 All twelve runs pass on the RTL in Verilator, in about 1.5 s together, and
-in the four-state simulator. All twelve pass in loopback.
+in the four-state simulator. In loopback all twelve passed at commit
+``5ec38ae``. Since the cases added for the mutant survivors, the ``encode``,
+``append`` and ``rebuild`` runs end at the watchdog in loopback, which has
+not been looked into. The runs on the RTL are not affected.
 
 .. list-table::
    :header-rows: 1
