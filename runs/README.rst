@@ -105,6 +105,24 @@ without fill.
      - 0
      - 802,467
      - ``first_signoff.rst``
+   * - routed 4
+     - sign-off
+     - +0.165
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 813,524
+     - ``first_signoff.rst``
+   * - routed 5
+     - sign-off
+     - +0.165
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 813,524
+     - ``first_signoff.rst``
 
 The first full run took every unit of the RTL (39,389 cells after
 synthesis, 713,836 um2 of scan-netlist cells, 55.8% utilization, core
@@ -118,9 +136,10 @@ control's command code (-0.18 ns). Every region stayed at or under 60%.
 The tree trials ran on the RTL of the first full run and stopped after the
 clock tree and its repair, with timing on placement estimates at both
 corners. The routed runs each start from a fresh clone of the committed
-state, and routed 1 is the first whole sign-off run. Routed 3 is the run of
-record, whose figures stand in ``signoff.csv``, with its verdict OPEN on the
-two misses in ``signoff/pending``.
+state, and routed 1 is the first whole sign-off run. Routed 4 and 5 carry
+the metal fill. Routed 5 is the run of record, whose figures stand in
+``signoff.csv``, with its verdict OPEN on the one miss in
+``signoff/pending``.
 
 The trials ran on the RTL as it stood before the scoreboard was written, with
 a throwaway scoreboard that only registers its inputs in its place. Their

@@ -61,7 +61,7 @@ compares the final netlist with the RTL, and the equiv check proved the same
 netlist equal to the synthesized one, register by register, so the 135
 registers, all in the host aligner, differ between the RTL and synthesis, not
 in the layout. The mutant score belongs to the testbench. Both stand in
-``signoff/pending``. The record was written by run 3.
+``signoff/pending``. The record was written by run 5.
 
 Run 2, a load over its limit
 ----------------------------
@@ -83,13 +83,12 @@ of every load and slew limit in hand. A run of only the electrical and slack
 checks on the repaired layout then passed both, with setup at +1.646 ns and
 hold at +0.090 ns.
 
-Run 3, the run of record
-------------------------
+Run 3, the last run without metal fill
+-------------------------------------
 
-The last run took the committed state with the margin above (39,523 cells
-after synthesis, 6,931 registers) and wrote ``runs/signoff.csv``. Its
-verdict is OPEN: 27 checks passed, and the two that failed stand in
-``signoff/pending``.
+This run took the committed state with the margin above (39,523 cells after
+synthesis, 6,931 registers). Its verdict was OPEN: 27 checks passed, and the
+two that failed stood in ``signoff/pending``.
 
 ::
 
@@ -165,11 +164,149 @@ each mode and corner.
 The register tree grew with the registers, so the SRAM clock is now 0.1 to
 0.2 ns further ahead than in the clock tree record.
 
+Run 4, metal fill
+-----------------
+
+The kit's density deck, run by hand on run 3's GDS, found every metal under
+its minimum density:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Layer
+     - Minimum (%)
+     - Without fill (%)
+     - With fill (%)
+     - Passes
+   * - Metal1
+     - 35
+     - 31.2
+     - 33.4
+     - no
+   * - Metal2
+     - 35
+     - 22.7
+     - 24.3
+     - no
+   * - Metal3
+     - 35
+     - 26.6
+     - 29.5
+     - no
+   * - Metal4
+     - 35
+     - 23.8
+     - 32.8
+     - no
+   * - Metal5
+     - 35
+     - 12.6
+     - 36.9
+     - yes
+   * - TopMetal1
+     - 25
+     - 6.7
+     - 35.5
+     - yes
+   * - TopMetal2
+     - 25
+     - 7.2
+     - 35.8
+     - yes
+
+The finishing stage now adds the kit's fill shapes after the fill cells.
+Metal1 to Metal4 stay under 35% because the SRAM views in the kit hold empty
+bit-cell placeholders, so about 1.07 mm2 of the 2.5 mm2 die reads as nearly
+empty on those layers. With the macros' real bit cells merged in, the same
+check needs repeating. Routing, DRC and LVS stayed clean with the fill.
+
+The fill costs setup time. On the same routed layout the flow's own
+extraction read +0.668 ns without fill and +0.340 ns with it, and sign-off
+read +0.165 ns on RTL whose hash clear path had become the longest:
+
+::
+
+    setup/func/slow_1p08V_125C  0.16512 ns (at least 0), u_hash.u_clear.clr_busy$_DFFE_PP0P_/Q to u_hash.u_bank3.use_prior$_DFF_PP0_/D
+    hold/func/fast_1p32V_m40C   0.089417 ns (at least 0), scan_in[1] to u_packer.queue[2][4][16]$_DFFE_PP_/SCD
+
+The RTL had by then also closed the aligner's difference, and the rtl check
+failed only because its pending row had nothing left under it, so the row was
+taken off.
+
+Run 5, the run of record
+------------------------
+
+The last run took the committed state with the metal fill and wrote
+``runs/signoff.csv``. Its layout is the same as run 4's, so its timing is
+too. 28 checks passed, and only the mutant score, which stands in
+``signoff/pending``, stayed open:
+
+::
+
+    OPEN  mutants      1 of 2 items passed, 299 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    PASS  rtl          6 of 6 items passed, 425 s
+    SIGNOFF OPEN hebe_hre (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - Setup WNS, func (ns)
+     - +0.165
+     - +2.389
+     - +3.017
+   * - Hold WNS, func (ns)
+     - +0.319
+     - +0.182
+     - +0.089
+   * - Setup WNS, shift (ns)
+     - +6.569
+     - +7.145
+     - +7.459
+   * - Hold WNS, shift (ns)
+     - +0.319
+     - +0.181
+     - +0.089
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - TNS, every mode and corner
+     - 0
+   * - Clock latency, skew, worst clock slew at typical
+     - 1.812 ns, 0.193 ns, 53.9 ps
+   * - Router violations, DRC markers, LVS
+     - 0, 0, clean
+   * - Static IR drop
+     - 0.12% on VDD and on VSS (1.43 mV), limit 3%
+   * - Power (workload, typical)
+     - 70.7 mW, of it 9.8 mW in the clock tree and 26.7 mW in the SRAMs
+   * - Cell area, routed utilization
+     - 813,524 um2, 62.3% of the core less the SRAMs
+   * - Hold buffers
+     - 2,635 cells, 2.43% of cell area
+   * - SRAM clock offset after extraction (slow, fast)
+     - 0.98 to 1.19 ns, 0.29 to 0.47 ns
+
+The own checks passed on the same layout: no excluded cell, 2.43% of hold
+buffers, filled rows, the scan flush through all eight chains, and no
+unknown control output after reset.
+
 What was not checked
 --------------------
 
-The kit's extra DRC rules and the density rules were not run
-(``extra_rules = false``, since they run on one core and take most of a whole
-run at this size). The IR drop is fed over every TopMetal2 pin of the block,
+The kit's extra DRC rules are left out of whole runs (``extra_rules =
+false``), since they run on one core and take most of a run at this size. A
+run of the drc check alone with them on run 3's GDS passed with no marker in
+1,114 s. Sign-off does not judge density, which was checked by hand as above. The IR drop is fed over every TopMetal2 pin of the block,
 as the block is fed at the top, so it says nothing of the drop above it. The
 SRAMs are black boxes to DRC and LVS.
