@@ -157,13 +157,13 @@ check-selftest: $(call STAGE_DB,stitch)
 	grep -q '^FAIL: hash0 is MX' $(SELFTEST)/floorplan.log
 	@echo "every check failed on its bad input"
 
-# MUTANTS
+# MUTANTS AND COVERAGE
 mutants:
-	signoff run -j 4 signoff/$(TOP).toml --only lock,design,bench,mutants
+	signoff run -j 4 signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, and the last line counts them. The
-# mutant run holds the lock, design and bench checks as well.
+# mutant run holds the lock, design, bench and coverage checks as well.
 CI_STEPS := mutants place equiv early checks
 ci:
 	@passed=0; failed=0; \
