@@ -184,3 +184,4 @@ clean:
 FORCE:
 
 include flow/backend.mk
+include flow/handoff.mk
