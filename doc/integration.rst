@@ -7,6 +7,9 @@ notes are for the chip team that places it beside the formatter.
 Views
 -----
 
+``make handoff`` writes the views from the routed database to
+``build/handoff/`` and reads each one back once.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -16,14 +19,26 @@ Views
    * - GDS
      - The routed block, merged with the kit's cell and SRAM layouts.
    * - LEF
-     - Abstract with pins on Metal2 to Metal4 at the block edges and power
-       pins on TopMetal2.
+     - Abstract with signal pins on Metal2 and Metal3 at the block edges and
+       power pins on the TopMetal2 straps and ring, with the TopMetal1
+       straps and ring listed as well. Every layer from Metal1 to TopMetal2 is
+       obstructed over the whole outline, so nothing routes across the
+       block.
    * - Liberty
-     - Timing model for each corner, written in a session of its own per
-       corner.
-   * - Netlist, SPEF, SDC
-     - The routed netlist, its parasitics per corner, and the constraints of
-       each mode.
+     - Timing model for slow_1p08V_125C, typ_1p20V_25C and
+       fast_1p32V_m40C, each written in a session of its own from the
+       functional constraints without input drivers. The fast model uses
+       the SRAMs' -55 C view, the nearest that the kit has.
+   * - Netlist
+     - The routed netlist without fill cells.
+   * - SPEF
+     - Parasitics for each of the three corners. The slow and fast files
+       state their capacitance unit as 1.12 pF and 0.88 pF, because the
+       kit's extraction rules are nominal only.
+   * - SDC
+     - The constraints of the functional and scan shift modes. They source
+       the sign-off command's helper for the port budgets, which a top
+       without it must replace with its own delays.
 
 Clocks and resets
 -----------------
