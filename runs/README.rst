@@ -123,6 +123,15 @@ without fill.
      - 0
      - 813,524
      - ``first_signoff.rst``
+   * - routed 6
+     - sign-off
+     - +0.165
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 813,524
+     - ``first_signoff.rst``
 
 The first full run took every unit of the RTL (39,389 cells after
 synthesis, 713,836 um2 of scan-netlist cells, 55.8% utilization, core
@@ -139,7 +148,8 @@ corners. The routed runs each start from a fresh clone of the committed
 state, and routed 1 is the first whole sign-off run. Routed 4 and 5 carry
 the metal fill. Routed 5 is the run of record, whose figures stand in
 ``signoff.csv``, with its verdict OPEN on the one miss in
-``signoff/pending``.
+``signoff/pending``. Routed 6 repeated the whole run on a clean clone of
+``fe0ee29`` and met the record.
 
 The trials ran on the RTL as it stood before the scoreboard was written, with
 a throwaway scoreboard that only registers its inputs in its place. Their

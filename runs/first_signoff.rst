@@ -310,3 +310,20 @@ run of the drc check alone with them on run 3's GDS passed with no marker in
 1,114 s. Sign-off does not judge density, which was checked by hand as above. The IR drop is fed over every TopMetal2 pin of the block,
 as the block is fed at the top, so it says nothing of the drop above it. The
 SRAMs are black boxes to DRC and LVS.
+
+Run 6, confirmation
+-------------------
+
+A clean clone of ``fe0ee29`` was taken through ``make final`` and the whole
+sign-off run again, after the hand-off views and the coverage step of CI
+were added. The RTL and layout scripts were those of run 5, and every
+figure met the record:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN hebe_hre (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The mutant score stays at 24 of 30, with the survivors and their reasons in
+the verification notes. CI on a clean clone of the same commit ended with
+``ci: 5 passed, 0 failed``.
