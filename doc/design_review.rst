@@ -1,10 +1,11 @@
 Hebe-HRE design review
 ======================
 
-The plan was reviewed before design work by reviewers who had no part in
-it and who had only the requirements and the plan. They worked concrete
-cases through it and reported faults they could show. A second set of cases
-was found later by reading the plan against the requirements. The table
+The plan was reviewed before design work, from the requirements and the
+plan alone, by working concrete cases through it and keeping only faults
+that a case could show. A second set of cases was found later by reading
+the plan against the requirements. Each case of the second set was turned
+into a directed test and run on the design. The table
 keeps each finding, the fix in this design, and the test or run that covers
 it. Test names are the testbench runs of ``doc/verification.rst`` and the
 unit tests under ``tests/unit``.
