@@ -614,6 +614,10 @@ corner, so every DOUT is captured in the channel at the macro pins with no
 logic in front. SRAM inputs need up to about 1.04 ns of hold at the slow
 corner, and delay cells are excluded, so the SRAM clock pins hang on an
 early branch of the tree, about 1.0 ns ahead of the register leaves.
+After routing the SRAM clock pins arrive 0.98 to 1.19 ns ahead of the
+registers at the slow corner and 0.29 to 0.47 ns at the fast corner. The
+setup into the SRAMs, negative in their Liberty, absorbs this, and the read
+paths gain the same time.
 
 Floorplan
 ---------
@@ -631,8 +635,24 @@ packer beside the output FIFO. Each region is held to 60% at the floorplan.
 Host pins are on the north edge above the centre column, readback and
 compressed pins on the south edge between the FIFOs with ``clk`` and
 ``rst_n``, APB pins with ``pclk`` and ``presetn`` on the west edge at a
-channel, and the scan pins on the east edge. Signals route on Metal1 to
-Metal5, and TopMetal1 and TopMetal2 carry power.
+channel, and the scan pins on the east edge. Signals route on Metal2 to
+Metal5, because Metal1 carries the cell pins and rails, and TopMetal1 and
+TopMetal2 carry power.
+
+Sizes
+~~~~~
+
+The scan netlist holds 729,779 um2 of standard cells. At 56% they need
+1,303,180 um2, and the ten SRAMs take 1,071,433 um2, so the core needs about
+2,374,600 um2. At 1.4:1 that gives a core of 1,823.5 by 1,304.1 um
+(2,378,052 um2), and the floorplan measures 55.85%. A 256x32 macro is
+702.83 by 136.97 um and a 512x32 macro 685.49 by 219.77 um, so each macro
+column is about 703 um wide, and the centre column keeps about 407 um after
+10 um halos. Two pairs of 137 um macros with a 100 um channel between each
+pair's pin edges and a 20 um gap between pairs take 788 um of height, and
+the FIFOs 220 um, which leaves the south channel about 296 um. With these
+sizes the centre column came to 60.0% and the south channel to 58.7% at the
+floorplan, and the pair channels to about 44%.
 
 Verification
 ------------
