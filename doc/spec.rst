@@ -649,8 +649,8 @@ The scan netlist holds 729,779 um2 of standard cells. At 56% they need
 702.83 by 136.97 um and a 512x32 macro 685.49 by 219.77 um, so each macro
 column is about 703 um wide, and the centre column keeps about 407 um after
 10 um halos. Two pairs of 137 um macros with a 100 um channel between each
-pair's pin edges and a 20 um gap between pairs take 788 um of height, and
-the FIFOs 220 um, which leaves the south channel about 296 um. With these
+pair's pin edges and a 20 um gap between pairs take 768 um of height, and
+the FIFOs 220 um, which leaves the south channel about 316 um. With these
 sizes the centre column came to 60.0% and the south channel to 58.7% at the
 floorplan, and the pair channels to about 44%.
 
