@@ -7,7 +7,7 @@ missing and calls ``make ci``. That target runs five steps in order, each
 one even after an earlier one failed, and ends with a line such as
 ``ci: 4 passed, 1 failed``:
 
-- ``mutants``: sign-off's lock, design, bench and mutant checks
+- ``mutants``: sign-off's lock, design, bench, coverage and mutant checks
 - ``place``: synthesis, floorplan, scan swap, power grid, global placement
   and scan stitching
 - ``equiv``: the synthesis netlist and then the stitched netlist proved
@@ -18,8 +18,11 @@ one even after an earlier one failed, and ends with a line such as
 
 Every sign-off run is held to four cores. Until the bench passed, the first
 step ran lock, design and bench alone. The bench first passed all eleven runs
-in a clean clone of ``45b9b56``, so the mutant check joined CI then. The
-runs in this record are from that commit and from ``ae2813b``.
+in a clean clone of ``45b9b56``, so the mutant check joined CI then, and the
+coverage check joined at RTL freeze. The runs in this record are from that
+commit and from ``ae2813b``. The last one, on a clean clone of ``fe0ee29``
+with the coverage check and the mutant score listed in ``signoff/pending``,
+ended ``ci: 5 passed, 0 failed``.
 
 Timing
 ------
