@@ -204,13 +204,25 @@ and they fall in the same bank but in different rows, lane 1 has neither a
 lookup nor an insert. When they fall in the same bucket, lane 1's lookup
 sees lane 0's insert, and one write carries both.
 
-A rebuild insert uses a bank in a cycle that no encoder request needs.
-One that has waited 16 cycles takes the bank, and the competing encoder
-lane loses both its lookup and its insert (both lanes, when they share a
-bucket). When both rebuild ports want one bank, the one that has waited
-longer wins, and port 0 wins a tie. The arbiter sees the watermark hold one
-cycle late, so in the first cycle after a hold a rebuild insert can take a
-bank that the encoder needs. This happens only during an append.
+The rebuild decoder keeps one insert for each bank, the oldest key of that
+bank that is not yet in the table. A bank takes its rebuild insert in a
+cycle that no encoder request needs. An insert that has waited 16 cycles
+takes the bank, and the competing encoder lane loses both its lookup and
+its insert (both lanes, when they share a bucket). The arbiter sees the
+watermark hold one cycle late, so in the first cycle after a hold a rebuild
+insert can take a bank that the encoder needs. This happens only during an
+append.
+
+The two oldest keys of each bank count their waits, each in the cycles in
+which it is one of the two and not granted, up to 16 and not while the
+hash clear runs. When the oldest is granted, the second becomes the bank's
+insert in the same cycle with the wait it has counted, and the next key
+starts from zero. Under an encoder that wants a bank in every cycle, that
+bank therefore takes two rebuild inserts every 17 cycles, as the two ports
+of release 1.0 did. Keys of one bank are inserted in position order, so the
+order of inserts into a bucket is the order of the model. A lookup sees
+every insert that has been granted, through the bypass, and a key that is
+still waiting is not yet in the table.
 
 Candidates and slots
 ~~~~~~~~~~~~~~~~~~~~
@@ -348,16 +360,132 @@ Rebuild decoder
 
 The decoder produces up to DEC_BYTES = 4 bytes a cycle. Its bit unpacker
 takes the readback words from the staging FIFO and decodes symbols from a
-bit window, and its copy expander writes the output into ``hist3``. Sources
-within the last 16 decoded bytes come from a register of those bytes, which
-also serves the start of an overlap repeat. Farther sources come from one
-``hist3`` read a cycle. The decoder also offers two hash inserts a cycle for
-each position x in [N-1,024, N-1), whose key is B[x] and B[x+1], and hands
-every byte of the final window to the scoreboard for landing.
+bit window, and its copy expander writes the output into ``hist3`` in whole
+words. The words also go to the scoreboard for landing, and the final
+window's hash keys go to the hash banks.
 
-The rebuild ends when position N is reached and the closing symbols up to
-``rdbk_tlast`` have been checked. ``STATUS.REBUILT`` then rises, and
-``REBUILD_CYCLES`` holds the cycles from the start of the rebuild to its end.
+Unpacker
+~~~~~~~~
+
+The unpacker issues one entry a cycle: up to four literals (or Scheme 2
+bytes), then at most one copy, or a control symbol alone. An entry passes a
+check stage, where the position rules are applied, and enters a symbol
+queue of four entries. The unpacker issues only while the queue, less the
+entries that the planner takes in the same cycle, holds two or fewer, since
+the check stage holds one more. A copy is near when its distance is 18 or
+less. A near copy carries its distance and a far one its source address,
+in one field.
+
+Planner
+~~~~~~~
+
+The planner sees the two oldest queue entries, E0 and E1, and plans a group
+of up to four bytes a cycle, taking in order:
+
+- E0's remaining literals, which always fit, since an entry has at most four,
+- E0's copy, as many bytes as fit and are available,
+- when E0 ends in the group, E1's literals and then E1's copy in the same way.
+
+It pops zero, one or two entries. When E1 does not end, its progress
+becomes E0's. A near copy has four bytes available in every cycle. A far
+copy has four when the word holding its next source byte was read in the
+cycle before (the word is reused), else 4 - (source mod 4) from the word
+read in its own cycle. One ``hist3`` read is issued a cycle at most:
+
+- for a reused word, the word of the copy's next source byte after the
+  group, when the copy spills into it or goes on in the next cycle,
+- otherwise the word of the copy's source.
+
+E1's far copy joins the group only when E0 issued no read, so a group may
+take far bytes from two copies when the first of them needs no new word.
+When a cycle issues no read and the next cycle's E0 (E0 if it goes on, else
+E1) holds a far copy that has not started, with at most three literals
+before it, that copy's first word is read at once. Its first group then
+reuses the word and has four bytes available.
+
+A group is planned only while the word queue plus the groups in flight hold
+fewer than five entries, because each group completes at most one word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - t
+     - Plan the group, and register the ``hist3`` read address.
+   * - t+1
+     - ``hist3`` read.
+   * - t+2
+     - Capture of the read word.
+   * - t+3
+     - Byte select from the literals, the recent bytes, the group's own bytes
+       and the words read in t-1 and t. Assembly, the ``hist3`` write of a
+       completed word at the end of the cycle, and the push into the word
+       queue.
+
+Near reach and safe read distance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word is written to ``hist3`` only when it is complete, or at position N.
+A group planned in cycle t' completes its word at the edge that ends t'+3.
+A read issued in cycle t is sampled at the edge that ends t+1, and a word
+written at that same edge is not used. A word read in the group's own cycle
+is therefore current only when a group planned in t-3 or earlier completed
+it, and a reused or early word only when a group planned in t-4 or earlier
+did. Before the byte that a group produces lie, not yet written, the
+group's own earlier bytes (3), the groups of the cycles in between (8 or 12)
+and the incomplete word before them (3). A read in the group's own cycle is
+therefore safe from distance 15, and a reused or early word from distance
+19.
+
+Every source at distance 18 or less comes from a register of the last 18
+decoded bytes, or from the group itself for an overlap repeat. Far copies
+(distance 19 or more) are always read from ``hist3``. The cycle model
+``model/rebuild_cycles.py`` checks every far byte's read against its word's
+write, and reports unsafe reads when the reach is cut to 16.
+
+Assembly and landing
+~~~~~~~~~~~~~~~~~~~~
+
+An assembly register holds the bytes of the incomplete word (0 to 3). A
+group's bytes join them, and when a word completes it is written to
+``hist3`` with all four byte masks and pushed into a word queue of five
+entries. A group completes at most one word. Once every byte below N has
+been decoded and nothing is in flight, the incomplete word at N is written
+with the mask of its bytes and pushed. It does not wait for the closing
+symbols, so the last bytes land early.
+
+The oldest word of the queue is offered to the scoreboard's landing input
+at lane 0 (position 4w, count 4, or N - 4w for the word at N), straight
+from the queue. The scoreboard's rule that a landing write is one word
+therefore holds for every word.
+
+Final-window keys
+~~~~~~~~~~~~~~~~~
+
+Byte y of a word gives the key of position y-1 for max(1, N-1,023) <= y <=
+N-1, with key B[y-1], B[y]. Each word carries a mask of its keys that are
+not yet inserted. The two oldest words of the queue form a window of eight
+keys, whose first key takes B[y-1] from the last byte of the word before.
+For each bank the decoder holds one insert for the hash unit. When that
+register is empty, or granted in this cycle, the bank's oldest pending key
+in the window moves into it. The bank's next pending key counts its wait in
+the window. A word leaves the queue once the landing has taken it and none
+of its keys is pending, so a bank that lags holds the planner through the
+queue's credit.
+
+End of the rebuild
+~~~~~~~~~~~~~~~~~~
+
+The rebuild ends when the closing symbols up to ``rdbk_tlast`` have been
+checked, the symbol queue, the stages and the assembly register are empty,
+and the word queue and the four bank inserts are empty. ``STATUS.REBUILT``
+then rises, and ``REBUILD_CYCLES`` holds the cycles from the start of the
+rebuild to its end. An error, an abort, a flush or a Start clears the
+decoder, its queues and its bank inserts in the same cycle. A word
+completed in that cycle is still written to ``hist3``. This is harmless
+because the next rebuild writes every word again before it reads it.
 
 Pipeline
 --------
@@ -418,18 +546,27 @@ that order. A control token is one of:
 - End of Record, Flush or File Mark with the pad and the scheme symbol.
 
 The packer writes whole words into the output staging FIFO through a word
-queue of 27 entries, and the AXI side sends them with ``comp_tkeep`` all
+queue of 21 entries, and the AXI side sends them with ``comp_tkeep`` all
 ones. A record end can give three words in one cycle, and long runs of one-
 and two-byte records give two words a cycle, while the FIFO takes one.
 
 The output credit is derived as follows. When ``credit_ok`` is computed,
 nine more pairs can still arrive (seven inside the encoder and two that the
-aligner can take before it sees the credit fall), each with at most three
-words and one ``comp_tlast`` mark. The queue passes at least ten words to
-the FIFO while they arrive. ``credit_ok`` is therefore high only while the
-queue holds at most 27 - 27 + 10 = 10 words, the queue and FIFO together
-at most 512 - 27 = 485 words, and the 16-entry mark FIFO at most 7 marks.
-With long records the queue stays near one word and the credit stays high.
+aligner can take before it sees the credit fall), each with at most one
+``comp_tlast`` mark. ``credit_ok`` is high only while the queue holds at
+most 10 words, the queue and FIFO together at most 512 - 3 x 9 = 485
+words, and the 16-entry mark FIFO at most 7 marks. With long records the queue
+stays near one word and the credit stays high.
+
+The queue depth follows from what a pair can bring. The parser's second
+byte token is always a literal of 8 or 9 bits, so a pair holds at most 32
+bits of byte tokens and gives three words only at a pad that follows a fill
+of 20 bits or more. A pad leaves a fill of 13, and raising it to 20 takes a
+pair of one word or none. Nine pairs therefore give at most 19 words, and
+with the queue at 10 words and one word a cycle passed to the FIFO it
+peaks at 10 - 1 + 19 - 9 = 19 entries. The packer asserts in every run that
+the second byte token is at most 9 bits and that the queue stays within
+its depth.
 
 Size
 ----
@@ -445,43 +582,57 @@ gives 39,213 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 15 40
+   :widths: 24 10 12 12 42
 
    * - Unit
      - Plan
      - Synthesis
+     - Release 1.1
      - Main cause of the difference
    * - Rebuild decoder
      - 8,000
      - 11,305
-     - Symbol and group queues between the unpacker, the expander and the
-       landing and insert ports.
+     - 13,504
+     - Symbol queue, planner over two entries, word queue with its key
+       window, the recent-byte register and the landing and insert logic.
    * - Output packer
      - 3,500
      - 8,630
-     - The 27-word queue and the 16-entry mark FIFO that the output credit
-       needs for three words a cycle.
+     - 7,519
+     - The word queue (27 entries, 21 in release 1.1) and the 16-entry mark
+       FIFO that the output credit needs for three words a cycle.
    * - Verifiers and parser
      - 7,500
      - 7,872
+     - 7,666
      - Close to plan.
    * - Hash and aligner
      - 3,800
      - 5,833
+     - 6,290
      - Per-bank read-modify-write pipelines with their bypass, and the pair
        registers that a hold must keep.
    * - Scoreboard
      - 2,500
      - 2,770
+     - 2,496
      - Close to plan.
    * - APB registers and control
      - 2,000
      - 2,286
+     - 2,301
      - The 104-bit register copies on both sides of the crossing.
    * - Top and wrappers
      - 2,500
      - 193
+     - 156
      - The wrappers hold almost no logic.
+
+The rebuild rate change of release 1.1 brings the whole RTL to 40,010
+cells, 6,603 of them registers. Its added area is paid by the packer's
+shorter word queue (see Output packer), and the scan netlist measures
+719,834 um2 at the floorplan, 55.09% against the 56% of the requirements
+(``runs/rebuild_area.rst`` and ``runs/rebuild_rate.rst``).
 
 DEC_BYTES hardly moves the count. The rebuild decoder alone synthesizes to
 10,645 cells at DEC_BYTES = 2, 10,798 at 3 and 11,173 at 4, because most of
@@ -494,105 +645,89 @@ Rebuild time
 ~~~~~~~~~~~~
 
 The requirements plan about 4,100 cycles for a 16 KB run at four bytes a
-cycle. The decoder's unit test measured, with the landing and insert ports
-always ready:
+cycle, which we read as at most 4,300 cycles for the bench's 16 KB workload
+readback, start, end and insert drain included. The floor is 4,096 cycles,
+one whole ``hist3`` word a cycle. The top-level ``rebuild`` run measures,
+with the real hash arbiter and landing:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 40 15 15 30
 
    * - Readback of 16 KB
-     - Cycles
+     - Release 1.0
+     - Release 1.1
      - Limit
    * - Literals only
-     - 4,880
+     - 4,973
+     - 4,720
      - The 32-bit readback, 4,610 words.
-   * - Two-byte copies, far sources
-     - 10,264
-     - One ``hist3`` read a cycle.
-   * - Two-byte copies, near sources
-     - 8,205
-     - One copy a cycle.
-   * - Greedy-encoded text
-     - 7,647
-     - Reads and one ``hist3`` write a cycle.
+   * - Two-byte copies
+     - 8,430
+     - 8,307
+     - One copy an unpacker entry, one ``hist3`` read a cycle.
+   * - Workload (``rebuild_cycles_16k``)
+     - 5,337
+     - 4,536
+     - The unpacker's one entry a cycle and the busiest bank.
+   * - 64-byte copies from far sources
+     - 4,724
+     - 4,431
+     - Start and the copies' first reads.
 
 A far copy uses each ``hist3`` word twice. The word read in one cycle gives
 the first bytes of the next cycle's group, and that cycle's read fetches the
-word after it, so a copy from a far source moves four bytes a cycle after its
-first read, whatever the alignment of source and destination. A 16 KB
+word after it, so a copy from a far source moves four bytes a cycle after
+its first read, whatever the alignment of source and destination. A 16 KB
 readback of 64-byte copies from far sources at random alignments must
-rebuild in at most 5,200 cycles at the top level. It takes 4,724, and about
-7,200 with one fresh word a read.
+rebuild in at most 5,200 cycles at the top level.
 
 Under a busy encoder the 16-cycle rule bounds the rebuild. While the host
-sends at full rate data whose keys all fall in one bank, the encoder requests
-that bank in every cycle. A rebuild insert into it then takes the bank in the
-17th cycle of its wait, or in the 18th when the other rebuild port wins the
-bank first, so each port inserts one key every 17 to 18 cycles. A final
-window whose 1,023 keys all fall in that bank, with N = 1,024 so that no byte
-lies below it, must therefore rebuild in 512 x 17 = 8,704 to 512 x 18 = 9,216
-cycles, plus at most 50 cycles to start and finish.
+sends at full rate data whose keys all fall in one bank, the encoder
+requests that bank in every cycle. The bank's oldest key then takes the bank
+in the 17th cycle of its wait, and the second in the next cycle, with the
+wait that it counted meanwhile, so the bank takes two keys every 17 cycles.
+A final window whose 1,023 keys all fall in that bank, with N = 1,024 so
+that no byte lies below it, must therefore rebuild in 512 x 17 = 8,704 to
+512 x 18 = 9,216 cycles, plus at most 50 cycles to start and finish. The
+starved case takes 8,721 cycles.
 
-The top-level ``rebuild`` run, with the real hash arbiter and landing,
-rebuilds its 16 KB workload readback in 5,337 cycles. The table splits them
-as counted on the rebuild run's workload readback, with the probe
-``tests/probes/rebuild_cycles.sv``, which gives every byte that the copy
-expander issues a quarter cycle of the ideal share and charges the empty byte
-slots of each cycle to one cause.
+The cycle model ``model/rebuild_cycles.py`` splits the workload's cycles by
+cause as below (``runs/rebuild_rate.rst``). It runs the encoder idle and
+comes to 4,487 cycles, 49 below the bench, whose host sends data during the
+rebuild.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 60 20
 
    * - Cause
      - Cycles
-     - Share
    * - Ideal, four bytes a cycle
      - 4,096.00
-     - 76.7%
-   * - One copy token a cycle (the group ends short of the word)
-     - 383.75
-     - 7.2%
-   * - Word alignment (the rest of a ``hist3`` word after a short group)
-     - 409.25
-     - 7.7%
-   * - ``hist3`` read, first word of a far copy
-     - 27.25
-     - 0.5%
-   * - ``hist3`` read issued again after a stall
+   * - Start
      - 7.00
-     - 0.1%
-   * - 32-bit readback (a literal run short of bits)
-     - 33.75
-     - 0.6%
-   * - Control symbols
-     - 3.00
-     - 0.1%
-   * - Hash inserts, two ports for up to four inserts a group
-     - 176.00
-     - 3.3%
-   * - Hash inserts refused (both rebuild ports on one bank)
-     - 183.00
-     - 3.4%
-   * - Landing queue full
-     - 0.00
-     - 0.0%
-   * - Start latency
+   * - Symbol queue empty or with one entry (one unpacker entry a cycle)
+     - 115.00
+   * - First far read without an early read
+     - 30.25
+   * - Second far copy held for the read port
+     - 41.50
+   * - Both visible entries used with slots left
+     - 9.25
+   * - Word queue full while keys wait for their banks
+     - 177.00
+   * - End
      - 11.00
-     - 0.2%
-   * - End latency
-     - 7.00
-     - 0.1%
    * - Total
-     - 5,337.00
-     - 100%
+     - 4,487.00
 
-A group never crosses a ``hist3`` word, because it is written in one write,
-and 296 of the word alignment cycles follow a copy token. The gap to 4,100
-cycles therefore comes mostly from short copy tokens and from the final
-window's inserts, far less from the single ``hist3`` read port, and it stays
-open.
+The final window's keys fall unevenly on the banks, and a bank takes one
+insert a cycle. In the workload bank 0 takes 337 of the 1,023 keys, so the
+last 1,024 bytes take at least 337 cycles against 256 for their decoding.
+With every queue of the model unbounded the workload takes 4,277 cycles,
+and with no keys at all 4,313, so no affordable depth of this design brings
+the bench's figure to 4,300. The rebuild time stays open at 4,536 cycles.
 
 Memories
 --------
@@ -735,7 +870,10 @@ floorplan, and the pair channels to about 44%.
 
 This outline was fixed at RTL freeze as a die of 1,863.84 by 1,349.46 um,
 and the floorplan no longer sizes it from the cell area. The closing netlist
-holds 728,763 um2 of scan-netlist cells, so the floorplan measures 55.77%.
+of release 1.0 holds 728,763 um2 of scan-netlist cells, so the floorplan
+measured 55.77%. Release 1.1 holds 719,834 um2 on the same outline, 55.09%,
+with the centre column at 58.7% and the south channel at 57.5% after
+stitching.
 
 Verification
 ------------

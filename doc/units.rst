@@ -51,8 +51,10 @@ Modules
      - Bit packer, word queue, output staging FIFO, comp AXI side, output
        credit.
    * - ``hre_rebuild``, ``hre_rdbk_fifo``, ``hre_bit_unpack``,
-       ``hre_copy_expand``
-     - Rebuild decoder with its staging FIFO and readback AXI side.
+       ``hre_symbol_queue``, ``hre_copy_expand``, ``hre_rebuild_out``
+     - Rebuild decoder with its staging FIFO and readback AXI side: bit
+       unpacker, symbol queue, planner and assembly, word queue with the
+       landing stream, the key window and the four bank inserts.
    * - ``hre_scoreboard``
      - History write ports, encoder write merge, landing, watermark.
    * - ``hre_apb_regs`` (pclk), ``hre_core_ctrl``, ``hre_cdc_*``
@@ -123,14 +125,16 @@ Commands have priority over a new record. ``host_tready`` is low while
 Hash unit
 ---------
 
-Inputs: ``p0_`` bundle, ``hold``, ``clr_req`` (pulse), rebuild inserts
-``rb_ins_valid[1:0]``, ``rb_ins_pos0[11:0]``, ``rb_ins_key0[15:0]``,
-``rb_ins_pos1``, ``rb_ins_key1`` (key = {B[x], B[x+1]}). Outputs: ``s4_``
-bundle, ``rb_ins_ready[1:0]`` (comb), ``clr_busy``, ``clr_done`` (pulse),
-and the ports of ``hash0`` to ``hash3`` (``hashK_a_*``, ``hashK_b_*``).
-Encoder requests come first. A rebuild insert that has waited 16 cycles
-takes the slot of a competing encoder lookup, which is then dropped (its
-lane has no candidates). While ``hold`` is high no encoder request is made.
+Inputs: ``p0_`` bundle, ``hold``, ``clr_req`` (pulse), one rebuild insert
+for each bank ``b`` (``rb_ins_valid[b]``, ``rb_ins_entry[28*b +: 28]`` as
+{position 12, check 8, row 8}, ``rb_ins_starved[b]``, its wait has reached
+16). Outputs: ``s4_`` bundle, ``rb_ins_grant[3:0]`` (comb), ``clr_busy``,
+``clr_done`` (pulse), and the ports of ``hash0`` to ``hash3``
+(``hashK_a_*``, ``hashK_b_*``). Encoder requests come first. A bank's
+rebuild insert is granted when no encoder lane claims the bank, or when it
+is starved, and the competing encoder lookup is then dropped (its lane has
+no candidates). No insert is granted while ``clr_busy`` is high. While
+``hold`` is high no encoder request is made.
 
 Verifiers
 ---------
@@ -190,18 +194,22 @@ Rebuild decoder
 ---------------
 
 Inputs: ``rdbk_*``, ``rb_start`` (pulse), ``n_pos``, ``rb_abort`` (pulse),
-``rb_flush`` (empty the staging FIFO, pulse), ``rb_ins_ready[1:0]``,
-``rb_out_ready`` (comb, from the scoreboard), ``hist3_b_dout``. Outputs:
-``rdbk_tready``, ``rb_active``, ``rb_done`` (pulse), ``rb_err[4:0]`` (held
-until the next ``rb_start``), ``rb_drained`` (after an error or abort, the
-readback has been taken through ``rdbk_tlast``), ``rb_cycles[23:0]``, the
-ports of ``rdbk_stage``, the ``hist3`` read port (``rb_h3_b_*``), the
-``hist3`` write request (``rb_h3_a_wen``, ``rb_h3_a_addr``, ``rb_h3_a_din``,
-``rb_h3_a_bm``), hash inserts, and the landing stream ``rb_out_valid``,
-``rb_out_pos[31:0]``, ``rb_out_cnt[2:0]`` (1 to 4), ``rb_out_data[31:0]``
-(byte k of the group is position ``rb_out_pos + k``). A byte that the
-decoder writes to ``hist3`` in cycle t can be read by a read issued in
-cycle t+1 or later.
+``rb_flush`` (empty the staging FIFO, pulse), ``rb_ins_grant[3:0]`` and
+``clr_busy`` (from the hash unit), ``rb_out_ready`` (comb, from the
+scoreboard), ``hist3_b_dout``. Outputs: ``rdbk_tready``, ``rb_active``,
+``rb_done`` (pulse), ``rb_err[4:0]`` (held until the next ``rb_start``),
+``rb_drained`` (after an error or abort, the readback has been taken
+through ``rdbk_tlast``), ``rb_cycles[23:0]``, the ports of ``rdbk_stage``,
+the ``hist3`` read port (``rb_h3_b_*``, from registers), the ``hist3``
+write port (``rb_h3_a_wen``, ``rb_h3_a_addr``, ``rb_h3_a_din``,
+``rb_h3_a_bm``, driven in the cycle a word is assembled), the four bank
+inserts (``rb_ins_valid``, ``rb_ins_entry``, ``rb_ins_starved``), and the
+landing stream ``rb_out_valid``, ``rb_out_pos[31:0]`` (a multiple of 4),
+``rb_out_cnt[2:0]`` (4, or 1 to 3 for the word at N), ``rb_out_data[31:0]``
+(byte k is position ``rb_out_pos + k``). The landing stream comes straight
+from the word queue, and each word stays offered until
+``rb_out_ready`` takes it. A word that the decoder writes to ``hist3`` in
+cycle t can be read by a read issued in cycle t+1 or later.
 
 Scoreboard
 ----------
