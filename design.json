@@ -11,7 +11,6 @@
     "rtl/hre_copy_expand.v",
     "rtl/hre_core_ctrl.v",
     "rtl/hre_hash.v",
-    "rtl/hre_hash_arbiter.v",
     "rtl/hre_hash_bank.v",
     "rtl/hre_hash_clear.v",
     "rtl/hre_history_port.v",
@@ -28,6 +27,7 @@
     "rtl/hre_scoreboard.v",
     "rtl/hre_sram_256x32.v",
     "rtl/hre_sram_512x32.v",
+    "rtl/hre_symbol_queue.v",
     "rtl/hre_sync2.v",
     "rtl/hre_verify.v",
     "rtl/hre_verify_slot.v",

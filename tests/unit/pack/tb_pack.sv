@@ -3,7 +3,7 @@
 module tb_pack;
 
     localparam int LATENCY = 8;           // aligner decision to pk_ inputs
-    localparam int QUEUE_DEPTH = 27;      // the packer's word queue
+    localparam int QUEUE_DEPTH = 21;      // the packer's word queue
 
     localparam int MODE_RANDOM = 0;
     localparam int MODE_SHORT = 1;
@@ -191,7 +191,7 @@ module tb_pack;
         int pick;
         t.n = 2'($urandom_range(0, 2));
         t.len0 = random_length();
-        t.len1 = random_length();
+        t.len1 = 5'($urandom_range(8, 9));
         t.bits0 = random_bits();
         t.bits1 = random_bits();
         t.ctl = $urandom_range(0, 5) == 0;
@@ -227,13 +227,20 @@ module tb_pack;
         return t;
     endfunction
 
+    // A long copy and a literal before each pad, and now and then a lone
+    // literal that leaves 22 bits, so that the next pad gives three words.
     function automatic token_t worst_token();
         token_t t = random_token();
         t.n = 2'd2;
         t.len0 = 5'd23;
-        t.len1 = 5'd23;
+        t.len1 = 5'd9;
         t.ctl = 1'b1;
         t.code = $urandom_range(0, 1) == 0 ? 4'd4 : 4'd0;
+        if ($urandom_range(0, 3) == 0) begin
+            t.n = 2'd1;
+            t.len0 = 5'd9;
+            t.ctl = 1'b0;
+        end
         if (dense) begin
             t.ctl = $urandom_range(0, 99) == 0;
         end
@@ -306,16 +313,18 @@ module tb_pack;
     function automatic token_t sweep_token();
         token_t t = random_token();
         int total;
-        total = 16 + sweep_step % 32;
+        total = sweep_step % 33;
         t.ctl = 1'b1;
         t.code = 4'd3;
-        if (total <= 46) begin
+        if (total > 23) begin
             t.n = 2'd2;
-            t.len0 = 5'(total > 31 ? 23 : total - 8);
-            t.len1 = 5'(total) - t.len0;
-        end else begin
+            t.len0 = 5'(total - 9);
+            t.len1 = 5'd9;
+        end else if (total > 0) begin
             t.n = 2'd1;
-            t.len0 = 5'd15;
+            t.len0 = 5'(total);
+        end else begin
+            t.n = 2'd0;
         end
         sweep_step++;
         return t;
