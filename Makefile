@@ -17,6 +17,24 @@ space := $(empty) $(empty)
 
 export TOP BUILD_DIR SLOW_LIB SRAM_SLOW_LIBS TECH_LEF CELL_LEF SRAM_LEFS RTL_FILES
 
+# ONE MAKE AT A TIME
+# Two make calls in one build folder would write the same stamps and stage
+# outputs, so each call runs its goals in an inner make under a lock on the
+# folder. The inner make and its sub-makes see BUILD_LOCKED and do not lock
+# again.
+ifndef BUILD_LOCKED
+GOALS := $(or $(MAKECMDGOALS),all)
+BUILD_LOCK := $(BUILD_DIR)/.make.lock
+
+.PHONY: $(GOALS)
+$(firstword $(GOALS)):
+	@mkdir -p $(BUILD_DIR) && \
+		{ flock -n $(BUILD_LOCK) true || echo "make: waiting for another make in $(BUILD_DIR)"; } && \
+		flock $(BUILD_LOCK) $(MAKE) --no-print-directory BUILD_LOCKED=1 $(GOALS)
+
+$(wordlist 2,$(words $(GOALS)),$(GOALS)): $(firstword $(GOALS)) ;
+else
+
 include tools/tools.mk
 -include model/murphi/model.mk
 
@@ -185,3 +203,4 @@ FORCE:
 
 include flow/backend.mk
 include flow/handoff.mk
+endif

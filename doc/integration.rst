@@ -13,8 +13,7 @@ Pins
 
 Every signal pin is a 0.2 by 0.72 um rectangle that touches the outline, on
 Metal2 on the north and south edges and on Metal3 on the west and east
-edges. The abstract gives each pin's place. Every port is registered next to
-its pin behind a buffer.
+edges. The abstract gives each pin's place.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +63,139 @@ its pin behind a buffer.
 ``comp_tkeep`` is always 1111, and the block ignores ``rdbk_tkeep``,
 ``host_tkeep[0]`` and ``apb_paddr[1:0]``, as the interface specification
 says. The top may tie those inputs off.
+
+Port paths
+----------
+
+Nearly every signal port has a buffer of its own, mostly ``sg13g2_buf_1``,
+placed 20 to 60 um inside its pin at the core edge. The exceptions are
+``test_mode``, which runs straight to the two reset bypass multiplexers, and
+``scan_in[5]`` and ``scan_in[6]``, whose first cells lie 270 um and 1.5 mm
+away. The ignored inputs connect to nothing. Behind the buffer every output
+but ``host_tready`` comes straight from a register, while most inputs pass
+through logic before their first register. The port registers are placed
+with the logic they serve, not at the pins. On the stream ports the
+register of a port's worst path lies 30 to 650 um from its pin along the
+axes, and the byte counter behind ``host_tkeep`` 1,260 um.
+
+The table counts the logic cells (other than buffers and inverters) on each
+port's worst path in the functional mode and gives that path's slack in the
+flow's last timing on release 1.0's layout, setup at the slow corner and hold
+at the fast corner. The flow reads within 6 ps of sign-off. A bus or group
+gives its worst member.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 10 12 12
+
+   * - Ports
+     - Between the pin buffer and the first register
+     - Logic cells
+     - Setup (ns)
+     - Hold (ns)
+   * - ``host_tdata`` (in)
+     - load select of the beat register
+     - 1
+     - +3.521
+     - +0.099
+   * - ``host_tkeep[3:1]`` (in)
+     - byte count into the beat and taken counts
+     - 2
+     - +2.441
+     - +0.136
+   * - ``host_tlast`` (in)
+     - record state and the ready logic
+     - 5
+     - +2.916
+     - +0.125
+   * - ``host_tvalid`` (in)
+     - take strobe, buffered out to the load enables of the 36 beat
+       registers, and the ready logic
+     - 3
+     - +1.648
+     - +0.147
+   * - ``host_tready`` (out)
+     - an AND of the aligner's ready register with ``al_enable`` and the
+       inverse of ``enc_restart`` from the core sequencer
+     - 1
+     - +2.179
+     - +0.157
+   * - ``rdbk_tdata`` (in)
+     - load select of the staging SRAM's write data register
+     - 1
+     - +3.358
+     - +0.160
+   * - ``rdbk_tlast`` (in)
+     - last-word flag and the ready logic
+     - 4
+     - +2.928
+     - +0.297
+   * - ``rdbk_tvalid`` (in)
+     - take strobe, buffered out to the write side, then the write pointer
+       increment and the FIFO's full compare into the ``rdbk_tready``
+       register
+     - 8
+     - +1.175
+     - +0.140
+   * - ``rdbk_tready`` (out)
+     - none
+     - 0
+     - +3.453
+     - +0.330
+   * - ``comp_tdata``, ``comp_tlast``, ``comp_tvalid`` (out)
+     - none
+     - 0
+     - +3.246
+     - +0.111
+   * - ``comp_tready`` (in)
+     - output-free term, skid buffer push and pop, into the load enables
+       of the output word, ``comp_tlast``, ``comp_tvalid`` and the skid
+       entries
+     - 5
+     - +1.415
+     - +0.186
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite`` (in)
+     - address decode and answer select into ``apb_prdata``,
+       ``apb_pready``, ``apb_pslverr`` and the write request
+     - up to 13
+     - +3.205
+     - +0.297
+   * - ``apb_pwdata`` (in)
+     - load select of the write request and ``IRQ_ENABLE`` registers
+     - 1 or 2
+     - +7.451
+     - +0.114
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq`` (out)
+     - none
+     - 0
+     - +7.609
+     - +0.209
+   * - ``scan_in``, ``scan_out``
+     - none, the first and last flop of each chain
+     - 0
+     - +4.756
+     - +0.123
+   * - ``rst_n``, ``presetn`` (in)
+     - none, the asynchronous reset of the synchronizer flops, and the
+       ``test_mode`` bypass multiplexer
+     - 0
+     - +3.199 (recovery)
+     - not checked
+
+The handshake inputs ``rdbk_tvalid`` and ``comp_tready`` carry the most
+logic, and it follows the specification's input budgets of 3.5 and 4.3 ns.
+The path from ``rdbk_tvalid`` to the ``rdbk_tready`` register runs through
+28 cells and takes 3.2 ns from the pin at the slow corner. It is the
+block's worst setup path, with +1.173 ns in release 1.0's sign-off. The
+worst hold path in the flow is ``host_tdata`` into the beat register
+(+0.099 ns), and release 1.0's sign-off gave the block +0.101 ns of hold at
+the fast corner. A top that drives these inputs later or earlier than the
+specification's budgets takes the difference off these margins.
+
+``scan_en`` and ``test_mode`` are held constant in each mode by case
+analysis and are not timed. ``scan_en`` drives the scan-enable tree and the
+test enables of the clock gates, and ``test_mode`` the reset bypass
+multiplexers. ``comp_tkeep`` carries a constant and is not timed.
 
 Power
 -----
@@ -287,6 +419,26 @@ inside their outlines.
      - 35.7
      - 25 to 70
 
+The flow and sign-off time the block without its metal fill. The fill is
+placed in the last layout stage as floating shapes, 301,622 of them on
+Metal1 to TopMetal2, and is written to the final DEF as fill and from there
+into the GDS. Both extract that DEF with OpenRCX, which builds its model
+from the nets' wires and the supply straps and passes over the fill, so
+the SPEF files and the timing models leave it out as well. The final DEF
+with its fill and the same DEF without it extract to the same SPEF.
+
+We measured the fill's effect once, with every fill shape tied to ground,
+which gives the most capacitance the fill can add (run record Metal fill and
+timing). The wire capacitance of the signal nets rose by 11% in total and by
+9% on the median net. In the flow's last timing the worst setup slack at the
+slow corner fell by 0.135 ns, on the same ``rdbk_tvalid`` path, and the
+worst hold slack at the fast corner by 4 ps. Release 1.0 signed off with
++1.173 ns of setup slack at the slow corner and +0.101 ns of hold slack at
+the fast corner, so about +1.04 ns and +0.097 ns remain with grounded fill.
+Floating fill adds less. Long wires lose most: the hash bank position
+paths lost up to 0.35 ns and the APB read data up to 0.53 ns, and they keep
+at least +1.30 ns and +2.72 ns.
+
 Whole sign-off runs leave the kit's extra DRC rules out. They last ran, and
 passed, on the closing GDS of commit ``a90a384`` with its metal fill, in the
 drc check alone. That check takes the SRAMs as black boxes, and the kit's
@@ -316,6 +468,10 @@ Timing models
   synchronizer, and no hold arc.
 - Inputs are characterized with ideal edges at the pins, and outputs over a
   table of loads.
+- The models and the SPEF views leave out the metal fill (see Layout). With
+  the fill grounded, the stream port paths lost up to 0.16 ns of setup
+  slack at the slow corner and the APB and scan port paths up to 0.48 ns,
+  and no port path lost more than 4 ps of hold slack at the fast corner.
 
 Cell list
 ---------
