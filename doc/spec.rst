@@ -639,7 +639,9 @@ DEC_BYTES hardly moves the count. The rebuild decoder alone synthesizes to
 its logic is the bit window, the queues and the copy planner, which do not
 scale with the output width. DEC_BYTES therefore stays at 4, which gives the
 fastest rebuild, and the planned size is corrected to about 39,000 cells.
-Nothing was added to reach a size and no function was cut.
+Nothing was added to reach a size and no function was cut. Since release
+1.1 the width is fixed at 4 in the RTL, because the assembly completes at
+most one word a group only for groups of up to four bytes.
 
 Rebuild time
 ~~~~~~~~~~~~
@@ -692,41 +694,114 @@ that no byte lies below it, must therefore rebuild in 512 x 17 = 8,704 to
 512 x 18 = 9,216 cycles, plus at most 50 cycles to start and finish. The
 starved case takes 8,721 cycles.
 
-The cycle model ``model/rebuild_cycles.py`` splits the workload's cycles by
-cause as below (``runs/rebuild_rate.rst``). It runs the encoder idle and
-comes to 4,487 cycles, 49 below the bench, whose host sends data during the
-rebuild.
+The probe ``tests/probes/rebuild_cycles.sv``, bound into the decoder with
+the bench, charges every empty byte slot of every rebuild cycle to one
+cause. Its counts must add up to ``REBUILD_CYCLES`` exactly, or the run
+fails. On the ``rebuild`` run it gives:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 46 11 11 11 11 11
 
    * - Cause
-     - Cycles
+     - Literals
+     - Copies
+     - Workload
+     - Far
+     - Starved
    * - Ideal, four bytes a cycle
-     - 4,096.00
-   * - Start
-     - 7.00
-   * - Symbol queue empty or with one entry (one unpacker entry a cycle)
-     - 115.00
-   * - First far read without an early read
-     - 30.25
-   * - Second far copy held for the read port
-     - 41.50
-   * - Both visible entries used with slots left
-     - 9.25
-   * - Word queue full while keys wait for their banks
-     - 177.00
-   * - End
-     - 11.00
+     - 4,096
+     - 4,096
+     - 4,096
+     - 4,096
+     - 256
+   * - Start latency
+     - 11
+     - 11
+     - 11
+     - 11
+     - 11
+   * - Readback bits short of a group
+     - 481.25
+     - 0.25
+     - 94.25
+     - 32
+     - 0
+   * - Unpacker, one entry a cycle
+     - 0
+     - 3,845.75
+     - 45.25
+     - 0
+     - 0
+   * - Symbol queue room
+     - 0.25
+     - 1.5
+     - 1.25
+     - 0
+     - 0
+   * - Control symbols
+     - 0
+     - 0
+     - 4
+     - 0
+     - 0
+   * - Two entries a group
+     - 0
+     - 0
+     - 9
+     - 0
+     - 0
+   * - First far read, not early
+     - 0
+     - 0
+     - 28.75
+     - 88.5
+     - 0
+   * - Far read again after a stall
+     - 0
+     - 0
+     - 0.5
+     - 0
+     - 0
+   * - Second far copy, read port taken
+     - 0
+     - 238
+     - 40
+     - 89.5
+     - 0
+   * - Word queue held by the bank inserts
+     - 122
+     - 107
+     - 197
+     - 107
+     - 8,268
+   * - Word queue held by the landing
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - End latency
+     - 9.5
+     - 7.5
+     - 9
+     - 7
+     - 186
    * - Total
-     - 4,487.00
+     - 4,720
+     - 8,307
+     - 4,536
+     - 4,431
+     - 8,721
+
+The cycle model ``model/rebuild_cycles.py`` gives 4,525 cycles for the
+workload with the same causes (``runs/rebuild_rate.rst``).
 
 The final window's keys fall unevenly on the banks, and a bank takes one
 insert a cycle. In the workload bank 0 takes 337 of the 1,023 keys, so the
 last 1,024 bytes take at least 337 cycles against 256 for their decoding.
-With every queue of the model unbounded the workload takes 4,277 cycles,
-and with no keys at all 4,313, so no affordable depth of this design brings
+With every queue of the model unbounded the workload takes 4,288 cycles,
+and with no keys at all 4,347, so no affordable depth of this design brings
 the bench's figure to 4,300. The rebuild time stays open at 4,536 cycles.
 
 Memories

@@ -344,12 +344,41 @@ The figures below come from the bench check of the mutant run on commit
 The encoder rate is the host port's limit at two bytes a cycle. The rebuild
 of the workload readback takes 5,337 cycles, which is 30% over the
 requirement's figure of about 4,100 at four bytes a cycle. The probe
-``tests/probes/rebuild_cycles.sv``, run with the bench, splits those cycles
-by cause for the block specification and checks that the causes add up to
-``REBUILD_CYCLES`` (it failed when one cause was left out). Under hash
+``tests/probes/rebuild_cycles.sv`` is bound into the rebuild decoder when the
+bench is built with ``BENCH_EXTRA=tests/probes/rebuild_cycles.sv``. It
+charges every empty byte slot of a rebuild cycle, four slots a cycle, to one
+cause and prints a table at the end of each rebuild. If the causes and the
+ideal share do not add up to ``REBUILD_CYCLES`` exactly, it prints
+``BENCH FAIL`` and stops the run (it did so when the slots of one cause were
+left out). Under hash
 starvation the rebuild stays 18 cycles above the least time that the
 16-cycle rule allows, the same 18 cycles that it takes to start and finish
 with the host idle (1,041 cycles for that readback).
+
+The rebuild decoder and the hash unit have unit tests of their own
+(``tests/unit/rebuild`` and ``tests/unit/hash``). The rebuild unit test
+grants the decoder's bank heads by the hash unit's rule, with an idle
+encoder, one that claims banks at random, one that claims bank 0 in every
+cycle, and a hash clear during the final window. It checks every landed word,
+``hist3`` write and inserted key against a reference decoder, and that:
+
+- landing words and ``hist3`` writes are whole words, with a partial word
+  only at N,
+- the keys of one bank go in position order, and a bank head holds until its
+  grant,
+- a bank head is starved by its 16th waiting cycle, and never before its bank
+  has held a key for 16 cycles since the grant before last, with the cycles
+  of a hash clear not counted,
+- a bank claimed in every cycle takes two keys every 17 cycles,
+- a stop leaves no key waiting.
+
+Its copies run at every distance from 1 to 26, after 0 to 3 literals of
+their own entry, at every source and destination lane, also straight after
+full groups. They fail when far reads start at distance 17 instead of 19.
+The hash unit test drives the four bank heads and checks every grant against
+the rule, that nothing is granted while the clear runs, that a starved head
+takes its bank from an encoder lane, and the lookups that follow. Both tests
+failed on copies of the RTL that broke each of these rules.
 
 When host data arrives while the rebuild is running, the engine finds fewer
 copies in the rebuilt history than the model's ideal rebuild, because the

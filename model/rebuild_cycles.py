@@ -73,6 +73,8 @@ class Unpacker:
         self.view = 50
 
     def step(self, room, room2=False):
+        # the refill is decided on the fill before this cycle's symbols
+        refill = self.fill <= 64 and self.words_in < self.word_count
         pushed = self.check
         self.check = None
         issued = None
@@ -110,7 +112,7 @@ class Unpacker:
                 self.index += 1
         elif room and self.index >= len(self.symbols) and self.words_in == self.word_count:
             self.ended = True
-        if self.fill <= 64 and self.words_in < self.word_count:
+        if refill:
             self.fill += 32
             self.words_in += 1
         self.check = issued
@@ -349,8 +351,10 @@ def run(words, n, released, depth=2, word_queue=5, near_limit=22, claim=None, da
             raise RuntimeError("model does not finish")
 
         queued = len(plan.queue)
-        flight = sum(1 for item in stages if item[0] > cycle)
-        credit = len(words_out) + flight < queue_limit
+        # groups in stages 1 to 3 and every word not yet popped count against the queue
+        flight = sum(1 for item in stages if item[0] >= cycle)
+        held = len(words_out) + (stage_item is not None)
+        credit = held + flight < queue_limit
         group = plan.plan(cycle) if credit else None
         if group is None and not credit:
             plan.last_read = None

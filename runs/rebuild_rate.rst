@@ -16,11 +16,14 @@ slots by cause:
 Calibration
 -----------
 
-The model of the released decoder gives 5,289 cycles for the workload, 4,954
-for literals, 8,423 for two-byte copies, 4,729 for far copies and 8,716 for
+The model of the released decoder gives 5,331 cycles for the workload, 4,967
+for literals, 8,424 for two-byte copies, 4,726 for far copies and 8,716 for
 the starved case, against 5,337, 4,973, 8,430, 4,724 and 8,722 on the
-released RTL. The workload is 48 cycles short, because the model runs the
-encoder idle while the bench's host sends data during the rebuild.
+released RTL. A first version of the model was 48 cycles short on the
+workload. The probe in the bench showed why: the model decided the
+unpacker's refill after the cycle's symbols where the RTL decides it
+before, and it left stage 3 and the word stage out of the credit. Both were
+mended before the figures below were taken.
 
 The model also checks every far byte: the word that it is read from must
 have been written at an earlier edge than the one that samples the read.
@@ -29,8 +32,8 @@ an unsafe read and exits with 1:
 
 ::
 
-    rebuild_workload.hex     window               cycles   4489  unsafe reads 1  (...)
-      unsafe: byte 804 read in cycle 231 for position 821, its word written at the edge after cycle 232
+    rebuild_workload.hex     window               cycles   4525  unsafe reads 1  (...)
+      unsafe: byte 804 read in cycle 233 for position 821, its word written at the edge after cycle 234
 
 Attempts
 --------
@@ -48,22 +51,22 @@ of the one before on what the model and the area showed.
      - Utilization
      - Limit found
    * - Release 1.0
-     - 5,289
+     - 5,331
      - 5,337
      - 55.77%
      - One token a group, groups inside a word, two insert ports
    * - 1: queues of two per bank, free entries from registers
-     - 4,644
+     - 4,677
      - 4,681
      - 59.31%
      - Area; a starved bank took two keys per 18 cycles (9,233 of the bound's 9,266)
    * - 2: the same, a grant frees its entry in the same cycle, symbol room after the planner's pops
-     - 4,511
+     - 4,549
      - 4,550
      - 58.39%
      - Area, mostly the queues' four-key push
    * - 3: one key register per bank, the next key waits in a window of two words, hist3 written from the assembly
-     - 4,487
+     - 4,525
      - 4,536
      - 55.09%
      - Built; the busiest bank and the unpacker's one entry a cycle
@@ -106,19 +109,19 @@ Lost cycles of the built design on the workload, from the model:
    * - Start
      - 7.00
    * - Symbol queue empty or with one entry (the unpacker gives one entry a cycle)
-     - 115.00
+     - 148.00
    * - First far read without an early read
      - 30.25
    * - Second far copy held for the read port
-     - 41.50
+     - 39.50
    * - Both visible entries used and slots left
      - 9.25
    * - Word queue full while keys wait for their banks
-     - 177.00
+     - 187.00
    * - End
-     - 11.00
+     - 8.00
    * - Total
-     - 4,487.00
+     - 4,525.00
 
 The final window's keys fall unevenly on the banks. In the workload bank 0
 takes 337 of the 1,023 keys, and a bank takes one insert a cycle, so the
@@ -134,22 +137,22 @@ Variants that were weighed and not built, on the workload:
    * - Model design
      - Cycles
    * - Built (``window``)
-     - 4,487
+     - 4,525
    * - Window of three words (``window-three-words``)
-     - 4,453
+     - 4,505
    * - Symbol queue of five entries (``window-symbols-5``)
-     - 4,469
+     - 4,501
    * - A second copy per unpacker entry (``window-second-copy``)
-     - 4,468
+     - 4,501
    * - Queues of four per bank (``queues-4``)
-     - 4,456
+     - 4,491
    * - Queues of 64, word queue of 16, symbol queue of 16 (``unbounded``)
-     - 4,277
+     - 4,288
    * - No final-window keys at all (``no-keys``)
-     - 4,313
+     - 4,347
 
-The model is optimistic by about 50 cycles on the workload. With every
-queue unbounded it comes to 4,277, and the planner alone, with no keys to
-insert, to 4,313, so within this architecture no affordable depth brings the
-bench's figure to 4,300. The rebuild time therefore stays open with the
+The model reads 11 cycles under the bench on the built design. With every
+queue unbounded it comes to 4,288, and the planner alone, with no keys to
+insert, to 4,347, so within this architecture no affordable depth brings
+the bench's figure to 4,300. The rebuild time therefore stays open with the
 built design's figure, and the specification states it with its causes.

@@ -1,4 +1,4 @@
-// Every cycle of a rebuild is charged to the cause that kept it below four bytes.
+// Every empty byte slot of a rebuild cycle is charged to the cause that left it empty.
 module hre_rebuild_cycles_probe (
     input wire        clk,
     input wire        rst_n,
@@ -12,92 +12,104 @@ module hre_rebuild_cycles_probe (
     // unpacker
     input wire        unpack_running,
     input wire        unpack_room,
+    input wire        unpack_word,
     input wire        unpack_data,
     input wire        unpack_ctrl,
     input wire        unpack_end,
     input wire        unpack_scheme2,
-    input wire [1:0]  unpack_lane,
     input wire [2:0]  unpack_count,
     input wire        unpack_copy,
     input wire [3:0]  unpack_ctrl_at,
     input wire [3:0]  unpack_esc_at,
-    input wire        sym_valid,
 
-    // copy expander
-    input wire        expand_clear,
-    input wire [2:0]  queue_count,
-    input wire        head_valid,
+    // planner
+    input wire        first_valid,
+    input wire        second_valid,
     input wire        issue,
-    input wire        entry_done,
     input wire [2:0]  bytes_now,
-    input wire [2:0]  room,
-    input wire [2:0]  slots,
-    input wire [2:0]  available,
-    input wire [8:0]  remain_now,
-    input wire        copy_now,
     input wire        copy_busy,
-    input wire        head_near,
-    input wire        reuse_now,
-    input wire [9:0]  plan_address,
+    input wire        done0,
+    input wire        take1,
+    input wire        done1,
+    input wire        e1_copy,
+    input wire        e1_near,
+    input wire        read0,
+    input wire        reuse1,
+    input wire [2:0]  slots1,
+    input wire [2:0]  copy1,
+    input wire [2:0]  lit1,
+    input wire        early,
 
-    // landing and inserts
-    input wire        stage_valid,
-    input wire        stage_done,
-    input wire [3:0]  pending_next,
-    input wire        rb_out_valid,
-    input wire        rb_out_ready,
-    input wire [1:0]  rb_ins_valid,
-    input wire [1:0]  rb_ins_ready
+    // assembly, word queue, landing and bank heads
+    input wire [2:0]  stages,
+    input wire [1:0]  fill,
+    input wire        word_head,
+    input wire        keys_left,
+    input wire        landing_left,
+    input wire [3:0]  bank_heads,
+    input wire [3:0]  bank_refused
 );
 
     typedef enum int {
-        START, COPY_TOKENS, ALIGNMENT, FIRST_READ, READ_AGAIN, READBACK, CONTROL,
-        INSERT_PORTS, INSERT_REFUSED, LANDING, FINISH, OTHER, CAUSES
+        START, SYMBOL_BITS, SYMBOL_RATE, SYMBOL_ROOM, CONTROL, TWO_ENTRIES, FIRST_READ, READ_AGAIN,
+        SECOND_FAR, INSERTS, LANDING, FINISH, OTHER, CAUSES
     } cause_t;
 
     string names [CAUSES] = '{
-        "start", "copy tokens", "word alignment", "hist3 first read", "hist3 read again",
-        "readback", "control symbols", "insert ports", "insert refused", "landing queue", "end", "other"
+        "start latency",
+        "readback bits short",
+        "unpacker, one entry a cycle",
+        "symbol queue room",
+        "control symbols",
+        "two entries a group",
+        "far copy, first read not early",
+        "far copy, read again after a stall",
+        "second far copy, read port taken",
+        "word queue held by inserts",
+        "word queue held by landing",
+        "end latency",
+        "other"
     };
 
-    // How a symbol group ended
-    typedef enum logic [1:0] {ENDS_COPY, ENDS_WORD, ENDS_CTRL, ENDS_BITS} group_end_t;
+    // What the unpacker did in a cycle
+    typedef enum logic [2:0] {
+        UNPACK_DATA, UNPACK_SHORT, UNPACK_CTRL, UNPACK_END, UNPACK_FULL, UNPACK_BITS, UNPACK_EMPTY, UNPACK_IDLE
+    } unpack_t;
 
-    // Unpacker cycle
-    typedef enum logic [2:0] {UNPACK_DATA, UNPACK_CTRL, UNPACK_END, UNPACK_IDLE, UNPACK_FULL, UNPACK_BITS} unpack_t;
+    typedef enum int {
+        END_PIPELINE, END_PARTIAL, END_KEYS, END_LANDING, END_BANKS, END_CLOSE, END_PARTS
+    } end_t;
+
+    string end_names [END_PARTS] = '{
+        "groups in flight", "partial word", "keys of the last words", "landing", "bank heads", "closing symbols"
+    };
 
     longint lost [CAUSES];              // byte slots, four a cycle
-    longint after [CAUSES];             // alignment slots by the cause that left the lane
+    longint end_lost [END_PARTS];
+    longint bits_lost [3];              // group cut short, bits held, readback FIFO empty
+    longint refused_lost;               // inserts while the encoder kept a bank head waiting
     longint ideal;
     longint counted;
     longint issued;
+    longint early_reads;
     bit     active_seen;
 
-    group_end_t ends_now;
-    group_end_t ends_check;
-    group_end_t ends_queue [$];
-    unpack_t    unpack_now;
-    unpack_t    unpack_before [2];
-    cause_t     lane_cause;
-    cause_t     blocker;                // OTHER while the landing stage moves
-    cause_t     last_blocker;
+    unpack_t unpack_now;
+    unpack_t unpack_before [2];
+    cause_t  blocker;
+    cause_t  last_blocker;
+    end_t    end_now;
 
-    // GROUP END AT THE UNPACKER
+    // UNPACKER STATE
+    // A data group is short when the symbol after it does not fit in the bits held
+    wire next_is_control = unpack_scheme2 ? unpack_esc_at[unpack_count[1:0]] : unpack_ctrl_at[unpack_count[1:0]];
+    wire cut_by_bits     = (unpack_count < 3'd4) & ~unpack_copy & ~next_is_control;
+
     always @(*) begin
-        if (unpack_copy) begin
-            ends_now = ENDS_COPY;
-        end else if ({1'b0, unpack_lane} + unpack_count == 3'd4) begin
-            ends_now = ENDS_WORD;
-        end else if (unpack_scheme2 ? unpack_esc_at[unpack_count[1:0]] : unpack_ctrl_at[unpack_count[1:0]]) begin
-            ends_now = ENDS_CTRL;
-        end else begin
-            ends_now = ENDS_BITS;
-        end
-
         if (!unpack_running) begin
-            unpack_now = (issued == 0) ? UNPACK_IDLE : UNPACK_END;
+            unpack_now = UNPACK_IDLE;
         end else if (unpack_data) begin
-            unpack_now = UNPACK_DATA;
+            unpack_now = cut_by_bits ? UNPACK_SHORT : UNPACK_DATA;
         end else if (unpack_ctrl) begin
             unpack_now = UNPACK_CTRL;
         end else if (unpack_end) begin
@@ -105,67 +117,100 @@ module hre_rebuild_cycles_probe (
         end else if (!unpack_room) begin
             unpack_now = UNPACK_FULL;
         end else begin
-            unpack_now = UNPACK_BITS;
+            unpack_now = unpack_word ? UNPACK_BITS : UNPACK_EMPTY;
         end
     end
 
-    // LANDING STAGE BLOCKER
+    // WORD QUEUE BLOCKER
     always @(*) begin
-        if (stage_valid && !stage_done && (pending_next != 4'd0)) begin
-            blocker = ((rb_ins_valid & ~rb_ins_ready) != 2'b00) ? INSERT_REFUSED : INSERT_PORTS;
-        end else if (stage_valid && !stage_done && rb_out_valid && !rb_out_ready) begin
+        if (word_head && keys_left) begin
+            blocker = INSERTS;
+        end else if (word_head && landing_left) begin
             blocker = LANDING;
         end else begin
             blocker = OTHER;
         end
+
+        if (stages != 3'd0) begin
+            end_now = END_PIPELINE;
+        end else if (word_head && keys_left) begin
+            end_now = END_KEYS;
+        end else if (word_head && landing_left) begin
+            end_now = END_LANDING;
+        end else if (fill != 2'd0) begin
+            end_now = END_PARTIAL;
+        end else if (bank_heads != 4'd0) begin
+            end_now = END_BANKS;
+        end else begin
+            end_now = END_CLOSE;
+        end
     end
 
-    // A cycle takes the first cause that applies: start, end, then in an
-    // issuing cycle a clipped far read, a group that ends short (a copy token
-    // that ends at the word end counts here) and the word end, then in a
-    // stalled cycle the landing stage, and with an empty symbol queue what the
-    // unpacker did two cycles before, because a group takes two cycles to reach it.
+    // An entry reaches the planner two cycles after the unpacker issues it,
+    // through the check stage, so a missing entry is charged to what the
+    // unpacker did two cycles before.
+    function automatic cause_t missing_entry(input int bytes);
+        case (unpack_before[1])
+            UNPACK_DATA:  return SYMBOL_RATE;
+            UNPACK_SHORT: return SYMBOL_BITS;
+            UNPACK_BITS:  return SYMBOL_BITS;
+            UNPACK_EMPTY: return SYMBOL_BITS;
+            UNPACK_CTRL:  return CONTROL;
+            UNPACK_FULL:  return SYMBOL_ROOM;
+            default:      return (issued + bytes >= longint'(n_pos)) ? FINISH : OTHER;
+        endcase
+    endfunction
+
+    // A cycle takes the first cause that applies: start and end, then in an
+    // issuing cycle the reason that the group stopped short, in a stalled
+    // cycle what holds the word queue, and with an empty symbol queue what
+    // the unpacker did.
     function automatic cause_t classify(input int bytes);
         if (issued == 0 && bytes == 0) begin
             return START;
         end
-        if (issued >= n_pos) begin
-            return (blocker != OTHER) ? blocker : FINISH;
+        if (issued >= longint'(n_pos)) begin
+            return FINISH;
         end
         if (issue) begin
-            if (copy_now && !head_near && !reuse_now && (available < slots) && (remain_now > 9'(available))) begin
+            // The oldest entry goes on only when its far copy ran out of bytes
+            if (!done0) begin
                 return copy_busy ? READ_AGAIN : FIRST_READ;
             end
-            if (entry_done && (bytes_now < room)) begin
-                case (ends_queue[0])
-                    ENDS_COPY: return COPY_TOKENS;
-                    ENDS_CTRL: return CONTROL;
-                    ENDS_BITS: return READBACK;
-                    default:   return OTHER;
-                endcase
+            if (!second_valid) begin
+                return missing_entry(bytes);
             end
-            if ((bytes_now == room) && (room < 3'd4)) begin
-                return (entry_done && (ends_queue[0] == ENDS_COPY)) ? COPY_TOKENS : ALIGNMENT;
+            if (take1 && e1_copy && !e1_near && (copy1 == 3'd0) && read0 && (slots1 > lit1)) begin
+                return SECOND_FAR;
+            end
+            if (take1 && e1_copy && !e1_near && !done1 && !reuse1) begin
+                return FIRST_READ;
+            end
+            if (take1 && done1) begin
+                return TWO_ENTRIES;
             end
             return OTHER;
         end
-        if (head_valid) begin
-            if (blocker != OTHER) begin
-                return blocker;
-            end
-            return last_blocker;
+        if (first_valid) begin
+            return (blocker != OTHER) ? blocker : last_blocker;
         end
-        case (unpack_before[1])
-            UNPACK_CTRL: return CONTROL;
-            UNPACK_BITS: return READBACK;
-            UNPACK_IDLE: return START;
-            UNPACK_END:  return FINISH;
-            default:     return OTHER;
-        endcase
+        return missing_entry(bytes);
     endfunction
 
     function automatic string cycles_text(input longint slots);
         return $sformatf("%0d.%02d", slots / 4, (slots % 4) * 25);
+    endfunction
+
+    // The name is padded by hand, because a left-justified string width
+    // upsets the fields after it in the simulator.
+    function automatic string table_line(input string name, input longint slots);
+        string padded;
+        padded = name;
+        while (padded.len() < 36) begin
+            padded = {padded, " "};
+        end
+        return $sformatf("PROBE   %s %6d.%02d %6.1f%%", padded, slots / 4, (slots % 4) * 25,
+                         100.0 * real'(slots) / (4.0 * real'(rb_cycles)));
     endfunction
 
     // PER CYCLE
@@ -176,40 +221,49 @@ module hre_rebuild_cycles_probe (
 
         if (!rst_n) begin
             active_seen = 1'b0;
-            ends_queue.delete();
         end else begin
             bytes = issue ? int'(bytes_now) : 0;
 
-            // A flush ends the rebuild without a count, so it gets no line
+            // A flush ends the rebuild without a count, so it gets no table
             if (rb_flush) begin
                 active_seen = 1'b0;
             end else if (rb_start) begin
                 foreach (lost[index]) begin
                     lost[index] = 0;
-                    after[index] = 0;
                 end
+                foreach (end_lost[index]) begin
+                    end_lost[index] = 0;
+                end
+                foreach (bits_lost[index]) begin
+                    bits_lost[index] = 0;
+                end
+                refused_lost = 0;
                 ideal = 0;
-                counted = 0;
+                counted = 1;
                 issued = 0;
-                lane_cause = OTHER;
+                early_reads = 0;
                 last_blocker = OTHER;
                 lost[START] += 4;
-                counted++;
                 active_seen = 1'b1;
             end else if (rb_active) begin
-                cause = CAUSES;
                 if (bytes < 4) begin
                     cause = classify(bytes);
                     lost[cause] += 4 - bytes;
-                    if (cause == ALIGNMENT) begin
-                        after[lane_cause] += 4 - bytes;
+                    if (cause == FINISH) begin
+                        end_lost[end_now] += 4 - bytes;
+                    end
+                    if (cause == INSERTS && bank_refused != 4'd0) begin
+                        refused_lost += 4 - bytes;
+                    end
+                    if (cause == SYMBOL_BITS) begin
+                        bits_lost[(unpack_before[1] == UNPACK_SHORT) ? 0 : (unpack_before[1] == UNPACK_BITS) ? 1 : 2] += 4 - bytes;
                     end
                 end
                 ideal += bytes;
                 issued += bytes;
                 counted++;
-                if (issue && (plan_address[1:0] + bytes_now[1:0] != 2'd0) && (cause != ALIGNMENT)) begin
-                    lane_cause = cause;
+                if (issue && early) begin
+                    early_reads++;
                 end
             end else if (active_seen) begin
                 report();
@@ -221,51 +275,38 @@ module hre_rebuild_cycles_probe (
             end
             unpack_before[1] = unpack_before[0];
             unpack_before[0] = unpack_now;
-
-            // Shadow of the symbol queue, updated after the cycle is charged
-            if (queue_count != 3'(ends_queue.size())) begin
-                $error("rebuild cycles probe: symbol queue holds %0d, its shadow %0d", queue_count, ends_queue.size());
-            end
-            if (expand_clear) begin
-                ends_queue.delete();
-            end else begin
-                if (issue && entry_done) begin
-                    void'(ends_queue.pop_front());
-                end
-                if (sym_valid) begin
-                    ends_queue.push_back(ends_check);
-                end
-            end
-            if (unpack_data) begin
-                ends_check = ends_now;
-            end
         end
     end
 
     // REPORT
     task automatic report();
-        string  text;
         longint total;
-        text = $sformatf("PROBE rebuild cycles %0d: ideal %s", rb_cycles, cycles_text(ideal));
+        string  text;
+        $display("PROBE rebuild N %0d, REBUILD_CYCLES %0d, %0d early reads", n_pos, rb_cycles, early_reads);
+        $display("PROBE   cause                                   cycles   share");
+        $display("%s", table_line("ideal, four bytes a cycle", ideal));
         total = ideal;
         foreach (lost[index]) begin
-            text = {text, $sformatf(", %s %s", names[index], cycles_text(lost[index]))};
+            $display("%s", table_line(names[index], lost[index]));
             total += lost[index];
         end
+        $display("%s", table_line("total", total));
+        text = "PROBE   end latency by what is left:";
+        foreach (end_lost[index]) begin
+            text = {text, (index == 0) ? " " : ", ", end_names[index], " ", cycles_text(end_lost[index])};
+        end
         $display("%s", text);
-        $display("PROBE rebuild alignment after copy tokens %s, hist3 first read %s, hist3 read again %s, readback %s, control symbols %s, other %s",
-                 cycles_text(after[COPY_TOKENS]), cycles_text(after[FIRST_READ]), cycles_text(after[READ_AGAIN]),
-                 cycles_text(after[READBACK]), cycles_text(after[CONTROL]), cycles_text(after[OTHER]));
+        $display("PROBE   readback bits short: data group cut short %s, waiting with a word held %s, readback FIFO empty %s",
+                 cycles_text(bits_lost[0]), cycles_text(bits_lost[1]), cycles_text(bits_lost[2]));
+        $display("PROBE   word queue held by inserts: %s of it with a bank head refused for an encoder lane",
+                 cycles_text(refused_lost));
 
         // The causes must account for every counted cycle
-        if (counted != longint'(rb_cycles)) begin
-            $error("rebuild cycles probe: %0d cycles counted, REBUILD_CYCLES is %0d", counted, rb_cycles);
-        end
-        if (total != 4 * longint'(rb_cycles)) begin
-            $error("rebuild cycles probe: causes add up to %s cycles, REBUILD_CYCLES is %0d", cycles_text(total), rb_cycles);
-        end
-        if (rb_done && (issued != longint'(n_pos))) begin
-            $error("rebuild cycles probe: %0d bytes issued for N = %0d", issued, n_pos);
+        if (counted != longint'(rb_cycles) || total != 4 * longint'(rb_cycles)
+            || (rb_done && issued != longint'(n_pos))) begin
+            $display("BENCH FAIL rebuild cycles probe: %0d cycles counted, causes add up to %s, %0d bytes issued, REBUILD_CYCLES %0d, N %0d",
+                     counted, cycles_text(total), issued, rb_cycles, n_pos);
+            $error("rebuild cycles probe: the causes do not add up to REBUILD_CYCLES");
         end
     endtask
 
@@ -282,36 +323,36 @@ bind hre_rebuild hre_rebuild_cycles_probe u_rebuild_cycles_probe (
     .n_pos          (n_pos),
     .unpack_running (u_unpack.running),
     .unpack_room    (u_unpack.sym_room),
+    .unpack_word    (u_unpack.word_valid),
     .unpack_data    (u_unpack.issue_data),
     .unpack_ctrl    (u_unpack.issue_ctrl),
     .unpack_end     (u_unpack.issue_end),
     .unpack_scheme2 (u_unpack.scheme2),
-    .unpack_lane    (u_unpack.lane),
     .unpack_count   (u_unpack.data_count),
     .unpack_copy    (u_unpack.data_copy),
     .unpack_ctrl_at (u_unpack.ctrl),
     .unpack_esc_at  ({u_unpack.esc4, u_unpack.esc3, u_unpack.esc2, u_unpack.esc1}),
-    .sym_valid      (u_unpack.sym_valid),
-    .expand_clear   (u_expand.clear | u_expand.start),
-    .queue_count    (u_expand.queue_count),
-    .head_valid     (u_expand.head_valid),
+    .first_valid    (u_expand.first_valid),
+    .second_valid   (u_expand.second_valid),
     .issue          (u_expand.issue),
-    .entry_done     (u_expand.entry_done),
     .bytes_now      (u_expand.bytes_now),
-    .room           (u_expand.room),
-    .slots          (u_expand.slots),
-    .available      (u_expand.available),
-    .remain_now     (u_expand.remain_now),
-    .copy_now       (u_expand.copy_now),
     .copy_busy      (u_expand.copy_busy),
-    .head_near      (u_expand.head_near),
-    .reuse_now      (u_expand.reuse_now),
-    .plan_address   (u_expand.plan_address),
-    .stage_valid    (u_out.stage_valid),
-    .stage_done     (u_out.stage_done),
-    .pending_next   (u_out.pending_next),
-    .rb_out_valid   (rb_out_valid),
-    .rb_out_ready   (rb_out_ready),
-    .rb_ins_valid   (rb_ins_valid),
-    .rb_ins_ready   (rb_ins_ready)
+    .done0          (u_expand.done0),
+    .take1          (u_expand.take1),
+    .done1          (u_expand.done1),
+    .e1_copy        (u_expand.e1_copy),
+    .e1_near        (u_expand.e1_near),
+    .read0          (u_expand.read0),
+    .reuse1         (u_expand.reuse1),
+    .slots1         (u_expand.slots1),
+    .copy1          (u_expand.copy1),
+    .lit1           (u_expand.lit1),
+    .early          (u_expand.early),
+    .stages         ({u_expand.stage3_valid, u_expand.stage2_valid, u_expand.stage1_valid}),
+    .fill           (u_expand.fill),
+    .word_head      (u_out.head_valid),
+    .keys_left      (u_out.pending_next[3:0] != 4'd0),
+    .landing_left   (~u_out.land_sent & ~u_out.land_now),
+    .bank_heads     (u_out.bank_valid),
+    .bank_refused   (rb_ins_valid & ~rb_ins_grant)
 );

@@ -3,7 +3,7 @@ set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-out=$root/build/unit/hash
+out=${BUILD_DIR:-$root/build/unit/hash}
 seed=${1:-1}
 mkdir -p "$out"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
@@ -11,7 +11,6 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
     "$here/tb_hash.sv" \
     "$root/rtl/hre_host_align.v" \
     "$root/rtl/hre_hash.v" \
-    "$root/rtl/hre_hash_arbiter.v" \
     "$root/rtl/hre_hash_bank.v" \
     "$root/rtl/hre_hash_clear.v" \
     "$root/rtl/hre_sram_256x32.v" \

@@ -22,9 +22,9 @@ module tb_hash;
     logic        host_tlast = 1'b0;
     logic        host_tvalid = 1'b0;
     logic        clr_req = 1'b0;
-    logic [1:0]  rb_ins_valid = 2'b00;
-    logic [11:0] rb_ins_pos [0:1];
-    logic [15:0] rb_ins_key [0:1];
+    logic [3:0]  rb_ins_valid = 4'd0;
+    logic [27:0] rb_ins_entry [0:3];      // {pos, check, row}
+    logic [3:0]  rb_ins_starved = 4'd0;
 
     // DUT OUTPUTS
     wire         al_discard_done;
@@ -65,7 +65,7 @@ module tb_hash;
     wire         s4_chk_l1;
     wire         clr_busy;
     wire         clr_done;
-    wire  [1:0]  rb_ins_ready;
+    wire  [3:0]  rb_ins_grant;
 
     // SRAM PORTS
     wire         a_men [0:3];
@@ -154,12 +154,10 @@ module tb_hash;
         .clr_req      (clr_req),
         .clr_busy     (clr_busy),
         .clr_done     (clr_done),
-        .rb_ins_valid (rb_ins_valid),
-        .rb_ins_pos0  (rb_ins_pos[0]),
-        .rb_ins_key0  (rb_ins_key[0]),
-        .rb_ins_pos1  (rb_ins_pos[1]),
-        .rb_ins_key1  (rb_ins_key[1]),
-        .rb_ins_ready (rb_ins_ready),
+        .rb_ins_valid   (rb_ins_valid),
+        .rb_ins_entry   ({rb_ins_entry[3], rb_ins_entry[2], rb_ins_entry[1], rb_ins_entry[0]}),
+        .rb_ins_starved (rb_ins_starved),
+        .rb_ins_grant   (rb_ins_grant),
         .hash0_a_men  (a_men[0]),
         .hash0_a_wen  (a_wen[0]),
         .hash0_a_ren  (a_ren[0]),
@@ -329,7 +327,8 @@ module tb_hash;
     // Pair as the model issues it, when it moves into cycle 1.
     item_t shadow;
     logic  hold_before = 1'b0;
-    int    wait_cycles [0:1] = '{0, 0};
+    int    wait_cycles [0:3] = '{0, 0, 0, 0};   // saturates at 16
+    int    ungranted [0:3] = '{0, 0, 0, 0};
     int    max_wait = 0;
 
     // COVERAGE
@@ -338,13 +337,16 @@ module tb_hash;
     int seen_back_to_back = 0;
     int seen_drops = 0;
     int seen_starved = 0;
+    int seen_starved_over_lane = 0;
     int seen_inserts = 0;
+    int seen_clear_waits = 0;
+    int seen_insert_back_to_back = 0;
     int seen_lookups = 0;
     int seen_collisions = 0;
     int seen_held_results = 0;
     logic [9:0] previous_bucket = 10'h3ff;
 
-    task automatic model_issue(input logic [1:0] insert_banks_taken [0:1], input logic [1:0] accepted);
+    task automatic model_issue(input logic [3:0] granted, input logic [3:0] starved);
         item_t p;
         result_t r;
         logic key0, key1, same_bank, same_bucket, drop0, drop1;
@@ -362,19 +364,17 @@ module tb_hash;
         row1 = key_row(p.b1, p.b2);
         same_bank = key1 && bank0 == bank1;
         same_bucket = same_bank && row0 == row1;
-        drop0 = (accepted[0] && insert_banks_taken[0] == bank0) || (accepted[1] && insert_banks_taken[1] == bank0);
-        drop1 = (accepted[0] && insert_banks_taken[0] == bank1) || (accepted[1] && insert_banks_taken[1] == bank1);
+        drop0 = granted[bank0];
+        drop1 = granted[bank1];
         if (key0 && drop0) begin
             seen_drops++;
-            if (!hold_before && !(accepted[0] && insert_banks_taken[0] == bank0 && wait_cycles[0] >= 16)
-                             && !(accepted[1] && insert_banks_taken[1] == bank0 && wait_cycles[1] >= 16))
-                fail("rebuild insert took an encoder bank without waiting 16 cycles (lane 0)");
+            if (!hold_before && !starved[bank0])
+                fail("rebuild insert took an encoder bank without being starved (lane 0)");
         end
         if (key1 && !same_bank && drop1) begin
             seen_drops++;
-            if (!hold_before && !(accepted[0] && insert_banks_taken[0] == bank1 && wait_cycles[0] >= 16)
-                             && !(accepted[1] && insert_banks_taken[1] == bank1 && wait_cycles[1] >= 16))
-                fail("rebuild insert took an encoder bank without waiting 16 cycles (lane 1)");
+            if (!hold_before && !starved[bank1])
+                fail("rebuild insert took an encoder bank without being starved (lane 1)");
         end
         if (same_bucket) seen_same_bucket++;
         if (same_bank && !same_bucket) seen_same_bank++;
@@ -401,40 +401,63 @@ module tb_hash;
         expected_results.push_back(r);
     endtask
 
-    task automatic model_insert(input int port);
-        logic [7:0] a, c, row;
-        logic [1:0] bank;
+    task automatic model_insert(input int bank);
+        logic [7:0] row;
         logic [31:0] w;
-        a = rb_ins_key[port][15:8];
-        c = rb_ins_key[port][7:0];
-        bank = key_bank(a, c);
-        row = key_row(a, c);
+        row = rb_ins_entry[bank][7:0];
         w = bucket[bank][row];
-        bucket[bank][row] = {c, w[11:0], rb_ins_pos[port]};
+        bucket[bank][row] = {rb_ins_entry[bank][15:8], w[11:0], rb_ins_entry[bank][27:16]};
         seen_inserts++;
-        if (wait_cycles[port] >= 16) seen_starved++;
+        if (rb_ins_starved[bank]) seen_starved++;
     endtask
+
+    // The banks that the encoder lanes claim in this cycle, as the hash unit
+    // must see them: keys of the pair in cycle 0 under the lane rule, none
+    // while the clear runs or in the cycle after a hold.
+    function automatic logic [3:0] lane_claim();
+        logic key0, key1;
+        logic [1:0] bank0, bank1;
+        logic [3:0] claim;
+        key0 = p0_valid && !p0_cmd && p0_two;
+        key1 = key0 && p0_la;
+        bank0 = key_bank(p0_b0, p0_b1);
+        bank1 = key_bank(p0_b1, p0_b2);
+        claim = 4'd0;
+        if (key0) claim[bank0] = 1'b1;
+        if (key1 && bank1 != bank0) claim[bank1] = 1'b1;
+        if (clr_busy || hold_before) claim = 4'd0;
+        return claim;
+    endfunction
 
     // MONITOR AT THE CLOCK EDGE
     logic check_s4 = 1'b0;
     int busy_run = 0;
-    logic [1:0] last_accepted = 2'b00;
+    logic [3:0] last_granted = 4'd0;      // for the driver, cleared at the falling edge
+    logic [3:0] granted_before = 4'd0;
     logic beat_accepted = 1'b0;
     logic command_accepted = 1'b0;
     int clears_seen = 0;
     item_t issued_writes [$];
 
     always @(posedge clk) begin
-        logic [1:0] taken_banks [0:1];
-        logic [1:0] accepted;
+        logic [3:0] granted;
+        logic [3:0] claim;
+        logic [3:0] expected_grant;
         item_t it;
         if (rst_n) begin
-            accepted = rb_ins_valid & rb_ins_ready;
-            for (int p = 0; p < 2; p++) begin
-                taken_banks[p] = key_bank(rb_ins_key[p][15:8], rb_ins_key[p][7:0]);
-            end
-            if (accepted[0] && accepted[1] && taken_banks[0] == taken_banks[1]) fail("two rebuild inserts granted on one bank");
-            if (|accepted && clr_busy) fail("rebuild insert granted during a clear");
+            // Grant rule: a bank head goes in when no lane claims its bank,
+            // or when it is starved, and never while the clear runs
+            granted = rb_ins_grant;
+            claim = lane_claim();
+            expected_grant = rb_ins_valid & {4{!clr_busy}} & (~claim | rb_ins_starved);
+            if (granted != expected_grant)
+                fail($sformatf("rebuild grants %b, expected %b (valid %b, starved %b, claim %b, clear %0d)",
+                               granted, expected_grant, rb_ins_valid, rb_ins_starved, claim, clr_busy));
+            if (|granted && clr_busy) fail("rebuild insert granted during a clear");
+            if (|(granted & claim & rb_ins_starved)) seen_starved_over_lane++;
+            if (|(granted & granted_before)) seen_insert_back_to_back++;
+            granted_before = granted;
+            if (clr_busy && |rb_ins_valid) seen_clear_waits++;
 
             // A pair issues as it moves from cycle 0 into cycle 1.
             if (enc_restart) begin
@@ -451,13 +474,13 @@ module tb_hash;
                 shadow.last = p0_last;
                 shadow.pos = p0_pos;
                 check_pair(shadow);
-                model_issue(taken_banks, accepted);
+                model_issue(granted, rb_ins_starved);
                 if (!p0_cmd) issued_writes.push_back(shadow);
             end
-            for (int p = 0; p < 2; p++) begin
-                if (accepted[p]) model_insert(p);
+            for (int k = 0; k < 4; k++) begin
+                if (granted[k]) model_insert(k);
             end
-            last_accepted = accepted;
+            last_granted = granted;
             beat_accepted = host_tvalid && host_tready;
             command_accepted = cmd_valid && cmd_ready;
 
@@ -469,11 +492,13 @@ module tb_hash;
                 busy_run = 0;
             end
 
-            // Rebuild waiting time
-            for (int p = 0; p < 2; p++) begin
-                if (rb_ins_valid[p] && !rb_ins_ready[p] && !clr_busy) wait_cycles[p]++;
-                else wait_cycles[p] = 0;
-                if (wait_cycles[p] > max_wait) max_wait = wait_cycles[p];
+            // Rebuild waiting time, which stands still while the clear runs
+            for (int k = 0; k < 4; k++) begin
+                if (!rb_ins_valid[k] || granted[k]) wait_cycles[k] = 0;
+                else if (!clr_busy && wait_cycles[k] < 16) wait_cycles[k]++;
+                if (!rb_ins_valid[k] || granted[k]) ungranted[k] = 0;
+                else if (!clr_busy) ungranted[k]++;
+                if (ungranted[k] > max_wait) max_wait = ungranted[k];
             end
             hold_before = hold;
 
@@ -608,26 +633,31 @@ module tb_hash;
     endtask
 
     // REBUILD INSERT DRIVER
+    // Each bank head stands for the decoder's: it holds its key until the
+    // grant and is starved once it has waited 16 cycles outside a clear.
     int insert_bank_bias = -1;
+    int starve_percent = 0;
 
     always @(negedge clk) begin
-        for (int p = 0; p < 2; p++) begin
-            if (last_accepted[p]) rb_ins_valid[p] = 1'b0;
-            if (!rb_ins_valid[p] && insert_percent > 0 && $urandom_range(0, 99) < insert_percent) begin
+        for (int k = 0; k < 4; k++) begin
+            if (last_granted[k]) rb_ins_valid[k] = 1'b0;
+            if (!rb_ins_valid[k] && insert_percent > 0 && $urandom_range(0, 99) < insert_percent
+                && (insert_bank_bias < 0 || insert_bank_bias == k)) begin
                 logic [7:0] a, c;
                 a = $urandom_range(0, alphabet - 1) * 8'h41;
                 c = $urandom_range(0, alphabet - 1) * 8'h41;
-                if (insert_bank_bias >= 0) begin
+                if (insert_bank_bias >= 0 || key_bank(a, c) != k[1:0]) begin
                     a = 8'($urandom);
                     c = 8'($urandom);
-                    c[1:0] = a[1:0] ^ insert_bank_bias[1:0];
+                    c[1:0] = a[1:0] ^ k[1:0];
                 end
-                rb_ins_key[p] = {a, c};
-                rb_ins_pos[p] = 12'($urandom);
-                rb_ins_valid[p] = 1'b1;
+                rb_ins_entry[k] = {12'($urandom), c, key_row(a, c)};
+                rb_ins_valid[k] = 1'b1;
             end
+            rb_ins_starved[k] = rb_ins_valid[k] && (wait_cycles[k] >= 16
+                                || (starve_percent > 0 && $urandom_range(0, 99) < starve_percent));
         end
-        last_accepted = 2'b00;
+        last_granted = 4'd0;
     end
 
     // HOLD AND CREDIT
@@ -651,16 +681,20 @@ module tb_hash;
 
     task automatic drain();
         int quiet;
+        int saved_insert;
+        saved_insert = insert_percent;
+        insert_percent = 0;
         host_tvalid = 1'b0;
         quiet = 0;
         while (quiet < 12) begin
             @(negedge clk);
-            if (expected_items.size() == 0 && !rb_ins_valid) quiet++;
+            if (expected_items.size() == 0 && rb_ins_valid == 4'd0) quiet++;
             else quiet = 0;
         end
         if (expected_items.size() != 0) fail($sformatf("%0d expected items never came", expected_items.size()));
         if (expected_results.size() != 0) fail($sformatf("%0d expected lookups never came", expected_results.size()));
         if (bytes_in != bytes_sent) fail($sformatf("bytes_in %0d, sent %0d", bytes_in, bytes_sent));
+        insert_percent = saved_insert;
     endtask
 
     task automatic clear_banks(input logic [31:0] position);
@@ -687,6 +721,37 @@ module tb_hash;
                 fail($sformatf("row %0d not cleared", r));
         end
         insert_percent = saved_insert;
+        hold_percent = saved_hold;
+    endtask
+
+    // A clear while every bank head holds a key: no grant until it ends,
+    // and the waits stand still, so no head is starved by the clear.
+    task automatic clear_with_inserts(input logic [31:0] position);
+        int saved_hold;
+        saved_hold = hold_percent;
+        hold_percent = 0;
+        insert_percent = 0;
+        drain();
+        @(negedge clk);
+        clr_req = 1'b1;
+        @(negedge clk);
+        clr_req = 1'b0;
+        insert_percent = 100;
+        restart(position);
+        while (!clr_done) @(negedge clk);
+        insert_percent = 0;
+        for (int k = 0; k < 4; k++) begin
+            for (int r = 0; r < 256; r++) begin
+                bucket[k][r] = 32'd0;
+            end
+        end
+        for (int r = 0; r < 256; r++) begin
+            if (u_sram0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[r] != 0 || u_sram1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[r] != 0
+                || u_sram2.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[r] != 0 || u_sram3.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[r] != 0)
+                fail($sformatf("row %0d not cleared", r));
+        end
+        if (rb_ins_valid != 4'hF) fail($sformatf("bank heads %b after a clear, all four expected to wait", rb_ins_valid));
+        if (rb_ins_starved != 4'd0) fail($sformatf("bank heads starved %b by a clear", rb_ins_starved));
         hold_percent = saved_hold;
     endtask
 
@@ -755,9 +820,8 @@ module tb_hash;
 
     initial begin
         if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-        for (int p = 0; p < 2; p++) begin
-            rb_ins_key[p] = 16'd0;
-            rb_ins_pos[p] = 12'd0;
+        for (int k = 0; k < 4; k++) begin
+            rb_ins_entry[k] = 28'd0;
         end
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
@@ -800,6 +864,7 @@ module tb_hash;
         hold_percent = 20;
         credit_percent = 10;
         insert_percent = 30;
+        starve_percent = 5;
         for (int n = 0; n < 150; n++) begin
             record($urandom_range(1, 40), 4);
             if (n % 23 == 5) command(4'd3);
@@ -807,6 +872,7 @@ module tb_hash;
         drain();
         alphabet = 256;
         for (int n = 0; n < 100; n++) record($urandom_range(1, 60), 4);
+        starve_percent = 0;
         drain();
         $display("phase random done, %0d lookups, %0d inserts, %0d drops", seen_lookups, seen_inserts, seen_drops);
 
@@ -824,13 +890,20 @@ module tb_hash;
         gap_percent = 30;
         $display("phase starvation done, %0d starved inserts, longest wait %0d", seen_starved, max_wait);
         if (seen_starved == 0) fail("no insert reached the 16-cycle rule");
-        if (max_wait > 18) fail($sformatf("a rebuild insert waited %0d cycles", max_wait));
+        if (max_wait > 16) fail($sformatf("a rebuild insert waited %0d cycles", max_wait));
 
         // a clear in the middle of use, then lookups of a cleared table
         alphabet = 4;
         clear_banks(32'd1000);
         for (int n = 0; n < 30; n++) record($urandom_range(1, 30), 4);
         drain();
+
+        // rebuild keys waiting through a clear, then lookups that find them
+        clear_with_inserts(32'd2000);
+        for (int n = 0; n < 30; n++) record($urandom_range(1, 30), 4);
+        drain();
+        $display("phase clear done, %0d cycles with keys waiting in a clear", seen_clear_waits);
+        if (seen_clear_waits < 100) fail("rebuild keys did not wait through a clear");
 
         // discard in a record and with the host idle
         discard_test(1'b0);
@@ -843,9 +916,11 @@ module tb_hash;
         rate_test();
         drain();
 
-        $display("coverage: same bucket %0d, same bank %0d, back-to-back %0d, read-write collisions %0d, drops %0d, starved %0d, held results %0d",
-                 seen_same_bucket, seen_same_bank, seen_back_to_back, seen_collisions, seen_drops, seen_starved, seen_held_results);
-        if (seen_same_bucket == 0 || seen_same_bank == 0 || seen_collisions == 0 || seen_drops == 0 || seen_held_results == 0)
+        $display("coverage: same bucket %0d, same bank %0d, back-to-back %0d, read-write collisions %0d, drops %0d, starved %0d, starved over a lane %0d, inserts back to back %0d, held results %0d",
+                 seen_same_bucket, seen_same_bank, seen_back_to_back, seen_collisions, seen_drops, seen_starved,
+                 seen_starved_over_lane, seen_insert_back_to_back, seen_held_results);
+        if (seen_same_bucket == 0 || seen_same_bank == 0 || seen_collisions == 0 || seen_drops == 0 || seen_held_results == 0
+            || seen_starved_over_lane == 0 || seen_insert_back_to_back == 0)
             fail("a required case was not reached");
         $display("%0d pairs, %0d commands, %0d lookups, %0d rebuild inserts", pairs_seen, commands_seen, seen_lookups, seen_inserts);
         if (errors == 0) $display("TEST PASS");

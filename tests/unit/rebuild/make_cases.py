@@ -11,6 +11,9 @@ RANDOM_INS_READY = 1 << 9
 VALID_GAPS = 1 << 10
 MEASURE = 1 << 11
 ABORT = 1 << 12
+SLOW_INSERTS = 1 << 13
+STARVE_BANK0 = 1 << 14
+CLEAR_RUNS = 1 << 15
 
 HEADER = 0xC0DE0000
 END_OF_FILE = 0xFFFFFFFF
@@ -451,6 +454,103 @@ def small_good(rng):
     add(stream, check=0, label=500)
 
 
+def lane_sweep(rng):
+    """Copies at every distance up to the near limit plus four, after 0 to 3
+    literals of their own entry, at every destination and source lane."""
+    lengths = [2, 3, 4, 5, 6, 7, 8, 9, 12, 17, 23, 64]
+    for distance in range(1, 27):
+        stream = Stream()
+        stream.reset(RESET1)
+        literal_run(stream, 32, rng)
+        for lead in range(4):
+            for alignment in range(4):
+                for length in lengths:
+                    # A filler copy sets the lane, so that the literals before the copy are its own entry's
+                    filler = 2 + (alignment - lead - len(stream.out) - 2) % 4
+                    stream.copy(filler, rng.randrange(1, min(len(stream.out), 1024) + 1))
+                    literal_run(stream, lead, rng)
+                    stream.copy(length, distance)
+        stream.close()
+        add(stream, check=0, label=600 + distance)
+
+
+def full_groups_sweep(rng):
+    """The same copies straight after a long near copy, so that the groups
+    before them are full and their last words are still in flight."""
+    lengths = [2, 3, 4, 5, 8, 17, 64]
+    for distance in range(12, 27):
+        stream = Stream()
+        stream.reset(RESET1)
+        literal_run(stream, 32, rng)
+        for lead in range(4):
+            for alignment in range(4):
+                for length in lengths:
+                    filler = 16 + (alignment - lead - len(stream.out) - 16) % 4
+                    stream.copy(filler, rng.randrange(1, 5))
+                    literal_run(stream, lead, rng)
+                    stream.copy(length, distance)
+                    literal_run(stream, 1, rng)
+        stream.close()
+        add(stream, check=0, label=640 + distance)
+
+
+def near_far_mix(rng, n_target, flags, label, clear_at=0):
+    stream = Stream()
+    stream.reset(RESET1)
+    literal_run(stream, 40, rng)
+    while len(stream.out) < n_target:
+        literal_run(stream, rng.choice([0, 0, 1, 2, 3, 4, 5]), rng)
+        if rng.random() < 0.5:
+            distance = rng.randrange(1, 31)
+        else:
+            distance = rng.randrange(1, min(len(stream.out), 1024) + 1)
+        stream.copy(rng.choice([2, 2, 3, 3, 4, 5, 6, 7, 8, 9, 12, 17, 33, 64]), min(distance, len(stream.out)))
+    stream.close()
+    add(stream, flags=flags, abort_at=clear_at, check=0, label=label)
+
+
+def far_chain(rng, n_target, lane, flags, label):
+    """Back-to-back short far copies up to N, with N at the given lane."""
+    stream = Stream()
+    stream.reset(RESET1)
+    literal_run(stream, 64, rng)
+    while len(stream.out) < n_target:
+        stream.copy(rng.randrange(2, 10), rng.randrange(23, min(len(stream.out), 1024) + 1))
+    while len(stream.out) % 4 != lane:
+        stream.byte(rng.randrange(256))
+    stream.close()
+    add(stream, flags=flags, check=0, label=label)
+
+
+def starved_zeros():
+    """A final window of 1,024 zeros, so that every key falls in bank 0."""
+    stream = Stream()
+    stream.reset(RESET1)
+    stream.byte(0)
+    while len(stream.out) < 1024:
+        stream.copy(min(271, 1024 - len(stream.out)), distance=1)
+    stream.close()
+    add(stream, flags=STARVE_BANK0, check=0, label=630)
+
+
+def stops_with_keys(rng):
+    """An abort and an error while the insert queues hold keys."""
+    stream = Stream()
+    stream.reset(RESET1)
+    literal_run(stream, 800, rng)
+    stream.close()
+    add(stream, flags=ABORT | SLOW_INSERTS, abort_at=300, check=0, label=700)
+    small_good(rng)
+
+    stream = Stream()
+    stream.reset(RESET1)
+    literal_run(stream, 700, rng)
+    stream.copy(40, distance=300)
+    stream.close()
+    add(stream, n_pos=720, flags=SLOW_INSERTS, check=AFTER_N, label=701)
+    small_good(rng)
+
+
 def main():
     rng = random.Random(7)
     path = sys.argv[1] if len(sys.argv) > 1 else "cases.hex"
@@ -501,6 +601,22 @@ def main():
     add(stream, check=0, flags=MEASURE, start_delay=1, label=3)
 
     add(greedy(typical_text(rng, 16384)), check=0, flags=MEASURE, start_delay=1, label=4)
+
+    # REBUILD RATE CHANGE
+    # These come after the measured cases and draw from their own generator,
+    # so that the measured readbacks stay those of release 1.0.
+    rng = random.Random(11)
+    lane_sweep(rng)
+    full_groups_sweep(rng)
+    near_far_mix(rng, 6000, 0, 610)
+    near_far_mix(rng, 6000, RANDOM_OUT_READY | RANDOM_INS_READY | VALID_GAPS, 611)
+    near_far_mix(rng, 3000, SLOW_INSERTS | RANDOM_OUT_READY, 612)
+    near_far_mix(rng, 3000, CLEAR_RUNS | RANDOM_INS_READY, 613, clear_at=550)
+    for lane in range(4):
+        far_chain(rng, 2100 + 700 * lane, lane, RANDOM_INS_READY if lane % 2 else 0, 620 + lane)
+    far_chain(rng, 16384, 0, SLOW_INSERTS, 624)
+    starved_zeros()
+    stops_with_keys(rng)
 
     with open(path, "w") as handle:
         for index, (n_pos, words, out, error, flags, start_delay, abort_at, label) in enumerate(cases):

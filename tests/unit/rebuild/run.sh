@@ -7,7 +7,8 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
 rtl="$root/rtl/hre_rebuild.v $root/rtl/hre_rdbk_fifo.v $root/rtl/hre_bit_unpack.v \
-     $root/rtl/hre_copy_expand.v $root/rtl/hre_rebuild_out.v $root/rtl/hre_register_queue.v"
+     $root/rtl/hre_copy_expand.v $root/rtl/hre_symbol_queue.v $root/rtl/hre_rebuild_out.v \
+     $root/rtl/hre_register_queue.v"
 
 # Lint: the unpacker indexes the bit stream first bit first, and rdbk_tkeep is ignored by design.
 verilator --lint-only -Wall -Wno-ASCRANGE -Wno-UNUSEDSIGNAL --top-module hre_rebuild $rtl
