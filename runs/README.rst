@@ -186,6 +186,24 @@ without fill.
      - 0
      - 807,733
      - ``release.rst``
+   * - rate 1
+     - stitch
+     - -0.219
+     - -0.273
+     -
+     -
+     -
+     - not kept
+     - ``rebuild_rate.rst``
+   * - rate 3
+     - sign-off
+     - +1.226
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 797,841
+     - ``rate_closure.rst``
 
 The first full run took every unit of the RTL (39,389 cells after
 synthesis, 713,836 um2 of scan-netlist cells, 55.8% utilization, core
@@ -224,4 +242,11 @@ this layout, with the same figures in ``signoff.csv`` and its lines in
 The release run is ``make signoff`` and ``signoff run --release`` on a clean
 clone of ``4fcdae6``, both SIGNOFF PASS, with the hand-off views built after
 them from the same layout.
+
+The rate runs carry the rebuild rate change. Rate 1 is the first of its
+three designs, stopped after stitching at 59.31% utilization, and the second
+design was judged at the floorplan alone (58.39%). Rate 3 is the built
+design in a whole ``make signoff`` on a clean clone of ``4d344e4``, which
+passed every check but the record. The metal fill's effect on timing was
+measured once on release 1.0's layout (``metal_fill_timing.rst``).
 
