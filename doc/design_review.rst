@@ -226,3 +226,105 @@ before closure. Each finding below was shown on that layout or on the RTL.
        rebuilds a final window of zeros while the host sends zeros at full
        rate, held to 8,704 to 9,266 cycles.
      - ``rebuild`` (``rebuild_starved``)
+
+Rebuild rate review
+-------------------
+
+The rebuild rate change of release 1.1 was reviewed as a plan, and the
+detailed design that departed from it was reviewed once more before its
+RTL. Both reviews worked cases against the released specification and the
+plan of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Landing puts group byte k in lane (position + k) mod 4 of one word,
+       so a group at 4w+2 to 4w+5 would overwrite lanes 0 and 1 of word w
+       and never land word w+1.
+     - high
+     - Landing is fed from the assembly's whole words at lane 0, with a
+       partial word only at N.
+     - ``tests/hebe_hre_rebuild_tb.sv`` (groups at every lane, N mod 4 = 0
+       to 3), the rebuild unit test's whole-word checks
+   * - D2
+     - One queue per bank whose head alone counts its wait takes one key per
+       17 cycles, 17,391 cycles for the starved case against its bound of
+       9,266.
+     - high
+     - The two oldest keys of a bank count their waits. The second moves
+       into the bank's insert with its count when the first is granted, so
+       a starved bank takes two keys every 17 cycles.
+     - ``rebuild`` (``rebuild_starved``, 8,721 cycles), the rebuild and hash
+       unit tests
+   * - D3
+     - With the write four cycles after the plan, a read can miss 15 recent
+       bytes, and a reused word 19, so a register of 16 bytes is short.
+     - high
+     - The write comes from the assembly in the group's fourth cycle, and
+       with the incomplete word the reach is 14 bytes for an own read and 18
+       for a reused or early word. Sources at distance 18 or less come from
+       an 18-byte register. The specification derives the safe distance.
+     - ``tests/hebe_hre_rebuild_tb.sv`` (distances 1 to 26 at every source
+       and destination lane), the rebuild unit test, the model's read check
+   * - D4
+     - The queues, the second assembly word and the wider register need
+       about five times the 2,900 um2 left under 56%.
+     - high
+     - Trial synthesis by unit first, then a design of one insert per bank
+       with a two-word key window, and the packer's word queue cut from 27
+       to 21 entries. The floorplan measures 55.09%.
+     - ``runs/rebuild_area.rst``, ``runs/rebuild_rate.rst``, the utilization
+       check
+   * - D5
+     - About 115 cycles are left for new losses, and back-to-back far copies
+       and full queues lose cycles for good.
+     - medium
+     - A far copy's first read is issued early when the port is free, and
+       the cycle model fixed the depths and the stated time before the RTL.
+       The time stays open at 4,536 cycles with its causes.
+     - ``tests/hebe_hre_rebuild_tb.sv`` (back-to-back far copies),
+       ``runs/rebuild_rate.rst``, ``rebuild``
+   * - E1
+     - With four words queued and four groups in flight, the partial word
+       at N is pushed into a full word queue.
+     - high
+     - The partial word is pushed only while the queue has room, and the
+       queue holds five words against at most four in flight.
+     - ``tests/hebe_hre_rebuild_tb.sv`` (N mod 4 = 1 to 3 under full
+       queues)
+   * - E2
+     - The partial word at N waits for the closing symbols, and the rebuild
+       could end in the cycle that pushes it, so W reaches N before its
+       bytes land (N = 1,026 with the readback paused before its last word).
+     - high
+     - The partial word is written as soon as every byte below N is decoded,
+       and the decoder stays busy while its assembly register holds bytes.
+     - ``tests/hebe_hre_rebuild_tb.sv`` (pauses before the closing word)
+   * - E3
+     - Free entries taken from registers miss a grant of the same cycle, so a
+       starved bank takes two keys per 18 cycles and the workload loses 90
+       cycles.
+     - medium
+     - A bank's insert register is free when it is empty or granted in the
+       same cycle.
+     - ``rebuild`` (``rebuild_starved``), the hash unit test
+   * - E4
+     - The design as reviewed states no rebuild time, and the model with
+       its own rules gives 4,645 cycles against 4,300.
+     - medium
+     - The specification states 4,536 cycles with the probe's split and
+       leaves the figure open under its own key.
+     - ``rebuild`` with ``tests/probes/rebuild_cycles.sv``
+   * - E5
+     - A far copy that goes on within the same word reads the next word and
+       loses its reuse (three literals and a copy from 4w).
+     - low
+     - The read fetches the word of the copy's next source byte.
+     - The rebuild unit test, ``runs/rebuild_rate.rst`` (first far reads)
