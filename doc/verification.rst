@@ -321,8 +321,8 @@ in loopback. With one bit flipped in an expected word of ``encode_text`` and
 in a loopback word of ``append_n701``, ``encode`` and ``append`` fail in
 loopback on the decoded bytes.
 
-The figures below come from the bench check of the mutant run on commit
-``89dba7b``.
+The figures below come from the bench check of the whole sign-off run on
+commit ``4d344e4`` (``runs/rate_closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -335,15 +335,16 @@ The figures below come from the bench check of the mutant run on commit
      - 2,000
      - at least 2,000
    * - ``rebuild_cycles_16k`` (workload readback)
-     - 5,337
-     - about 4,100
+     - 4,536
+     - at most 4,300
    * - ``REBUILD_CYCLES`` of ``rebuild_starved``
-     - 8,722
+     - 8,721
      - 8,704 to 9,266
 
 The encoder rate is the host port's limit at two bytes a cycle. The rebuild
-of the workload readback takes 5,337 cycles, which is 30% over the
-requirement's figure of about 4,100 at four bytes a cycle. The probe
+of the workload readback takes 4,536 cycles, 236 over the specification's
+reading of the requirement (at most 4,300) and open, against 5,337 in
+release 1.0. The probe
 ``tests/probes/rebuild_cycles.sv`` is bound into the rebuild decoder when the
 bench is built with ``BENCH_EXTRA=tests/probes/rebuild_cycles.sv``. It
 charges every empty byte slot of a rebuild cycle, four slots a cycle, to one
