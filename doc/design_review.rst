@@ -251,7 +251,7 @@ plan of the change.
      - high
      - Landing is fed from the assembly's whole words at lane 0, with a
        partial word only at N.
-     - ``tests/hebe_hre_rebuild_tb.sv`` (groups at every lane, N mod 4 = 0
+     - rebuild bench ``lanes`` (tokens starting in every lane, N mod 4 = 0
        to 3), the rebuild unit test's whole-word checks
    * - D2
      - One queue per bank whose head alone counts its wait takes one key per
@@ -271,8 +271,9 @@ plan of the change.
        with the incomplete word the reach is 14 bytes for an own read and 18
        for a reused or early word. Sources at distance 18 or less come from
        an 18-byte register. The specification derives the safe distance.
-     - ``tests/hebe_hre_rebuild_tb.sv`` (distances 1 to 26 at every source
-       and destination lane), the rebuild unit test, the model's read check
+     - rebuild bench ``near`` (distances 1 to 26 in every destination lane,
+       copies of 2 to 8 and 64 bytes), the rebuild unit test, the model's
+       read check
    * - D4
      - The queues, the second assembly word and the wider register need
        about five times the 2,900 um2 left under 56%.
@@ -289,16 +290,16 @@ plan of the change.
      - A far copy's first read is issued early when the port is free, and
        the cycle model fixed the depths and the stated time before the RTL.
        The time stays open at 4,536 cycles with its causes.
-     - ``tests/hebe_hre_rebuild_tb.sv`` (back-to-back far copies),
-       ``runs/rebuild_rate.rst``, ``rebuild``
+     - rebuild bench ``far`` (back-to-back far copies at every source and
+       destination lane), ``runs/rebuild_rate.rst``, ``rebuild``
    * - E1
      - With four words queued and four groups in flight, the partial word
        at N is pushed into a full word queue.
      - high
      - The partial word is pushed only while the queue has room, and the
        queue holds five words against at most four in flight.
-     - ``tests/hebe_hre_rebuild_tb.sv`` (N mod 4 = 1 to 3 under full
-       queues)
+     - rebuild bench ``lanes`` and ``queues`` (N mod 4 = 1 to 3, the host
+       reading the last bytes below N)
    * - E2
      - The partial word at N waits for the closing symbols, and the rebuild
        could end in the cycle that pushes it, so W reaches N before its
@@ -306,7 +307,9 @@ plan of the change.
      - high
      - The partial word is written as soon as every byte below N is decoded,
        and the decoder stays busy while its assembly register holds bytes.
-     - ``tests/hebe_hre_rebuild_tb.sv`` (pauses before the closing word)
+     - rebuild bench ``lanes`` (the host reads the last bytes below N once
+       the rebuild has ended). No case pauses the readback right before the
+       closing word.
    * - E3
      - Free entries taken from registers miss a grant of the same cycle, so a
        starved bank takes two keys per 18 cycles and the workload loses 90

@@ -387,6 +387,112 @@ hash entries and landing writes come later. Once the rebuild has ended, the
 output equals the ideal stream bit for bit (``append_after_rebuild``,
 ``append_landed_lanes`` and ``append_copy_groups``).
 
+Rebuild decoder testbench
+-------------------------
+
+A second testbench of the same top, ``tests/hebe_hre_rebuild_tb.sv``, holds
+the directed tests of the rebuild decoder's groups, near and far copies,
+insert queues, errors and resets. It was written from the block
+specification and the interface specification, reuses the decoder and the
+stream checks of ``tb/``, and drives the ports in the same way. Its cases
+are the ``decoder_*`` files of ``tests/cases``, several datasets to a file.
+
+For a good append the host waits until ``STATUS.REBUILT`` and the output
+must then equal the model's stream with an ideal rebuild, word for word,
+and decode to the host bytes. The history and the hash state after the
+rebuild are seen through two kinds of host data. The last 1,000 bytes of
+the window are copied by the encoder from the landed window at one
+distance, and at least 90% of them are read (the generator checks this with
+the model). Three-byte pieces of the window, each after four bytes whose
+keys the window does not hold, start fresh lookups of the newest entry of
+many buckets, so a lost or misplaced insert changes the stream. After an
+error the checks are those of the ``errors`` run above, and the host port
+must take no beat after ``DRAINED``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Run
+     - Covers
+     - Appends
+   * - ``lanes``
+     - Final windows in which literal runs of 1 to 7 bytes and copies of 2
+       to 7 bytes start tokens in every lane, N at each residue modulo 4,
+       a last copy ending at N, a record end and a Scheme 2 record in the
+       window.
+     - 8
+   * - ``near``
+     - Copies at every distance from 1 to 26, of 2 to 8 bytes and of 64
+       bytes, each in each destination lane after 0 to 3 literals.
+     - 58
+   * - ``far``
+     - Far copies of 2 to 9 bytes back to back, in pairs at every source and
+       destination lane and in runs of 3 to 8.
+     - 8
+   * - ``queues``
+     - Copies of 2 and 3 bytes, four keys a cycle, all in bank 0, spread,
+       or in bursts on one bank after another, and a rebuild while the host
+       takes bank 1 in every cycle (decoded only).
+     - 7
+   * - ``errors``
+     - ``DISP``, ``AFTER_N`` and ``EARLY_END`` right after a copy that leaves
+       part of a word, each followed by a good append.
+     - 24
+   * - ``reset``
+     - Core resets early, in the middle and at the end of a rebuild, during
+       a readback pause and under a busy host, each followed at once by an
+       append whose readback is offered before the command.
+     - 10
+
+For a fixed distance the source lane follows from the destination lane, so
+``near`` covers four lane pairs a distance. The count of 0 to 3 literals
+before each copy moves where the copy falls in the decoder's groups, which
+gives 16 variants a distance. The starved insert case stays in ``rebuild``
+of the released testbench.
+
+The testbench is built like the released one, with its own top:
+
+.. code-block:: sh
+
+   verilator --binary --timing --top-module hebe_hre_rebuild_tb ... \
+       tb/sldc_decoder_pkg.sv tb/hebe_bench_pkg.sv tests/hebe_hre_rebuild_tb.sv
+   obj/bench +test=near +period_ns=8.696
+
+``+dataset=K`` runs only dataset K of each file. Sign-off runs all six as
+an extra bench.
+
+On the release 1.0 RTL all six runs pass in about 1.6 s of simulation
+together. A probe outside the repository saw the rebuild still running at
+each of the five resets. With one bit
+flipped in an expected word, ``lanes`` fails on that word. The released
+testbench passes the two RTL faults below and this testbench catches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Fault
+     - Runs that fail
+   * - Near sources only up to distance 12 (13 to 16 read from ``hist3``)
+     - ``near`` (7 datasets)
+   * - Lane 2 of some landing words dropped by the scoreboard's
+       landing mask
+     - ``lanes``, ``near``, ``queues``, ``errors``
+
+With near sources up to distance 15 (16 read from ``hist3``) every run
+gives the same output as the RTL. Reading 15 and 16 from ``hist3`` is caught
+in one dataset of 64-byte copies only. These three faults were made on the
+release 1.0 RTL, whose near reach is 16.
+
+On the RTL of the rate change all six runs pass as well (1.9 s). They catch
+the control mutant that the locked bench leaves, ``last_word`` stuck at 0
+in the copy expander's write enable, which keeps the partial word below N
+out of ``hist3`` and the landing: every run fails on it, because the host
+data of every good append reads the last bytes below N. The locked bench's
+runs alone still reach the bars, as a release requires (27 of 30 general
+and 17 of 20 control mutants in ``runs/rate_closure.rst``).
+
 Not covered
 -----------
 

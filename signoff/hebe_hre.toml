@@ -120,3 +120,12 @@ scheme = "qualified"
 from = ["u_control.u_cdc_registers.write_response", "u_control.u_cdc_registers.refresh_response"]
 to = ["u_control.u_cdc_registers.snapshot"]
 reason = "core register words captured in clk with the acknowledge toggle and held until the next request, copied into the snapshot after the synchronized acknowledge"
+
+# REBUILD DECODER BENCH
+# Directed rebuild tests beside the released bench: final windows with tokens
+# in every lane, near copies at every distance to 26, far copies back to back,
+# full insert queues, errors with part of a word in hand and core resets.
+[[extra_bench]]
+top = "hebe_hre_rebuild_tb"
+files = ["tb/sldc_decoder_pkg.sv", "tb/hebe_bench_pkg.sv", "tests/hebe_hre_rebuild_tb.sv"]
+plusargs = ["+test=lanes", "+test=near", "+test=far", "+test=queues", "+test=errors", "+test=reset"]
