@@ -621,6 +621,39 @@ draw (90%, the bar is 85%) and 19 of 20 in the control draw (95%, the bar is
 70%), and the mutants check passed. The general draw's row in
 ``signoff/pending`` was removed before it.
 
+The rebuild rate change moved the draw. In the whole sign-off run on commit
+``4d344e4``, with the locked bench alone, 27 of 30 general mutants (90%) and
+17 of 20 control mutants (85%) were caught. The three general survivors are
+the three above. The control survivors are ``enc_ce`` as above and two new
+ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Mutant
+     - Draw
+     - Caught by, or why it survives
+   * - ``rtl/hre_copy_expand.v:418: u_rebuild.u_expand.last_word stuck at
+       0`` in ``whole | last_word``
+     - control
+     - The rebuild bench, in all six runs. The partial word below N is then
+       never written to ``hist3`` or landed, so the host's copies of the
+       last bytes below a non-aligned N decode to stale bytes. No locked
+       append reads those bytes.
+   * - ``rtl/hre_core_ctrl.v:202: u_control.u_core_ctrl.al_discard is never
+       reset``
+     - control
+     - Survives. The register is loaded in every clock cycle from the
+       sequencer state, which the reset sets to idle, so without its reset
+       it falls at the first clk edge of the reset instead of at its start.
+       In that part of a cycle the aligner it drives is itself held in
+       reset, and ``host_tready`` is low because ``al_enable`` is reset.
+       The core resets of ``resets`` and of the rebuild bench's ``reset``
+       run do not show it. None of them falls in a discard after an error,
+       the only state in which the register is high, so that case rests on
+       this reasoning alone.
+
 The mutant check simulates Yosys's reading of the RTL. In that reading the
 scoreboard of commit ``f32bcfd`` wrote only byte 0 of each landing word into
 ``hist0`` to ``hist2``, while the RTL in Verilator wrote all four. The cause
