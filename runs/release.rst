@@ -83,3 +83,40 @@ Not run
   closing GDS and leaves Metal2's global minimum 1.3 points short
   (``layout_checks.rst``).
 - We made no gate-level simulation with back-annotated delays.
+
+Release 1.1 runs
+================
+
+Release 1.1 rests on commit ``5fb9b90``, which carries the rebuild rate
+change and the sign-off record written by a whole ``make signoff
+SIGNOFF_ARGS=--record`` on a clean clone of ``7cfac1c`` (SIGNOFF PASS, 29
+passed). On a clean clone of ``5fb9b90``, with an empty build folder, the
+same three commands as for release 1.0 ran on one build.
+
+``make signoff`` took 18.4 minutes:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hebe_hre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run --release`` took 10.2 minutes, with the rebuild time as the
+project's own open row in ``signoff/pending``:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hebe_hre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At the release bars coverage and mutants count the locked testbench alone:
+lines 98.9%, branches 98.5%, 27 of 30 general mutants. With the rebuild
+testbench beside it they are 99.0%, 98.7%, 27 of 30 and 18 of 20. ``make
+handoff`` then built the views from the same layout. The kit's extra DRC
+rules ran in ``make drc-extra`` on the GDS of the same layout, built on a
+clean clone of ``7cfac1c`` (20 minutes):
+
+::
+
+    PASS  drc          3 of 3 items passed, 1221 s
+
+The density deck was not run again for this layout.
