@@ -308,8 +308,8 @@ plan of the change.
      - The partial word is written as soon as every byte below N is decoded,
        and the decoder stays busy while its assembly register holds bytes.
      - rebuild bench ``lanes`` (the host reads the last bytes below N once
-       the rebuild has ended). No case pauses the readback right before the
-       closing word.
+       the rebuild has ended) and ``pause`` (N = 1,026, the readback paused
+       right before its closing word)
    * - E3
      - Free entries taken from registers miss a grant of the same cycle, so a
        starved bank takes two keys per 18 cycles and the workload loses 90
@@ -331,3 +331,87 @@ plan of the change.
      - low
      - The read fetches the word of the copy's next source byte.
      - The rebuild unit test, ``runs/rebuild_rate.rst`` (first far reads)
+
+Readback keep check review
+--------------------------
+
+The plan of revision 2, the readback keep check made as a functional ECO on
+release 1.1's routed database, was read against the released RTL and
+scripts by working cases through it. The function held in the cases that
+were traced: the first beat, the beat with ``rdbk_tlast``, the same cycle
+as a decoder error, the drains, the end of the rebuild, both resets and the
+register crossing. The faults were in the ECO build and in the integration
+notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The final database has filler cells in every empty site and metal
+       fill on Metal1 to Metal5, so new cells find no site and new wires
+       meet fill.
+     - high
+     - The ECO starts from the routed database before fill, with every
+       released cell fixed, and reroutes only the changed nets. The finish
+       stage (fillers, metal fill, GDS) then runs again, and the renewed
+       fill cells are exceptions of the frozen check, with their reasons.
+     - ``flow/keep_eco.tcl`` from the routed database before fill
+       (``build/eco``), the finish stage again (``flow/keep_finish.tcl``),
+       the frozen check of ``signoff/hebe_hre_eco.toml`` with the renewed
+       fill cells as exceptions, ``runs/keep_eco.rst``
+   * - K2
+     - ``KEEP`` must reach the decoder's ``stop``, which clears several
+       hundred flops (unpacker window, planner, queues), so copying the
+       fan-in cones of the changed registers copies most of the decoder
+       and its long path. The register crossing needs two clk copies and a
+       pclk bit, so seven flops are new, not three to six.
+     - high
+     - The patch is made at net level: the new flops, and gates at named
+       nets, among them one OR gate at the driver of the decoder's error.
+       It is proved by equivalence against the synthesis of the patched
+       RTL. The new snapshot bit is bit 104, so no field moves.
+     - the net-level patch in ``flow/keep_eco.tcl``, the equivalence check
+       of ``hebe_hre_eco`` (the ECO netlist against the synthesis of the
+       patched RTL), the patch counted against what was placed in
+       ``runs/keep_eco.rst``
+   * - K3
+     - Stitching to the nearest chain can put the pclk snapshot bit on a
+       clk chain, or the clk flops on the pclk chain. There are no lockup
+       latches, the shift SDC checks no hold across the two clocks and the
+       scan flush bench drives pclk from clk, so only a tester would see it.
+     - high
+     - Each new flop goes on a chain of its own clock, and the stitching's
+       clock-domain check runs on the ECO netlist.
+     - the stitching's clock-domain check on the ECO netlist in
+       ``flow/keep_eco.tcl``, the scan flush through every chain of the ECO
+       netlist (``make checks-eco``)
+   * - K4
+     - The clock tree's leaves carry up to 8 sinks, the SDC's fanout limit.
+       A ninth sink on a full leaf fails the fanout check and moves the
+       clock arrival of the port registers.
+     - medium
+     - A new flop's clock pin goes to a nearby leaf of its own gated clock
+       that has a spare sink, or to one new leaf buffer under a parent with
+       a spare output. Slew and port register skew are checked again.
+     - the leaf choice in ``flow/keep_eco.tcl``, the electrical (fanout 8)
+       and clocks (slew, port register skew) checks of ``hebe_hre_eco``
+   * - K5
+     - Release 1.1's integration notes let a top tie ``rdbk_tkeep`` off.
+       Tied to 0000, revision 2 fails every append at its first beat, and
+       no test would show it.
+     - high
+     - The interface specification and the integration notes require the
+       source's real keep (or 1111), the hand-off test top connects it, and
+       the unread-input allowance for ``rdbk_tkeep`` goes.
+     - ``doc/interface.rst``, ``doc/integration.rst``, the hand-off test
+       top of revision 2 with ``rdbk_tkeep`` connected, no
+       ``unread_input`` allowance for ``rdbk_tkeep`` in
+       ``signoff/hebe_hre_eco.toml`` (structure check), the keep bench
+       ``tests/hebe_hre_keep_tb.sv`` run ``first`` (keep 0000 on the first
+       beat, among its fifteen patterns)

@@ -60,9 +60,35 @@ edges. The abstract gives each pin's place.
      - Metal3
      - y 253 to 548
 
-``comp_tkeep`` is always 1111, and the block ignores ``rdbk_tkeep``,
-``host_tkeep[0]`` and ``apb_paddr[1:0]``, as the interface specification
-says. The top may tie those inputs off.
+``comp_tkeep`` is always 1111, and the block ignores ``host_tkeep[0]`` and
+``apb_paddr[1:0]``, as the interface specification says. The top may tie
+those inputs off.
+
+Revision 2 reads ``rdbk_tkeep``, which release 1.1 ignored, and needs the
+source's real keep on it, or 1111 from a source that can only send whole
+words. A top that ties it to 0000 fails every append at its first beat
+with ``ERROR.KEEP``. The ports and registers that revision 2 changes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port or register
+     - Revision 1 (release 1.1)
+     - Revision 2
+   * - ``rdbk_tkeep[3:0]``
+     - Ignored, connected to nothing.
+     - Each bit has a pin buffer. The four feed the ``keep_bad`` flop with
+       the take strobe, and a beat taken with any bit clear during a rebuild
+       is a rebuild error.
+   * - ``ERROR`` (0x010)
+     - Bits [4:0].
+     - Bits [5:0], with [5] ``KEEP``, RW1C like the others.
+   * - ``ID`` (0x000)
+     - 0x48524501.
+     - 0x48524502.
+
+Every other port, its pin and its function are those of release 1.1.
 
 Port paths
 ----------
@@ -71,9 +97,13 @@ Nearly every signal port has a buffer of its own, mostly ``sg13g2_buf_1``,
 placed 20 to 60 um inside its pin at the core edge. The exceptions are
 ``test_mode``, which runs straight to the two reset bypass multiplexers, and
 ``scan_in[5]`` and ``scan_in[6]``, whose first cells lie 270 um and 1.5 mm
-away. The ignored inputs connect to nothing. Behind the buffer every output
-but ``host_tready`` comes straight from a register, while most inputs pass
-through logic before their first register. The port registers are placed
+away. The ignored inputs connect to nothing. In release 1.1 these include
+``rdbk_tkeep``. In revision 2 its four inputs each get a buffer and feed
+the ``keep_bad`` flop, through a reduction of the four bits and an AND with
+the take strobe. The table below, from release 1.0's layout, has no row
+for them. Behind the buffer every output but ``host_tready`` comes straight
+from a register, while most inputs pass through logic before their first
+register. The port registers are placed
 with the logic they serve, not at the pins. On the stream ports the
 register of a port's worst path lies 30 to 650 um from its pin along the
 axes, and the byte counter behind ``host_tkeep`` 1,260 um.
@@ -288,7 +318,8 @@ registers so that the SRAM inputs meet hold without delay cells.
 The timing models carry the same tree as the clock pins' minimum and maximum
 clock tree path, so a top can balance its own registers against the block's.
 The port registers are the 243 registers behind the clk ports and the 85
-behind the pclk ports.
+behind the pclk ports in release 1.1. Revision 2 adds ``keep_bad`` behind
+``rdbk_tkeep``.
 
 Port budgets
 ------------
@@ -361,6 +392,9 @@ stage of a synchronizer.
    * - 7
      - ``pclk``
      - 201
+
+These are release 1.1's lengths. Revision 2 adds six scan flops on clk and
+one on pclk, each on a chain of its own clock.
 
 In scan shift ``scan_en`` and ``test_mode`` are both 1, both clocks run at
 25 MHz, and the three clock gates are open. In function both are 0. The SDCs

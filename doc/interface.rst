@@ -5,6 +5,10 @@ This is what a user of the block sees at its ports and registers. It is
 written to verify from: every rule that a testbench needs is given here or
 in the block specification (``doc/spec.rst``), once.
 
+It describes revision 2, which adds a check of the readback keep to release
+1.1. Revision 1 (release 1.1) differs only in ``rdbk_tkeep``, ``ERROR``
+bit 5 and ``ID``, and each of these places gives both.
+
 Ports
 -----
 
@@ -60,7 +64,8 @@ and comes before byte k+1.
      - in
      - 4
      - clk
-     - Must be 1111. The engine ignores it.
+     - Valid bytes of the beat, the source's real keep. Revision 2 checks
+       it on every beat taken (``ERROR.KEEP``). Revision 1 ignores it.
    * - ``rdbk_tlast``
      - in
      - 1
@@ -141,6 +146,13 @@ The host stream carries records. ``host_tkeep`` must have its ones from
 byte 0 upward, and other patterns give undefined output. ``comp_tkeep`` is
 always 1111, because every record and command ends on a pad.
 
+The readback ends on a pad as well, so every beat of a good readback has
+``rdbk_tkeep`` at 1111, the beat with ``rdbk_tlast`` included. Revision 2
+needs the source's real keep on ``rdbk_tkeep``, or 1111 from a source that
+can only send whole words. With ``rdbk_tkeep`` tied to 0000, revision 2
+fails every append at its first beat. The block specification (Readback keep check) gives the check and
+what revision 1 does instead.
+
 When the ports are closed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -188,7 +200,7 @@ error.
    * - 0x000
      - ``ID``
      - RO
-     - 0x48524501.
+     - 0x48524502 in revision 2, 0x48524501 in revision 1 (release 1.1).
    * - 0x004
      - ``COMMAND``
      - WO
@@ -212,7 +224,8 @@ error.
      - ``ERROR``
      - RW1C
      - [0] ``FIRST``, [1] ``RESERVED``, [2] ``DISP``, [3] ``AFTER_N``,
-       [4] ``EARLY_END`` (see the block specification).
+       [4] ``EARLY_END``, [5] ``KEEP`` (see the block specification). In
+       revision 1 bit 5 is reserved.
    * - 0x014
      - ``IRQ_ENABLE``
      - RW

@@ -14,6 +14,11 @@ where two requests meet on one resource, are in the interface specification
 (``doc/interface.rst``). Integration notes are in ``doc/integration.rst``, and
 the review of this plan is in ``doc/design_review.rst``.
 
+It describes revision 2, which is release 1.1 with a check of the readback
+keep (see Readback keep check), built as a functional ECO on release 1.1's
+routed layout. Where revision 1 (release 1.1) behaves differently, both are
+given.
+
 SLDC format
 -----------
 
@@ -135,12 +140,78 @@ interrupt (if enabled) on any of these:
        later.
    * - ``EARLY_END``
      - ``rdbk_tlast`` before position N is reached.
+   * - ``KEEP``
+     - Revision 2 only. A readback beat is taken with any bit of
+       ``rdbk_tkeep`` clear (see Readback keep check).
 
 After an error the engine aborts the dataset. The host port discards beats
 through the end of the current host record, and the output ends with a Flush
 token and its ``comp_tlast``. The readback port takes and drops words through
 ``rdbk_tlast``. ``STATUS.DRAINED`` rises when all three ports are done, and
 software then starts a new dataset.
+
+Readback keep check
+~~~~~~~~~~~~~~~~~~~
+
+The readback is whole words, so a good readback has ``rdbk_tkeep`` at 1111
+on every beat. Revision 1 (release 1.1) ignores ``rdbk_tkeep``. A beat with
+missing bytes is decoded as a whole word, the history is rebuilt wrong
+without an error, and the records appended after it decode wrongly on the
+medium.
+
+Revision 2 checks every beat that the readback port takes. The port
+registers hold one more flop, ``keep_bad``, which is loaded in every cycle
+with "a beat is taken in this cycle (``rdbk_tvalid`` and ``rdbk_tready``)
+and not all four bits of ``rdbk_tkeep`` are set". While a rebuild runs,
+``keep_bad`` stops it as a decoder error does, and sets ``KEEP``.
+
+``KEEP`` is raised at acceptance, in the cycle after the beat is taken, and
+not when the decoder reaches the word. The 512x32 staging FIFO has no spare
+bit to carry a flag with its word, and every rebuild error aborts the
+dataset anyway, so the early report loses nothing. The words taken before
+the bad beat and not yet decoded are dropped with the rest, so ``ERROR``
+can show ``KEEP`` alone where the decoder would later have found another
+error in one of them.
+
+From there ``KEEP`` takes the existing error path unchanged:
+
+- the rebuild stops,
+- the watermark moves to N once no landing write is in flight,
+- the host port drops data through the end of its record,
+- the output ends with a Flush and its ``comp_tlast``,
+- the readback port takes and drops words through ``rdbk_tlast``,
+- ``STATUS.DRAINED`` rises when all three are done.
+
+``ERROR[5]``, ``STATUS.ERROR`` and ``IRQ_STATUS[0]`` are set, and
+``apb_irq`` rises when ``IRQ_ENABLE[0]`` is set. ``KEEP`` is RW1C like the
+other bits, clears with ``rst_n`` and survives ``presetn``.
+
+``KEEP`` counts only while a rebuild runs. The cases at the edges are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Revision 2
+   * - A bad keep on the beat with ``rdbk_tlast``
+     - Counts like any other beat. ``KEEP`` is set and the rebuild stops.
+   * - A bad keep while the readback drains after another error or an
+       abort
+     - Nothing is set. This includes a bad beat taken in the very cycle of
+       a decoder error, because that error has already stopped the rebuild
+       when ``keep_bad`` rises.
+   * - A bad keep after the rebuild has ended
+     - The readback port is closed (``rdbk_tready`` low), so the beat is not
+       taken and nothing is set.
+   * - A bad keep offered before the rebuild starts
+     - The beat waits at the closed port and is checked when it is taken.
+   * - ``keep_bad`` and a decoder error (``DISP`` or ``AFTER_N``, for
+       example) in the same cycle
+     - Both bits are set.
+
+Software tells the revisions apart by ``ID``. What revision 2 needs on
+``rdbk_tkeep`` is given in the interface specification (Ports).
 
 Encoder
 -------
@@ -642,6 +713,11 @@ fastest rebuild, and the planned size is corrected to about 39,000 cells.
 Nothing was added to reach a size and no function was cut. Since release
 1.1 the width is fixed at 4 in the RTL, because the assembly completes at
 most one word a group only for groups of up to four bytes.
+
+Revision 2 adds seven flops to release 1.1 with the gates that drive them:
+``keep_bad``, bit 5 of ``rb_err``, of ``rb_err_seen`` and of ``ERROR`` in
+clk, bit 104 of both core copies of the registers in clk, and bit 104 of
+the pclk copy. Six of them are clocked by clk and one by pclk.
 
 Rebuild time
 ~~~~~~~~~~~~

@@ -197,7 +197,8 @@ Inputs: ``rdbk_*``, ``rb_start`` (pulse), ``n_pos``, ``rb_abort`` (pulse),
 ``rb_flush`` (empty the staging FIFO, pulse), ``rb_ins_grant[3:0]`` and
 ``clr_busy`` (from the hash unit), ``rb_out_ready`` (comb, from the
 scoreboard), ``hist3_b_dout``. Outputs: ``rdbk_tready``, ``rb_active``,
-``rb_done`` (pulse), ``rb_err[4:0]`` (held until the next ``rb_start``),
+``rb_done`` (pulse), ``rb_err[5:0]`` (``rb_err[4:0]`` in revision 1, held
+until the next ``rb_start``),
 ``rb_drained`` (after an error or abort, the readback has been taken
 through ``rdbk_tlast``), ``rb_cycles[23:0]``, the ports of ``rdbk_stage``,
 the ``hist3`` read port (``rb_h3_b_*``, from registers), the ``hist3``
@@ -210,6 +211,20 @@ landing stream ``rb_out_valid``, ``rb_out_pos[31:0]`` (a multiple of 4),
 from the word queue, and each word stays offered until
 ``rb_out_ready`` takes it. A word that the decoder writes to ``hist3`` in
 cycle t can be read by a read issued in cycle t+1 or later.
+
+The bits of ``rb_err`` are those of ``ERROR``. Bits 0 to 4 come from the
+bit unpacker's ``err_bits`` and bit 5 (``KEEP``, revision 2) from the
+readback FIFO's keep check.
+
+In revision 2 ``hre_rdbk_fifo`` also takes ``rdbk_tkeep`` and drives
+``keep_bad``, a flop among the readback port registers that is loaded in
+every cycle with ``take & ~&rdbk_tkeep``. It is high in the cycle after a
+beat with a byte missing is taken. In ``hre_rebuild``,
+``error_now = rb_active & (err_valid | keep_bad)`` stops the decoder as
+before, and ``rb_err`` takes ``rb_err | {keep_bad, err_bits}``, so a
+``keep_bad`` and a decoder error in the same cycle set both bits. Revision
+1 passes ``rdbk_tkeep`` to the rebuild unit and leaves it unconnected
+there, and its ``error_now`` is ``rb_active & err_valid``.
 
 Scoreboard
 ----------
@@ -239,3 +254,47 @@ append, and ``al_enable`` high. An error sets ``al_discard``, sends a Flush
 token once the host record is discarded, and reports ``DRAINED`` when
 ``al_discard_done`` and ``rb_drained`` have been seen, every command token
 has reached the packer, and ``pk_idle`` is high.
+
+``hre_core_ctrl`` keeps ``ERROR`` and the copy ``rb_err_seen``, six bits
+each in revision 2 and five in revision 1. ``rb_err_seen`` follows
+``rb_err`` every cycle, so ``rb_err & ~rb_err_seen`` gives the bits that
+have just been set. They are ORed into ``ERROR`` and raise the error
+interrupt bit. A write to ``ERROR`` clears the bits given in
+``request_data[5:0]`` (``[4:0]`` in revision 1).
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+``hre_cdc_registers`` carries the core registers to pclk as one word. The
+core side captures ``response_data`` into ``write_response`` when it takes
+a write and into ``refresh_response`` at each refresh, both in clk, and the
+APB side loads one of them into ``snapshot`` (pclk), from which
+``hre_apb_regs`` answers reads. All three are 105 bits in revision 2 and
+104 in revision 1. The new bit 104 lies above the existing fields, so no
+field moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bits
+     - Field
+   * - [6:0]
+     - ``STATUS``
+   * - [38:7]
+     - ``APPEND_N``
+   * - [43:39]
+     - ``ERROR[4:0]``
+   * - [47:44]
+     - ``IRQ_STATUS``
+   * - [71:48]
+     - ``REBUILD_CYCLES``
+   * - [103:72]
+     - ``BYTES_IN``
+   * - [104]
+     - ``ERROR[5]`` (``KEEP``), revision 2 only
+
+``hre_apb_regs`` reads ``ERROR`` as ``{snapshot[104], snapshot[43:39]}``
+in bits [5:0] in revision 2 and as ``snapshot[43:39]`` in bits [4:0] in
+revision 1. ``ID`` is a constant of the APB side, 0x48524502 in revision 2
+and 0x48524501 in revision 1.
