@@ -124,8 +124,9 @@ reason = "core register words captured in clk with the acknowledge toggle and he
 # REBUILD DECODER BENCH
 # Directed rebuild tests beside the released bench: final windows with tokens
 # in every lane, near copies at every distance to 26, far copies back to back,
-# full insert queues, errors with part of a word in hand and core resets.
+# full insert queues, errors with part of a word in hand, core resets and a
+# readback paused right before its closing word.
 [[extra_bench]]
 top = "hebe_hre_rebuild_tb"
 files = ["tb/sldc_decoder_pkg.sv", "tb/hebe_bench_pkg.sv", "tests/hebe_hre_rebuild_tb.sv"]
-plusargs = ["+test=lanes", "+test=near", "+test=far", "+test=queues", "+test=errors", "+test=reset"]
+plusargs = ["+test=lanes", "+test=near", "+test=far", "+test=queues", "+test=errors", "+test=reset", "+test=pause"]

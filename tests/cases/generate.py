@@ -687,8 +687,10 @@ def main():
     # the host sends zeros at full rate and takes bank 0 in every cycle.
     append_case("rebuild_starved", readback_for([bytes(1024)]), 1024, [bytes(4096)] * 6)
 
-    # The cases of the rebuild decoder's own testbench draw from a fourth seed.
+    # The cases of the rebuild decoder's own testbench draw from a fourth seed,
+    # and its readback pauses at N from a fifth.
     decoder_cases(random.Random(20250312))
+    pause_cases(random.Random(20250313))
 
 
 # DECODER CASES
@@ -801,11 +803,20 @@ def window_reads(window, words):
     return {source for source in decoder.sources if source < len(window)}
 
 
-def append_dataset(bundle, readback, n, items, error=0, reset=None, **settings):
+def append_dataset(bundle, readback, n, items, error=0, reset=None, pause=None, host_start=None,
+                   **settings):
     """One append of a bundle, checked against the model as in append_case.
     Returns the model's output with an ideal rebuild."""
     case = Case(bundle.name)
     case.settings(**settings)
+    if pause is not None:
+        # (word, cycles): the readback stops that many cycles after the word
+        word, cycles = pause
+        case.op(OP_PAUSE, (cycles << 16) | word)
+    if host_start is not None:
+        # (word, cycles): the host starts that many cycles after the word
+        word, cycles = host_start
+        case.op(OP_HOST_WAIT, (cycles << 16) | word)
     if reset is not None:
         # (word, cycles): a core reset that many cycles after the readback
         # word is taken; the next dataset starts at once.
@@ -1145,6 +1156,107 @@ def decoder_cases(rng):
         good = lane_stream(rng, 1100 + rng.randrange(500))
         checked_appends(resets, rng, good.close(), good.data, hosts=("bytes",))
     resets.write()
+
+
+# PAUSE AT N
+# N = 1,026 leaves two bytes in the word at 1,024. The bytes below N are
+# decoded before the closing symbols arrive, so the last word must land and
+# W reach N while the readback waits, and the rebuild must not end before.
+
+PAUSE_N = 1026
+PAUSE_CYCLES = 700
+
+# The decoder takes up to about 300 cycles after the pause starts to finish
+# the words in its FIFO, so hosts that start across that span meet the last
+# word before, while and after it lands.
+PAUSE_HOST_STARTS = range(200, 521, 40)
+
+
+def stream_bits(stream):
+    return 32 * len(stream.writer.words) + stream.writer.count
+
+
+def pause_stream(rng, ending, split):
+    """A stream to PAUSE_N whose last data symbol is a literal, a near copy or
+    a far copy, and whose data bits end at a word boundary ("boundary"), late
+    enough in a word that End of Record crosses into the next ("crossing"),
+    or early enough that End of Record shares the word ("shared")."""
+    while True:
+        stream = TokenStream()
+        stream.literals(random_bytes(rng, 24))
+        while stream.position < PAUSE_N - 40:
+            if rng.random() < 0.4:
+                stream.literals(random_bytes(rng, rng.randrange(1, 8)))
+            else:
+                stream.copy(rng.randrange(2, 8), source_distance(rng, stream.position))
+        length = 1 if ending == "literal" else rng.randrange(2, 9)
+        while stream.position < PAUSE_N - length:
+            stream.literal(rng.randrange(256))
+        if ending == "literal":
+            stream.literal(rng.randrange(256))
+        elif ending == "near":
+            stream.copy(length, rng.randrange(1, 19))
+        else:
+            stream.copy(length, rng.randrange(27, 1001))
+        offset = stream_bits(stream) % 32
+        kind = "boundary" if offset == 0 else "crossing" if offset > 32 - 13 else "shared"
+        if kind == split:
+            return stream
+
+
+def tail_host(rng, window, last_two=None):
+    """The last 12 bytes below N after 8 bytes whose keys the window does not
+    hold, so the copy reads the word at N. With last_two, those replace the
+    window's last two bytes."""
+    keys = set(zip(window, window[1:]))
+    lead = bytearray()
+    while len(lead) < 8:
+        byte = rng.randrange(256)
+        if not lead or (lead[-1], byte) not in keys:
+            lead.append(byte)
+    tail = bytes(window[-12:]) if last_two is None else bytes(window[-12:-2]) + last_two
+    return [bytes(lead) + tail + random_bytes(rng, 8)]
+
+
+def pause_cases(rng):
+    bundle = Bundle("decoder_pause")
+    stale = None
+    for ending in ("literal", "near", "far"):
+        for split in ("boundary", "crossing", "shared"):
+            stream = pause_stream(rng, ending, split)
+            last_data_word = (stream_bits(stream) - 1) // 32
+            readback = stream.close()
+            closing_word = len(readback) - 1
+            if len(stream.data) != PAUSE_N or stream_bits(stream) != 32 * len(readback):
+                raise AssertionError("decoder_pause: stream of %d bytes" % len(stream.data))
+            if (split == "shared") != (last_data_word == closing_word):
+                raise AssertionError("decoder_pause: byte N - 1 in word %d of %d" %
+                                     (last_data_word, len(readback)))
+
+            # Pause before the closing word, and before the word with byte
+            # N - 1 when that is an earlier one
+            points = sorted({closing_word - 1, last_data_word - 1}, reverse=True)
+
+            # The word at N still holds the previous stream's last two bytes
+            # in lanes 0 and 1 until it lands, and the host waits in the pause
+            # with those bytes after the window's. A word read before it lands
+            # matches the host, and the copy then decodes to the wrong bytes.
+            if stale is not None and all(a != b for a, b in zip(stale, stream.data[-2:])):
+                append_dataset(bundle, readback, PAUSE_N, tail_host(rng, stream.data, stale),
+                               pause=(points[0], PAUSE_CYCLES), host_start=(points[0], 500))
+            stale = bytes(stream.data[-2:])
+            for point in points:
+                checked_appends(bundle, rng, readback, stream.data,
+                                pause=(point, PAUSE_CYCLES))
+
+            # Hosts that start in the pause. Decoded only.
+            for delay in PAUSE_HOST_STARTS:
+                append_dataset(bundle, readback, PAUSE_N, tail_host(rng, stream.data),
+                               pause=(points[0], PAUSE_CYCLES), host_start=(points[0], delay))
+            if len(points) > 1:
+                append_dataset(bundle, readback, PAUSE_N, tail_host(rng, stream.data),
+                               pause=(points[1], PAUSE_CYCLES), host_start=(points[1], 300))
+    bundle.write()
 
 
 if __name__ == "__main__":
