@@ -181,8 +181,9 @@ mutants:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, and the last line counts them. The
-# mutant run holds the lock, design, bench and coverage checks as well.
-CI_STEPS := mutants place equiv early checks
+# mutant run holds the lock, design, bench and coverage checks as well, and
+# revision 2 gets its lock, design and bench checks.
+CI_STEPS := mutants place equiv early checks signoff-eco-design
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -203,4 +204,5 @@ FORCE:
 
 include flow/backend.mk
 include flow/handoff.mk
+include flow/keep.mk
 endif

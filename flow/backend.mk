@@ -101,11 +101,16 @@ check-selftest-routed: $(FINAL).gds
 
 # SIGN-OFF
 # Rebuilds every level from the sources, runs the sign-off command and the own
-# checks. The command's verdict is OPEN while signoff/pending lists misses.
-# SIGNOFF_ARGS passes options such as --record to the command.
+# checks, for release 1.1 and then for revision 2, its ECO. The command's
+# verdict is OPEN while signoff/pending lists misses. SIGNOFF_ARGS passes
+# options such as --record to the command.
 SIGNOFF_ARGS ?=
 signoff: $(FINAL).gds $(FINAL_TIMING) checks checks-routed
-	signoff run $(SIGNOFF_ARGS) signoff/$(TOP).toml
+	signoff run $(SIGNOFF_ARGS) signoff/$(TOP).toml; \
+		release=$$?; \
+		$(MAKE) --no-print-directory signoff-eco; \
+		revision=$$?; \
+		test $$release -eq 0 && test $$revision -eq 0
 
 signoff-quick: $(FINAL).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical

@@ -58,6 +58,23 @@ foreach edge {north south east west} {
     }
 }
 
+# Pins that the revision must have driven, such as a readback keep that it
+# checks, are routed as well.
+if {[info exists ::env(TEST_TOP_REQUIRED)]} {
+    foreach pattern $::env(TEST_TOP_REQUIRED) {
+        set matched 0
+        dict for {name pin} $pins {
+            if {[string match $pattern $name]} {
+                dict set chosen $name [lindex $pin 0]
+                incr matched
+            }
+        }
+        if {$matched == 0} {
+            error "no pin matches $pattern"
+        }
+    }
+}
+
 # NETLIST
 # Each chosen pin gets a top port of its own. The other pins get a wire that
 # reaches nothing, so the router leaves them.
