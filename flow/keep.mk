@@ -46,7 +46,8 @@ $(REV2)/eco/$(TOP).odb: $(REV2)/eco/inputs.sha
 # The release's finish stage, extraction, timing, routed checks and picture
 # run unchanged on the patched database in the revision's folder.
 eco-final: $(REV2)/eco/$(TOP).odb
-	$(REV2_MAKE) -o $(REV2)/eco/$(TOP).odb final checks-routed picture $(REV2)/final/eco_region.png
+	$(REV2_MAKE) -o $(REV2)/eco/$(TOP).odb final checks-routed picture $(REV2)/final/eco_region.png \
+		$(REV2)/final/port_paths_slow.txt $(REV2)/final/port_paths_fast.txt
 
 # The synthesis of the patched RTL proved equal to that RTL. Sign-off proves
 # the ECO's netlist against this synthesis.
@@ -70,6 +71,11 @@ signoff-eco-design: eco-rtl
 else
 
 # Rules of the revision's own build folder
+# The worst port paths by group, for the integration notes
+$(BUILD_DIR)/final/port_paths_%.txt: $(BUILD_DIR)/final/parasitics/slow.spef flow/port_paths.tcl
+	TIMING_CORNER=$* $(call layout,flow/port_paths.tcl,$(@D)/port_paths_$*.log)
+	grep '^port ' $(@D)/port_paths_$*.log > $@
+
 $(BUILD_DIR)/final/eco_region.png: $(call STAGE_DB,final) flow/keep_picture.tcl
 	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ $(call image,flow/keep_picture.tcl,$(@D)/eco_picture.log)
 
