@@ -358,13 +358,14 @@ notes.
        meet fill.
      - high
      - The ECO starts from the routed database before fill, with every
-       released cell fixed, and reroutes only the changed nets. The finish
-       stage (fillers, metal fill, GDS) then runs again, and the renewed
-       fill cells are exceptions of the frozen check, with their reasons.
+       released cell fixed, and reroutes only the changed nets. The
+       release's finish stage (fillers, metal fill, GDS) then runs again in
+       the revision's build folder. The frozen check does not count the
+       renewed fill as a change of placement, so it needs no exception.
      - ``flow/keep_eco.tcl`` from the routed database before fill
-       (``build/eco``), the finish stage again (``flow/keep_finish.tcl``),
-       the frozen check of ``signoff/hebe_hre_eco.toml`` with the renewed
-       fill cells as exceptions, ``runs/keep_eco.rst``
+       (``build/eco``), ``flow/finish.tcl`` again in ``build/rev2`` (``make
+       eco-final``), the frozen check of ``signoff/hebe_hre_eco.toml``
+       (no released cell moved or removed), ``runs/keep_eco.rst``
    * - K2
      - ``KEEP`` must reach the decoder's ``stop``, which clears several
        hundred flops (unpacker window, planner, queues), so copying the
@@ -373,8 +374,11 @@ notes.
        pclk bit, so seven flops are new, not three to six.
      - high
      - The patch is made at net level: the new flops, and gates at named
-       nets, among them one OR gate at the driver of the decoder's error.
-       It is proved by equivalence against the synthesis of the patched
+       nets. The decoder's error net has no name after synthesis, because
+       it is folded into the position checks, so the OR gate goes on the
+       abort net from the core sequencer, which enters the same stop path
+       with the same effect on every decoder register but ``rb_err``. The
+       patch is proved by equivalence against the synthesis of the patched
        RTL. The new snapshot bit is bit 104, so no field moves.
      - the net-level patch in ``flow/keep_eco.tcl``, the equivalence check
        of ``hebe_hre_eco`` (the ECO netlist against the synthesis of the
@@ -390,7 +394,7 @@ notes.
        clock-domain check runs on the ECO netlist.
      - the stitching's clock-domain check on the ECO netlist in
        ``flow/keep_eco.tcl``, the scan flush through every chain of the ECO
-       netlist (``make checks-eco``)
+       netlist (``make eco-final``)
    * - K4
      - The clock tree's leaves carry up to 8 sinks, the SDC's fanout limit.
        A ninth sink on a full leaf fails the fanout check and moves the

@@ -98,21 +98,22 @@ placed 20 to 60 um inside its pin at the core edge. The exceptions are
 ``test_mode``, which runs straight to the two reset bypass multiplexers, and
 ``scan_in[5]`` and ``scan_in[6]``, whose first cells lie 270 um and 1.5 mm
 away. The ignored inputs connect to nothing. In release 1.1 these include
-``rdbk_tkeep``. In revision 2 its four inputs each get a buffer and feed
-the ``keep_bad`` flop, through a reduction of the four bits and an AND with
-the take strobe. The table below, from release 1.0's layout, has no row
-for them. Behind the buffer every output but ``host_tready`` comes straight
-from a register, while most inputs pass through logic before their first
-register. The port registers are placed
+``rdbk_tkeep``. In revision 2 its four inputs each have a buffer beside
+their pins and feed the ``keep_bad`` flop through a reduction of the four
+bits and an AND with the take strobe. Behind the buffer every output but
+``host_tready`` comes straight from a register, while most inputs pass
+through logic before their first register. The port registers are placed
 with the logic they serve, not at the pins. On the stream ports the
 register of a port's worst path lies 30 to 650 um from its pin along the
 axes, and the byte counter behind ``host_tkeep`` 1,260 um.
 
-The table counts the logic cells (other than buffers and inverters) on each
-port's worst path in the functional mode and gives that path's slack in the
-flow's last timing on release 1.0's layout, setup at the slow corner and hold
-at the fast corner. The flow reads within 6 ps of sign-off. A bus or group
-gives its worst member.
+The table gives each port group's worst path in the functional mode on
+revision 2's layout, setup at the slow corner and hold at the fast corner,
+with the logic cells (other than buffers, inverters and flops) on the
+worst setup path. The figures are the flow's last timing on the extracted
+final layout (``flow/port_paths.tcl``, written by ``make eco-final`` to
+``build/rev2/final/port_paths_slow.txt`` and ``port_paths_fast.txt``), which
+reads within 1 ps of sign-off. A bus or group gives its worst member.
 
 .. list-table::
    :header-rows: 1
@@ -126,100 +127,106 @@ gives its worst member.
    * - ``host_tdata`` (in)
      - load select of the beat register
      - 1
-     - +3.521
-     - +0.099
+     - +3.410
+     - +0.137
    * - ``host_tkeep[3:1]`` (in)
      - byte count into the beat and taken counts
-     - 2
-     - +2.441
-     - +0.136
+     - 4
+     - +2.054
+     - +0.157
    * - ``host_tlast`` (in)
      - record state and the ready logic
-     - 5
-     - +2.916
-     - +0.125
+     - 3
+     - +2.719
+     - +0.128
    * - ``host_tvalid`` (in)
      - take strobe, buffered out to the load enables of the 36 beat
        registers, and the ready logic
      - 3
-     - +1.648
-     - +0.147
+     - +1.260
+     - +0.190
    * - ``host_tready`` (out)
      - an AND of the aligner's ready register with ``al_enable`` and the
        inverse of ``enc_restart`` from the core sequencer
-     - 1
-     - +2.179
-     - +0.157
+     - 2
+     - +1.644
+     - +0.217
    * - ``rdbk_tdata`` (in)
      - load select of the staging SRAM's write data register
      - 1
-     - +3.358
-     - +0.160
+     - +3.592
+     - +0.109
+   * - ``rdbk_tkeep`` (in, revision 2)
+     - two NANDs and an OR of the four bits, and the AND with the take
+       strobe into ``keep_bad``
+     - 3
+     - +3.379
+     - +0.289
    * - ``rdbk_tlast`` (in)
      - last-word flag and the ready logic
-     - 4
-     - +2.928
-     - +0.297
+     - 2
+     - +3.468
+     - +0.200
    * - ``rdbk_tvalid`` (in)
      - take strobe, buffered out to the write side, then the write pointer
        increment and the FIFO's full compare into the ``rdbk_tready``
        register
-     - 8
-     - +1.175
-     - +0.140
+     - 12
+     - +1.334
+     - +0.176
    * - ``rdbk_tready`` (out)
      - none
      - 0
-     - +3.453
-     - +0.330
+     - +3.588
+     - +0.284
    * - ``comp_tdata``, ``comp_tlast``, ``comp_tvalid`` (out)
      - none
      - 0
-     - +3.246
-     - +0.111
+     - +3.205
+     - +0.144
    * - ``comp_tready`` (in)
      - output-free term, skid buffer push and pop, into the load enables
        of the output word, ``comp_tlast``, ``comp_tvalid`` and the skid
        entries
      - 5
-     - +1.415
-     - +0.186
+     - +1.258
+     - +0.185
    * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite`` (in)
      - address decode and answer select into ``apb_prdata``,
        ``apb_pready``, ``apb_pslverr`` and the write request
-     - up to 13
-     - +3.205
-     - +0.297
+     - 11
+     - +4.275
+     - +0.275
    * - ``apb_pwdata`` (in)
      - load select of the write request and ``IRQ_ENABLE`` registers
-     - 1 or 2
-     - +7.451
-     - +0.114
+     - 1
+     - +7.667
+     - +0.128
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq`` (out)
      - none
      - 0
-     - +7.609
-     - +0.209
+     - +7.697
+     - +0.215
    * - ``scan_in``, ``scan_out``
      - none, the first and last flop of each chain
      - 0
-     - +4.756
-     - +0.123
+     - +4.046
+     - +0.139
    * - ``rst_n``, ``presetn`` (in)
      - none, the asynchronous reset of the synchronizer flops, and the
        ``test_mode`` bypass multiplexer
      - 0
-     - +3.199 (recovery)
+     - +3.216 (recovery)
      - not checked
 
-The handshake inputs ``rdbk_tvalid`` and ``comp_tready`` carry the most
-logic, and it follows the specification's input budgets of 3.5 and 4.3 ns.
-The path from ``rdbk_tvalid`` to the ``rdbk_tready`` register runs through
-28 cells and takes 3.2 ns from the pin at the slow corner. It is the
-block's worst setup path, with +1.173 ns in release 1.0's sign-off. The
-worst hold path in the flow is ``host_tdata`` into the beat register
-(+0.099 ns), and release 1.0's sign-off gave the block +0.101 ns of hold at
-the fast corner. A top that drives these inputs later or earlier than the
+The handshake inputs ``comp_tready``, ``host_tvalid`` and ``rdbk_tvalid``
+carry the most logic, and it follows the specification's input budgets of
+4.3, 3.9 and 3.5 ns. They are the worst port paths, at +1.258, +1.260 and
++1.334 ns. The block's worst setup path (+1.225 ns) lies inside the rebuild
+decoder, from the unpacker's group count to the landing queue. The worst
+hold path of a port is ``rdbk_tdata`` into the staging SRAM's write data
+register (+0.109 ns), and the block's worst hold at the fast corner is
++0.107 ns. A top that drives these inputs later or earlier than the
 specification's budgets takes the difference off these margins.
 
 ``scan_en`` and ``test_mode`` are held constant in each mode by case

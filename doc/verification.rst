@@ -444,6 +444,14 @@ must take no beat after ``DRAINED``.
        a readback pause and under a busy host, each followed at once by an
        append whose readback is offered before the command.
      - 10
+   * - ``pause``
+     - N = 1,026, the readback paused for 700 cycles right before its
+       closing word, and before the word that holds byte N-1, with the last
+       data symbol a literal, a near or a far copy. Hosts that copy the 12
+       bytes below N start in the pause, and eight datasets leave the
+       previous stream's bytes in the word at 1,024, so that a read made
+       before the landing decodes wrongly.
+     - 125
 
 For a fixed distance the source lane follows from the destination lane, so
 ``near`` covers four lane pairs a distance. The count of 0 to 3 literals
@@ -459,7 +467,7 @@ The testbench is built like the released one, with its own top:
        tb/sldc_decoder_pkg.sv tb/hebe_bench_pkg.sv tests/hebe_hre_rebuild_tb.sv
    obj/bench +test=near +period_ns=8.696
 
-``+dataset=K`` runs only dataset K of each file. Sign-off runs all six as
+``+dataset=K`` runs only dataset K of each file. Sign-off runs all seven as
 an extra bench.
 
 On the release 1.0 RTL all six runs pass in about 1.6 s of simulation
@@ -493,6 +501,83 @@ data of every good append reads the last bytes below N. The locked bench's
 runs alone still reach the bars, as a release requires (27 of 30 general
 and 17 of 20 control mutants in ``runs/rate_closure.rst``).
 
+The ``pause`` run covers finding E2 of the design review. It passes on
+release 1.1's RTL and on revision 2's. With the partial word at N made to
+wait for the closing symbols, and the rebuild ending one cycle before that
+word is pushed (a fault made in a scratch copy of the RTL), the six older
+runs pass and ``pause`` fails on four of its traps, for example:
+
+::
+
+    FAIL [pause] case decoder_pause #14: decoded byte 18 is d3, sent 71
+
+A rebuild that ends in the very cycle that pushes the word passes every run,
+because the watermark does not move while a word is still offered for
+landing.
+
+Keep check testbench
+--------------------
+
+Revision 2's keep check has a testbench of its own,
+``tests/hebe_hre_keep_tb.sv``, listed in ``signoff/hebe_hre_eco.toml`` beside
+the locked testbench (with its ``ID`` value patched) and the rebuild decoder
+testbench. It reuses the same packages and drives the ports in the same
+way, and reads the ``decoder_errors`` and ``decoder_queues`` cases.
+
+After every keep error it checks ``ERROR`` exactly (0x20, or with the
+decoder's bit where both are expected), ``STATUS`` (``ERROR`` and
+``DRAINED``), ``IRQ_STATUS`` and ``apb_irq`` with the error interrupt
+enabled, the drain's end (the readback taken through ``rdbk_tlast``, the
+output ending with a Flush and ``comp_tlast``, the host stopped at a record
+end), and then clears the bits and starts a new ``APPEND`` at once, which
+must encode bit-exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Covers
+   * - ``first``, ``middle``, ``last``, ``at_n``
+     - All fifteen patterns other than 1111 on the first beat (offered
+       before the command), a middle beat, the beat with ``rdbk_tlast`` and
+       the first beat whose symbols reach N.
+   * - ``streaming``
+     - Keep errors while the host streams a 6 KB record set at full rate.
+   * - ``gaps``
+     - Keep errors with 0 to 85% ``rdbk_tvalid`` gaps, and good appends
+       with a bad keep in every gap cycle, which must count for nothing.
+   * - ``same_cycle``
+     - The bad beat swept across the words around a ``DISP`` or
+       ``AFTER_N`` error: ``KEEP`` alone, then one position with both
+       bits, then the decoder's bit alone.
+   * - ``drain``
+     - Bad keeps while the readback drains after a decoder error and after
+       an abort, and a bad beat offered after the rebuild has ended, which
+       is not taken. Nothing is set.
+   * - ``reset``
+     - An 8-cycle core reset at 0, 1, 2, 6 and 60 cycles after the bad
+       beat and during a held drain, each followed at once by an append.
+   * - ``id``
+     - ``ID`` reads 0x48524502, ``presetn`` leaves ``KEEP`` set, and
+       ``KEEP`` clears only with a 1 in bit 5.
+
+All ten runs pass on revision 2 in about 4 s together. On release 1.1's
+RTL nine fail and ``drain`` passes, as it must, since it expects nothing to
+be set. The first failing line of ``first`` there is the case that takes a
+bad keep as data:
+
+::
+
+    decoder_errors #1, first keep 0000 on word 0 of 108: ERROR reads 00000000, expected 00000020
+
+Two faults made in scratch copies of revision 2 were caught: a keep check
+that ignores ``rdbk_tkeep[3]`` (seven runs fail, on pattern 0111) and
+``KEEP`` counted outside a rebuild (``same_cycle`` and ``drain`` fail). The
+five timed resets also pass on release 1.1, because the reset clears what
+they would show. No case fills the staging FIFO, so a bad beat held by a
+full FIFO is not tested.
+
 Not covered
 -----------
 
@@ -508,8 +593,8 @@ Not covered
   first clock edge of every run with the test enable of all three gates
   tied high. Synthesis and Yosys's reading of the RTL leave it out, so
   sign-off's netlist runs and mutant runs do not have it.
-- ``comp_tkeep`` is checked as 1111 and ``rdbk_tkeep`` is always driven
-  1111. Host beats with a ``tkeep`` that is not filled from byte 0 are not
+- ``comp_tkeep`` is checked as 1111, and ``rdbk_tkeep`` is driven 1111
+  outside the keep check testbench. Host beats with a ``tkeep`` that is not filled from byte 0 are not
   sent, because their output is undefined.
 - ``NEW`` or ``APPEND`` written in the middle of a transfer is covered only
   at the reset run's command crossings, with no host traffic.
