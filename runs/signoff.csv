@@ -14,3 +14,18 @@ hebe_hre,setup_slack_ns,1.22582
 hebe_hre,synth_cells,40000
 hebe_hre,timed_endpoints,30678
 hebe_hre,wire_length_um,2.55546e+06
+hebe_hre_eco,bench_encode_bytes_per_kcycle,2000
+hebe_hre_eco,bench_rebuild_cycles_16k,4536
+hebe_hre_eco,cell_area_um2,798655
+hebe_hre_eco,core_area_um2,2.37805e+06
+hebe_hre_eco,die_area_um2,2.51518e+06
+hebe_hre_eco,excepted_endpoints,3414
+hebe_hre_eco,exceptions,16
+hebe_hre_eco,hold_slack_ns,0.107053
+hebe_hre_eco,max_delays_ns,32
+hebe_hre_eco,period_ns,8.696
+hebe_hre_eco,power_mw,69.3494
+hebe_hre_eco,setup_slack_ns,1.22535
+hebe_hre_eco,synth_cells,39954
+hebe_hre_eco,timed_endpoints,30714
+hebe_hre_eco,wire_length_um,2.55932e+06
