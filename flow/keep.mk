@@ -9,7 +9,7 @@ REV2_SOURCES := $(REV2)/src
 REV2_RTL_FILES := $(patsubst rtl/%,$(REV2_SOURCES)/rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 REV2_MAKE = $(MAKE) --no-print-directory REVISION=2 BUILD_DIR=$(REV2) RTL_FILES="$(REV2_RTL_FILES)"
 
-.PHONY: eco-rtl eco-synth eco-layout eco-final eco-equiv eco-handoff signoff-eco signoff-eco-design
+.PHONY: eco-rtl eco-synth eco-layout eco-final eco-equiv eco-handoff eco-drc-extra signoff-eco signoff-eco-design
 
 ifeq ($(REVISION),1)
 
@@ -64,6 +64,15 @@ eco-handoff: eco-final
 # SIGN-OFF OF REVISION 2
 signoff-eco: eco-final eco-equiv
 	signoff run $(SIGNOFF_ARGS) signoff/$(TOP)_eco.toml
+
+# The drc check alone with the kit's extra rules, on revision 2's GDS, since
+# the release bar leaves them out at this size
+ECO_DRC_EXTRA := $(REV2)/drc_extra
+eco-drc-extra: eco-final
+	mkdir -p $(ECO_DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP)_eco.toml > $(ECO_DRC_EXTRA)/$(TOP)_eco.toml
+	grep -q '^extra_rules = true$$' $(ECO_DRC_EXTRA)/$(TOP)_eco.toml
+	signoff run -j 4 $(ECO_DRC_EXTRA)/$(TOP)_eco.toml --only drc --out $(ECO_DRC_EXTRA)/signoff
 
 signoff-eco-design: eco-rtl
 	signoff run -j 4 signoff/$(TOP)_eco.toml --only lock,design,bench
