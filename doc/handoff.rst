@@ -8,6 +8,11 @@ the sign-off run that the release rests on are copied beside the views.
 Nothing in the folder is committed. ``make signoff`` builds and checks the
 views too, but copies no reports, since its own run comes after them.
 
+``make eco-handoff`` writes revision 2's views the same way into
+``build/rev2/handoff/``, from the ECO's final stage and with the reports of
+``build/signoff/hebe_hre_eco``. Its test top also routes ``rdbk_tkeep[3:0]``
+to top pins, because revision 2 reads them.
+
 Views
 -----
 

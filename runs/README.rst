@@ -204,6 +204,15 @@ without fill.
      - 0
      - 797,841
      - ``rate_closure.rst``
+   * - keep ECO
+     - sign-off
+     - +1.225
+     - 0
+     - +0.107
+     -
+     - 0
+     - 798,655
+     - ``keep_eco.rst``
 
 The first full run took every unit of the RTL (39,389 cells after
 synthesis, 713,836 um2 of scan-netlist cells, 55.8% utilization, core
@@ -250,3 +259,10 @@ design in a whole ``make signoff`` on a clean clone of ``4d344e4``, which
 passed every check but the record. The metal fill's effect on timing was
 measured once on release 1.0's layout (``metal_fill_timing.rst``).
 
+The keep ECO run is revision 2, the readback keep check patched into release
+1.1's routed database before fill, in a whole ``make signoff`` on a clean
+clone of ``73657e8``. Release 1.1's configuration passed with its record,
+and the ECO's failed only for want of its record, which ``signoff run
+--record`` on the same build then wrote. The incremental global route of
+its 112 changed nets prints no overflow figure, so that column is blank. The release 1.2 run is in
+``release.rst``.

@@ -26,6 +26,20 @@ failed``. The last one, ``.ci/run`` with an empty home folder on a clean
 clone of ``1d6face``, with ``signoff/pending`` empty and the mutant check
 passing, ended ``ci: 5 passed, 0 failed`` in 7 min 27 s.
 
+Revision 2 added a sixth step, the lock, design and bench checks of
+``signoff/hebe_hre_eco.toml`` on the patched RTL in ``build/rev2``. The
+first clean-clone run with it, ``.ci/run`` with an empty home folder on
+``c379599`` beside a whole ``make signoff`` on the same machine, ended
+``ci: 6 passed, 0 failed`` in 9 min 12 s:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 15 s
+    SIGNOFF PARTIAL hebe_hre_eco (not signed off): 3 passed; not run: ...
+    ci: 6 passed, 0 failed
+
 Timing
 ------
 

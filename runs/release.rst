@@ -120,3 +120,127 @@ clean clone of ``7cfac1c`` (20 minutes):
     PASS  drc          3 of 3 items passed, 1221 s
 
 The density deck was not run again for this layout.
+
+Release 1.2 runs
+================
+
+Release 1.2 is revision 2, the readback keep check as an ECO on release
+1.1's routed database (``keep_eco.rst``). It rests on commit ``c379599``,
+which carries the ECO, its configuration and its record in ``signoff.csv``.
+On a clean clone of ``c379599``, with an empty build folder, three commands
+ran on one build.
+
+``make signoff`` rebuilt release 1.1 and revision 2 from the sources and
+took 30.6 minutes. Release 1.1's configuration passed with its record
+unchanged, and the ECO's configuration passed with the frozen check and
+the goals:
+
+::
+
+    SIGNOFF PASS hebe_hre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 244 s
+            note: clock_tree: frozen.except allows 7 changes
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hebe_hre_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``signoff run --release signoff/hebe_hre_eco.toml`` took 12.1 minutes:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hebe_hre_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``make eco-handoff`` then built revision 2's views from the same layout in
+4.7 minutes, read each back and routed the test top, whose 20 signal nets
+include ``rdbk_tkeep[3:0]``:
+
+::
+
+    20 signal nets routed to the block, 0 router violations
+
+At the release bars coverage and mutants count the locked testbench alone:
+lines 98.9%, branches 98.5%, 27 of 30 general and 17 of 20 control mutants
+(85%). With the rebuild and keep check testbenches beside it they are 99.3%,
+98.9%, 27 of 30 and 18 of 20.
+
+Own checks of the run
+---------------------
+
+::
+
+    build/synth/hebe_hre.v: 40010 cells, 0 excluded
+    build/stitch/hebe_hre.v: 46605 cells, 0 excluded
+    build/final/hebe_hre.v: 49508 cells, 0 excluded
+    build/rev2/synth/hebe_hre.v: 39964 cells, 0 excluded
+    build/rev2/final/hebe_hre.v: 49555 cells, 0 excluded
+    utilization 55.09% (cells 719834 um2, core 2378052 um2, SRAM 1071433 um2), target 56%
+    release 1.1: hold buffers: 1563 cells, 11690 um2, 1.47% of 797824 um2 of cells, limit 8%
+    release 1.1: routed utilization 61.06% (cells 797824 um2 without fill, ...)
+    revision 2:  hold buffers: 1563 cells, 11690 um2, 1.46% of 798639 um2 of cells, limit 8%
+    revision 2:  routed utilization 61.12% (cells 798639 um2 without fill, ...)
+    revision 2:  chain 0: 914 flops ... chain 7: 202 flops, SCAN FLUSH PASS
+    revision 2:  RESET KNOWN PASS
+
+The utilization check runs on release 1.1's scan netlist, which the ECO
+keeps. The counts of the synthesis netlists are the checker's own, which
+counts a few cells more than sign-off's size check (39,954 for revision 2).
+The flow's last timing on revision 2's final layout gave +1.225 ns setup
+and +0.107 ns hold, against sign-off's +1.225 and +0.107.
+
+Extra rules and density
+-----------------------
+
+The release bar leaves the kit's extra DRC rules out at this size.
+The drc check ran alone with them on revision 2's GDS of the same build,
+with the commands that ``make eco-drc-extra`` now holds (the target was
+added to ``flow/keep.mk`` after ``c379599``):
+
+::
+
+    PASS  drc          3 of 3 items passed, 956 s
+    Number of DRC errors for maximum rule set: 0
+
+The run took 15.9 minutes.
+
+The kit's density deck ran by hand on the same GDS (``run_drc.py
+--density_only --density_thr=4``, 6 minutes). Only the global Metal2 rule
+fails, as on release 1.0's layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Layer
+     - Density (%)
+     - Limits (%)
+   * - Activ
+     - 35.03
+     - 35 to 55
+   * - GatPoly
+     - 18.04
+     - at least 15
+   * - Metal1
+     - 39.43
+     - 35 to 60
+   * - Metal2
+     - 33.49
+     - 35 to 60 (fails, M2.j)
+   * - Metal3
+     - 35.48
+     - 35 to 60
+   * - Metal4
+     - 44.38
+     - 35 to 60
+   * - Metal5
+     - 36.12
+     - 35 to 60
+   * - TopMetal1
+     - 35.50
+     - 25 to 70
+   * - TopMetal2
+     - 35.82
+     - 25 to 70
+
+Metal2 stays for the chip's fill outside the block to make up, as the
+README says.
