@@ -522,7 +522,8 @@ Revision 2's keep check has a testbench of its own,
 ``tests/hebe_hre_keep_tb.sv``, listed in ``signoff/hebe_hre_eco.toml`` beside
 the locked testbench (with its ``ID`` value patched) and the rebuild decoder
 testbench. It reuses the same packages and drives the ports in the same
-way, and reads the ``decoder_errors`` and ``decoder_queues`` cases.
+way, and reads the ``decoder_errors``, ``decoder_queues`` and
+``rebuild_workload`` cases.
 
 After every keep error it checks ``ERROR`` exactly (0x20, or with the
 decoder's bit where both are expected), ``STATUS`` (``ERROR`` and
@@ -561,9 +562,18 @@ must encode bit-exact.
    * - ``id``
      - ``ID`` reads 0x48524502, ``presetn`` leaves ``KEEP`` set, and
        ``KEEP`` clears only with a 1 in bit 5.
+   * - ``full``
+     - The 16 KB readback (2,063 words) at full rate with the host
+       streaming, which fills the 512-word staging FIFO: a good pass finds
+       the beats that wait at the closed port (108 of the 1,551 from word
+       512 on, the first at word 985 for 86 cycles), then bad keeps on the
+       first, a middle and the last of them, each seen to wait again in its
+       own run. Last, a beat with keep 0000 offered from the cycle after
+       ``rdbk_tlast`` is taken, while ``STATUS`` still shows the rebuild
+       running on the FIFO's words: it is not taken and nothing is set.
 
-All ten runs pass on revision 2 in about 4 s together. On release 1.1's
-RTL nine fail and ``drain`` passes, as it must, since it expects nothing to
+All eleven runs pass on revision 2 in about 9 s together. On release 1.1's
+RTL ten fail, and ``drain`` passes, as it must, since it expects nothing to
 be set. The first failing line of ``first`` there is the case that takes a
 bad keep as data:
 
@@ -571,12 +581,15 @@ bad keep as data:
 
     decoder_errors #1, first keep 0000 on word 0 of 108: ERROR reads 00000000, expected 00000020
 
-Two faults made in scratch copies of revision 2 were caught: a keep check
-that ignores ``rdbk_tkeep[3]`` (seven runs fail, on pattern 0111) and
-``KEEP`` counted outside a rebuild (``same_cycle`` and ``drain`` fail). The
-five timed resets also pass on release 1.1, because the reset clears what
-they would show. No case fills the staging FIFO, so a bad beat held by a
-full FIFO is not tested.
+Three faults made in scratch copies of revision 2 were caught: a keep
+check that ignores ``rdbk_tkeep[3]`` (seven runs fail, on pattern 0111),
+``KEEP`` counted outside a rebuild (``same_cycle`` and ``drain`` fail), and
+``keep_bad`` loaded from ``rdbk_tvalid`` without ``rdbk_tready``, which
+only ``full`` catches: the beat offered after ``rdbk_tlast`` then sets
+``KEEP`` while the rebuild still runs (six failures). The ten earlier runs
+all pass on that fault, since none offers a bad beat at a closed port
+while a rebuild runs. The five timed resets also pass on release 1.1,
+because the reset clears what they would show.
 
 Not covered
 -----------

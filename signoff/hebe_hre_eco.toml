@@ -143,11 +143,12 @@ plusargs = ["+test=lanes", "+test=near", "+test=far", "+test=queues", "+test=err
 # KEEP CHECK BENCH
 # Directed tests of the readback keep check: every bad keep pattern on the
 # first, a middle, the last beat and the beat at N, with the host streaming,
-# readback gaps, decoder errors in the same cycle, drains, resets and the ID.
+# readback gaps, decoder errors in the same cycle, drains, resets, the ID,
+# and bad beats held at a full staging FIFO or offered after rdbk_tlast.
 [[extra_bench]]
 top = "hebe_hre_keep_tb"
 files = ["tb/sldc_decoder_pkg.sv", "tb/hebe_bench_pkg.sv", "tests/hebe_hre_keep_tb.sv"]
-plusargs = ["+test=first", "+test=middle", "+test=last", "+test=at_n", "+test=streaming", "+test=gaps", "+test=same_cycle", "+test=drain", "+test=reset", "+test=id"]
+plusargs = ["+test=first", "+test=middle", "+test=last", "+test=at_n", "+test=streaming", "+test=gaps", "+test=same_cycle", "+test=drain", "+test=reset", "+test=id", "+test=full"]
 
 # ECO GOALS
 # Bounds from the counted patch: 7 flops and 40 gates, and 112 nets whose pins
