@@ -11,7 +11,8 @@ views too, but copies no reports, since its own run comes after them.
 ``make eco-handoff`` writes revision 2's views the same way into
 ``build/rev2/handoff/``, from the ECO's final stage and with the reports of
 ``build/signoff/hebe_hre_eco``. Its test top also routes ``rdbk_tkeep[3:0]``
-to top pins, because revision 2 reads them.
+to top pins, because revision 2 reads them. ``make handoff`` builds both
+revisions' views, release 1.1's first.
 
 Views
 -----
