@@ -7,7 +7,8 @@ close $handle
 
 # RUN
 set lines [list "sign-off run of [dict get $report name]: [dict get $report verdict]"]
-set key build/final/[file tail $def_file]
+# The report names each input by its path in the checkout, as make passes it.
+set key $def_file
 if {[dict exists $report inputs $key]} {
     set layout [lindex [exec sha256sum $def_file] 0]
     if {$layout eq [dict get $report inputs $key]} {
