@@ -40,6 +40,12 @@ first clean-clone run with it, ``.ci/run`` with an empty home folder on
     SIGNOFF PARTIAL hebe_hre_eco (not signed off): 3 passed; not run: ...
     ci: 6 passed, 0 failed
 
+The keep check testbench's ``full`` run joined the bench step with commit
+``fe3c307``. ``.ci/run`` with an empty home folder on a clean clone of
+``06ba616``, beside a whole ``make signoff`` on the same machine, ended
+``ci: 6 passed, 0 failed`` in 15 min 33 s, with ``PASS bench 16 of 16
+items passed, 28 s`` for revision 2.
+
 Timing
 ------
 

@@ -125,44 +125,73 @@ Release 1.2 runs
 ================
 
 Release 1.2 is revision 2, the readback keep check as an ECO on release
-1.1's routed database (``keep_eco.rst``). It rests on commit ``c379599``,
-which carries the ECO, its configuration and its record in ``signoff.csv``.
-On a clean clone of ``c379599``, with an empty build folder, three commands
-ran on one build.
+1.1's routed database (``keep_eco.rst``). It rests on commit ``06ba616``,
+which carries the ECO, its configuration, its record in ``signoff.csv``,
+the keep check testbench with its ``full`` run, and ``make handoff``
+building both revisions' views. On a clean clone of ``06ba616``, with an
+empty build folder, these ran on one build.
 
-``make signoff`` rebuilt release 1.1 and revision 2 from the sources and
-took 30.6 minutes. Release 1.1's configuration passed with its record
-unchanged, and the ECO's configuration passed with the frozen check and
-the goals:
+``make signoff SIGNOFF_ARGS=--record`` rebuilt release 1.1 and revision 2
+from the sources and took 59.6 minutes, beside a CI run on the same
+machine. Both configurations passed, and the figures it wrote left
+``runs/signoff.csv`` unchanged (``git status`` clean after the run):
 
 ::
 
-    SIGNOFF PASS hebe_hre: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    PASS  frozen       7 of 7 items passed, 244 s
+    SIGNOFF PASS hebe_hre: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  bench        16 of 16 items passed, 48 s
+    PASS  frozen       7 of 7 items passed, 410 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hebe_hre_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``signoff run --release signoff/hebe_hre_eco.toml`` took 23.4 minutes,
+beside the extra rules and the density deck below, and compared the
+record:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 474 s
             note: clock_tree: frozen.except allows 7 changes
     PASS  goals        6 of 6 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS hebe_hre_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-``signoff run --release signoff/hebe_hre_eco.toml`` took 12.1 minutes:
+``make handoff`` then copied the release run's reports beside release
+1.1's views, which ``make signoff`` had built, and built, read back and
+checked revision 2's views from the same layout, in 6.0 minutes. Revision
+2's view sessions and its test top, whose 20 signal nets include
+``rdbk_tkeep[3:0]``:
 
 ::
 
-    PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF PASS hebe_hre_eco: 31 passed; not applicable: rebuilt, levels, faults
-
-``make eco-handoff`` then built revision 2's views from the same layout in
-4.7 minutes, read each back and routed the test top, whose 20 signal nets
-include ``rdbk_tkeep[3:0]``:
-
-::
-
+    slack slow_1p08V_125C setup +1.225 ns hold +0.328 ns
+    slack typ_1p20V_25C setup +2.403 ns hold +0.180 ns
+    slack fast_1p32V_m40C setup +3.026 ns hold +0.105 ns
     20 signal nets routed to the block, 0 router violations
+    sign-off run of hebe_hre_eco: PASS
+
+Its summary of the sign-off report said that the run had read a different
+final DEF. ``flow/handoff_signoff.tcl`` looked the DEF up under release
+1.1's path, which the ECO's report holds as the frozen check's start. The
+script now looks it up under the path it is given; run again by hand on
+the same build, it gave "layout: the run read the final DEF of these
+views", and on a copy of the DEF with one line added it gave the
+"different" line. The hashes agree: the report's
+``build/rev2/final/hebe_hre.def`` and the file both begin ``0bf7d3621ee1``.
 
 At the release bars coverage and mutants count the locked testbench alone:
 lines 98.9%, branches 98.5%, 27 of 30 general and 17 of 20 control mutants
 (85%). With the rebuild and keep check testbenches beside it they are 99.3%,
-98.9%, 27 of 30 and 18 of 20.
+98.9%, 27 of 30 and 18 of 20; the keep check testbench's ``full`` run
+changed none of these figures.
+
+The same commands had run before on a clean clone of ``c379599``, which
+lacks the ``full`` run and built revision 2's views with ``make
+eco-handoff``: ``make signoff`` (30.6 minutes, the record compared, SIGNOFF
+PASS on both configurations, 30 and 31 checks), ``signoff run --release``
+(12.1 minutes, SIGNOFF PASS) and ``make eco-handoff`` (4.7 minutes). They
+gave the same figures and own-check lines as this run.
 
 Own checks of the run
 ---------------------
@@ -177,6 +206,8 @@ Own checks of the run
     utilization 55.09% (cells 719834 um2, core 2378052 um2, SRAM 1071433 um2), target 56%
     release 1.1: hold buffers: 1563 cells, 11690 um2, 1.47% of 797824 um2 of cells, limit 8%
     release 1.1: routed utilization 61.06% (cells 797824 um2 without fill, ...)
+    release 1.1: chain 0: 914 flops ... chain 7: 201 flops, SCAN FLUSH PASS
+    release 1.1: RESET KNOWN PASS
     revision 2:  hold buffers: 1563 cells, 11690 um2, 1.46% of 798639 um2 of cells, limit 8%
     revision 2:  routed utilization 61.12% (cells 798639 um2 without fill, ...)
     revision 2:  chain 0: 914 flops ... chain 7: 202 flops, SCAN FLUSH PASS
@@ -192,20 +223,18 @@ Extra rules and density
 -----------------------
 
 The release bar leaves the kit's extra DRC rules out at this size.
-The drc check ran alone with them on revision 2's GDS of the same build,
-with the commands that ``make eco-drc-extra`` now holds (the target was
-added to ``flow/keep.mk`` after ``c379599``):
+``make eco-drc-extra`` ran the drc check alone with them on revision 2's
+GDS of the same build, beside the release run, in 43 minutes (15.9
+minutes alone on the build of ``c379599``, with the same result):
 
 ::
 
-    PASS  drc          3 of 3 items passed, 956 s
+    PASS  drc          3 of 3 items passed, 2602 s
     Number of DRC errors for maximum rule set: 0
 
-The run took 15.9 minutes.
-
 The kit's density deck ran by hand on the same GDS (``run_drc.py
---density_only --density_thr=4``, 6 minutes). Only the global Metal2 rule
-fails, as on release 1.0's layout:
+--density_only --density_thr=4``, 11 minutes beside the other runs). Only
+the global Metal2 rule fails, as on release 1.0's layout:
 
 .. list-table::
    :header-rows: 1
