@@ -12,7 +12,9 @@ stages gave release 1.1's figures and ended SIGNOFF PASS on the main
 configuration, and from ``signoff run --record`` of the ECO's configuration
 on the same build, which wrote its rows of ``runs/signoff.csv`` and ended
 SIGNOFF PASS. An earlier build of the same scripts in a scratch clone gave
-the same DEF. The release run is in ``runs/release.rst``.
+the same DEF. The release run is in ``runs/release.rst``; its build on a
+clean clone of ``06ba616`` gave the same sign-off figures and own-check
+lines.
 
 Counted patch
 -------------
