@@ -176,8 +176,10 @@ check-selftest: $(call STAGE_DB,stitch)
 	@echo "every check failed on its bad input"
 
 # MUTANTS AND COVERAGE
+# Eight jobs: the mutant and bench runs are independent simulations, and the
+# step took 9 minutes with four from an empty home folder, 6 with eight.
 mutants:
-	signoff run -j 4 signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
+	signoff run -j 8 signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, and the last line counts them. The
