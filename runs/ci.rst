@@ -45,6 +45,11 @@ The keep check testbench's ``full`` run joined the bench step with commit
 ``06ba616``, beside a whole ``make signoff`` on the same machine, ended
 ``ci: 6 passed, 0 failed`` in 15 min 33 s, with ``PASS bench 16 of 16
 items passed, 28 s`` for revision 2.
+The same step list alone on a clean clone of ``054bcdb`` took 15 min 45 s,
+of which 9 min 5 s went to the first step at four jobs. With eight jobs in
+that step (commit ``c243ddc``), ``.ci/run`` with an empty home folder on a
+clean clone of ``c243ddc`` ended ``ci: 6 passed, 0 failed`` in 12 min 4 s,
+with the first step's mutant check at 321 s.
 
 Timing
 ------
