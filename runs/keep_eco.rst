@@ -154,9 +154,9 @@ the seven new sinks allowed:
     PASS  goals        6 of 6 items passed, 0 s
             cells_added 47 (at most 47), nets_rerouted 136 (at most 140),
             cells_moved 0 (at most 0), cells_removed 0 (at most 0)
- The router rerouted 136
-nets, 24 more than the script's 112, because it moves neighbours at the
-pins it reaches. The goals in ``signoff/hebe_hre_eco.toml`` hold cells
+
+The router rerouted 136 nets, 24 more than the script's 112, because it
+moves neighbours at the pins it reaches. The goals in ``signoff/hebe_hre_eco.toml`` hold cells
 added to the counted 47, cells moved and removed to 0, and nets rerouted
 to 140.
 
@@ -209,10 +209,13 @@ layout. No repair was needed, so none ran.
 Not run here
 ------------
 
-- eqcheck did not decide the routed netlist within its budget, for release
-  1.1 as for revision 2 (``tools/README.rst``), so sign-off's equivalence
-  checks stand for it. eqcheck proved the synthesis of the patched RTL.
-- The kit's extra DRC rules are run by ``signoff run --release``, not by
-  this build.
+- The equivalence checker did not decide the routed netlist within its
+  budget, for release 1.1 as for revision 2 (``tools/README.rst``), so
+  sign-off's equivalence checks stand for it. It proved the synthesis of
+  the patched RTL.
+- The kit's extra DRC rules are not run by this build, nor by
+  ``signoff run --release``, whose bar leaves them out at this size
+  (``extra_rules = false`` in the configuration). ``make eco-drc-extra``
+  runs the drc check alone with them on revision 2's GDS.
 - The clock pin slew rose by 6 ps, because the new sinks load leaves that
   had spare places. Sign-off's limit is 150 ps.
