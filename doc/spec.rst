@@ -1038,6 +1038,137 @@ measured 55.77%. Release 1.1 holds 719,834 um2 on the same outline, 55.09%,
 with the centre column at 58.7% and the south channel at 57.5% after
 stitching.
 
+Spare cells
+-----------
+
+Revision 2's layout is given spare cells before its base layers are made,
+so that a fix found later costs metal masks only. The spares are added to
+revision 2's routed database before fill, with every cell of revision 2
+locked in place, and the function does not change (``ID`` stays
+0x48524502). The count below was fixed before the first run of the stage.
+
+A cluster holds 14 approved cells, the kinds that the keep check ECO and
+the control logic use:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Inputs tied
+   * - sg13g2_inv_1
+     - 2
+     - A low
+   * - sg13g2_buf_1
+     - 1
+     - A low
+   * - sg13g2_nand2_1, sg13g2_and2_1
+     - 1 each
+     - A, B high
+   * - sg13g2_nor2_1, sg13g2_or2_1
+     - 1 each
+     - A, B low
+   * - sg13g2_nand3_1
+     - 1
+     - A, B, C high
+   * - sg13g2_nor3_1
+     - 1
+     - A, B, C low
+   * - sg13g2_a21oi_1
+     - 1
+     - A1, A2 high, B1 low
+   * - sg13g2_o21ai_1
+     - 1
+     - A1, A2 low, B1 high
+   * - sg13g2_mux2_1
+     - 1
+     - A0, A1, S low
+   * - sg13g2_xor2_1
+     - 1
+     - A, B low
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - CLK, D, SCD, SCE low, RESET_B high
+
+Each input is tied to its non-controlling value, so that a gate used with
+fewer inputs needs no new tie: an AOI21 used as a NAND2 keeps B1 low, and
+one used as a NOR2 keeps A2 high. A cluster has 11 inputs tied high and 22
+tied low. A tie cell drives at most 8 loads, the fanout limit, so each
+cluster has two ``sg13g2_tiehi`` and three ``sg13g2_tielo`` cells next to
+its gates. The spare flop is on no scan chain and no clock leaf, its reset
+is inactive, and every spare output is left open. Should a later change
+need the flop, its reset goes to a reset buffer of its own domain with a
+spare load, and it joins a scan chain of its own clock and a clock leaf
+with a spare sink.
+
+Late changes land in three places: the control logic and the APB
+registers at the west end of the south channel, the host port registers at
+the top of the centre column, and the readback and compressed port
+registers between the two staging FIFOs. These get a cluster every 150 um.
+The rest of the standard-cell area (the south channel, the centre column
+and the four pair channels) gets one every 250 um, so no cell is more than
+about 180 um from a cluster. Each region is divided into round(size /
+pitch) parts on each axis, with a cluster at the centre of each part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 12 30
+
+   * - Region
+     - Extent (um)
+     - Pitch
+     - Clusters
+   * - APB and control
+     - x 20 to 520, y 242 to 559
+     - 150 um
+     - 6 (3 by 2)
+   * - North port registers
+     - x 723 to 1,141, y 1,190 to 1,323
+     - 150 um
+     - 3
+   * - South port registers
+     - x 706 to 1,158, y 26 to 242
+     - 150 um
+     - 3
+   * - South channel, east of the APB area
+     - x 520 to 1,844, y 242 to 559
+     - 250 um
+     - 5
+   * - Centre column
+     - x 723 to 1,141, y 559 to 1,190
+     - 250 um
+     - 6 (2 by 3)
+   * - Pair channels (four)
+     - 703 by 100 um each
+     - 250 um
+     - 12 (3 each)
+
+That makes 35 clusters, 490 spare cells and 175 tie cells, 665 cells
+added. The spares take about 6,600 um2 and the ties about 1,270 um2,
+near 1% of the cell area, against some 508,000 um2 of free sites in
+revision 2's rows, so the clusters find room close to their centres even
+in the control area, where the keep check ECO found few free sites next
+to the registers that it changed.
+
+The tie nets are short and routed on Metal1 and Metal2 only, each input on
+a branch of its own, so that a metal-only change frees an input by cutting
+one branch below Via2. A routed database cannot be lowered in place, since
+the router stops at the old guides, and the router would also move
+neighbouring nets. So the tie nets are routed in a separate session from
+the DEF in which every other net is held as special wiring, and their
+wiring is copied back into the DEF. The stage fails on any tie-net shape
+on Via2 or above.
+
+Revision 3
+----------
+
+Revision 3 adds the APB decode error and is made as a metal-only ECO on the
+spare layout (see the interface specification, Registers). It uses spare
+cells only, rewired on Metal1 to Metal3 and Via1 to Via2: no cell is
+added, moved, removed or resized, the fill cells stay, and Via3 and above,
+with their fill, are unchanged.
+
 Verification
 ------------
 
