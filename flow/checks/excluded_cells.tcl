@@ -11,6 +11,7 @@ if {[llength $excluded] == 0} {
 # Every line must be a declaration, an instance or one of its pins, or the
 # check fails rather than pass over what it cannot read.
 set cells 0
+set spares 0
 set found {}
 set number 0
 set handle [open $netlist_file]
@@ -22,6 +23,9 @@ while {[gets $handle line] >= 0} {
     if {[regexp {^(\.|\))} $line]} continue
     if {[regexp {^([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(} $line -> cell name]} {
         incr cells
+        if {[string match spare_* $name]} {
+            incr spares
+        }
         if {$cell in $excluded} {
             lappend found "$name ($cell)"
         }
@@ -36,7 +40,7 @@ close $handle
 if {$cells == 0} {
     error "$netlist_file holds no cells"
 }
-puts "$netlist_file: $cells cells, [llength $found] excluded"
+puts "$netlist_file: $cells cells ([expr {$cells - $spares}] of the function, $spares spare), [llength $found] excluded"
 if {[llength $found] > 0} {
     puts [join [lrange $found 0 19] "\n"]
     exit 1

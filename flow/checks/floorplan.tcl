@@ -70,7 +70,7 @@ foreach name [list $west_fifo $east_fifo] side {west east} {
 
 # HALOS
 set margin [expr {round($halo * $dbu) - $tolerance}]
-foreach inst [logic_cells] {
+foreach inst [standard_cells] {
     set cell [$inst getBBox]
     foreach macro [macros] {
         set box [$macro getBBox]
@@ -244,7 +244,8 @@ proc reaches_port {net port} {
     return 0
 }
 
-set scan_flops [lmap inst [$block getInsts] { expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]} }]
+# Spare flops are on no chain.
+set scan_flops [lmap inst [logic_cells] { expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]} }]
 set stitched [dict create]
 set lengths [dict create]
 foreach number [concat $core_chains $apb_chains] {

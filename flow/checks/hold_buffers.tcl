@@ -17,6 +17,7 @@ if {$cell_area == 0} {
 set share [expr {$hold_area / $cell_area}]
 puts [format "hold buffers: %d cells, %.0f um2, %.2f%% of %.0f um2 of cells, limit %.0f%%" \
     $hold_count $hold_area [expr {100 * $share}] $cell_area [expr {100 * $hold_buffer_share_max}]]
+spare_report
 if {$share > $hold_buffer_share_max} {
     puts "FAIL: hold buffers over their share"
     exit 1

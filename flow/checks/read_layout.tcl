@@ -17,8 +17,11 @@ proc area {inst} {
     expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
 }
 
-# Standard cells that do logic, without fill and decap
-proc logic_cells {} {
+# Spare cells and their ties go by name, and are counted apart from the
+# function's cells.
+set spare_pattern spare_*
+
+proc standard_cells {} {
     global block sram_masters
     set cells {}
     foreach inst [$block getInsts] {
@@ -28,6 +31,26 @@ proc logic_cells {} {
         lappend cells $inst
     }
     return $cells
+}
+
+# Standard cells that do logic, without fill, decap and spares
+proc logic_cells {} {
+    global spare_pattern
+    lmap inst [standard_cells] { expr {[string match $spare_pattern [$inst getName]] ? [continue] : $inst} }
+}
+
+proc spare_cells {} {
+    global spare_pattern
+    lmap inst [standard_cells] { expr {[string match $spare_pattern [$inst getName]] ? $inst : [continue]} }
+}
+
+proc spare_report {} {
+    set spares [spare_cells]
+    set spare_area 0.0
+    foreach inst $spares {
+        set spare_area [expr {$spare_area + [area $inst]}]
+    }
+    puts [format "spare cells: %d cells, %.0f um2, not counted above" [llength $spares] $spare_area]
 }
 
 proc macros {} {

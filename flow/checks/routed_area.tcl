@@ -16,6 +16,7 @@ if {$cell_area == 0 || $sram_area == 0} {
 }
 puts [format "routed utilization %.2f%% (cells %.0f um2 without fill, core %.0f um2, SRAM %.0f um2)" \
     [expr {100 * $cell_area / ($core_area - $sram_area)}] $cell_area $core_area $sram_area]
+spare_report
 
 # FILLED ROWS
 # Every site of every row holds a cell or a fill cell, so that wells and rails
