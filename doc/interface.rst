@@ -5,9 +5,11 @@ This is what a user of the block sees at its ports and registers. It is
 written to verify from: every rule that a testbench needs is given here or
 in the block specification (``doc/spec.rst``), once.
 
-It describes revision 2, which adds a check of the readback keep to release
-1.1. Revision 1 (release 1.1) differs only in ``rdbk_tkeep``, ``ERROR``
-bit 5 and ``ID``, and each of these places gives both.
+It describes revision 3, which answers an access to an unlisted register
+address with ``apb_pslverr``. Revision 2 differs only in that answer and in
+``ID``. Revision 2 adds a check of the readback keep to release 1.1, and
+revision 1 (release 1.1) differs from it only in ``rdbk_tkeep``, ``ERROR``
+bit 5 and ``ID``. Each of these places gives every revision's behaviour.
 
 Ports
 -----
@@ -185,9 +187,14 @@ offered to a closed port waits there and is not lost.
 Registers
 ---------
 
-Registers are 32 bits wide. Reserved bits read 0 and ignore writes. An
-address that is not listed reads 0, ignores writes and answers without
-error.
+Registers are 32 bits wide, one to a word address. ``apb_paddr[1:0]`` are
+ignored, so a register answers at byte offsets 1 to 3 as it does at offset
+0. Reserved bits read 0 and ignore writes.
+
+In revision 3 an access to a word address that is not listed (0x024 to
+0xFFC) ends with ``apb_pslverr``. It reads 0, has no effect and is answered
+at once, as ``ID`` is. Revision 2 answers the same access in the same cycle
+without ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +207,8 @@ error.
    * - 0x000
      - ``ID``
      - RO
-     - 0x48524502 in revision 2, 0x48524501 in revision 1 (release 1.1).
+     - 0x48524503 in revision 3, 0x48524502 in revision 2 (release 1.2),
+       0x48524501 in revision 1 (release 1.1).
    * - 0x004
      - ``COMMAND``
      - WO
@@ -246,7 +254,9 @@ error.
 
 ``ID`` and ``IRQ_ENABLE`` are held in the APB domain. All other registers
 are core registers, and an access to one of them while the core is in reset
-ends with ``apb_pslverr`` and has no effect.
+ends with ``apb_pslverr`` and has no effect. An access to an unlisted
+address is answered in the APB domain as well, so its answer does not
+depend on the core's reset.
 
 A write to ``COMMAND``, ``APPEND_N`` or a W1C register is carried to the
 core by a handshake. ``apb_pready`` stays low until the core has taken the
@@ -331,6 +341,9 @@ with the outcome.
      - The encoder stalls until W passes them.
    * - An APB access to a core register during a core reset
      - ``apb_pslverr``, no effect.
+   * - An APB access to an unlisted address during a core reset
+     - As at any other time. Revision 3 answers with ``apb_pslverr``, and
+       revision 2 without it. Either reads 0 and has no effect.
    * - A command during a start
      - Ignored.
    * - ``FLUSH`` or ``FILE_MARK`` in the middle of a record

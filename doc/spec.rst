@@ -14,10 +14,12 @@ where two requests meet on one resource, are in the interface specification
 (``doc/interface.rst``). Integration notes are in ``doc/integration.rst``, and
 the review of this plan is in ``doc/design_review.rst``.
 
-It describes revision 2, which is release 1.1 with a check of the readback
-keep (see Readback keep check), built as a functional ECO on release 1.1's
-routed layout. Where revision 1 (release 1.1) behaves differently, both are
-given.
+It describes revision 3. Revision 2 is release 1.1 with a check of the
+readback keep (see Readback keep check), built as a functional ECO on
+release 1.1's routed layout. Revision 3 is revision 2 with an error answer
+for unlisted APB addresses (see Revision 3), built as a metal-only ECO on
+spare cells that were added to revision 2's layout (see Spare cells). Where
+an earlier revision behaves differently, each is given.
 
 SLDC format
 -----------
@@ -944,7 +946,8 @@ which ``test_mode`` bypasses. The minimum lengths are 8 clk cycles for
   host and readback ports are not ready, ``comp_tvalid`` is low, and the
   sticky errors clear. The APB side sees the core in reset, answers every
   access to a core register with ``apb_pslverr``, and drops a command
-  waiting for the core.
+  waiting for the core. An unlisted address is answered as at any other
+  time, with ``apb_pslverr`` in revision 3 and without it in revision 2.
 - ``presetn`` alone clears the APB registers (``IRQ_ENABLE``, pending
   commands) and drives ``apb_irq`` low. The core finishes its dataset.
 - No port accepts a transfer while the logic behind it is in reset.
@@ -1168,6 +1171,11 @@ spare layout (see the interface specification, Registers). It uses spare
 cells only, rewired on Metal1 to Metal3 and Via1 to Via2: no cell is
 added, moved, removed or resized, the fill cells stay, and Via3 and above,
 with their fill, are unchanged.
+
+The function changes in ``hre_apb_regs`` alone. An access outside the nine
+listed words sets the registered error answer that the core reset already
+uses, and ``ID`` reads 0x48524503 (unit interfaces, APB decode). No flop
+is added, and ``apb_pready`` rises in the same cycle as in revision 2.
 
 Verification
 ------------

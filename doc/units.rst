@@ -296,5 +296,21 @@ field moves.
 
 ``hre_apb_regs`` reads ``ERROR`` as ``{snapshot[104], snapshot[43:39]}``
 in bits [5:0] in revision 2 and as ``snapshot[43:39]`` in bits [4:0] in
-revision 1. ``ID`` is a constant of the APB side, 0x48524502 in revision 2
-and 0x48524501 in revision 1.
+revision 1. ``ID`` is a constant of the APB side, 0x48524503 in revision 3,
+0x48524502 in revision 2 and 0x48524501 in revision 1.
+
+APB decode
+~~~~~~~~~~
+
+``hre_apb_regs`` decodes the word address ``apb_paddr[11:2]`` into one hit
+per listed register, and ``apb_paddr[1:0]`` go nowhere. Every access that
+is not to a core register takes the APB-side branch of the answer, which
+is ready at once and reads ``ID``, ``IRQ_ENABLE`` or 0.
+
+In revision 3 the wire ``listed`` is the OR of the nine hits, and that
+branch sets ``answer_error`` when ``listed`` is low. The error is loaded
+into ``apb_pslverr`` with ``apb_pready``, as the error of a core reset is,
+so the function adds gates and no flop, and ``apb_pready`` rises in the same
+cycle as in revision 2. Revision 2 leaves ``answer_error`` low in that
+branch. An unlisted write reaches neither ``irq_enable`` nor the write
+link, since both are gated by a hit.

@@ -591,6 +591,87 @@ all pass on that fault, since none offers a bad beat at a closed port
 while a rebuild runs. The five timed resets also pass on release 1.1,
 because the reset clears what they would show.
 
+The ``id`` run expects the ``ID`` of the revision it runs on, from the
+define ``HEBE_REVISION`` (2 when it is not set), so revision 3's
+configuration runs the same eleven runs with ``HEBE_REVISION=3``.
+
+APB decode testbench
+--------------------
+
+Revision 3's APB decode error has a testbench of its own,
+``tests/hebe_hre_apb_tb.sv``, listed in ``signoff/hebe_hre_rev3.toml``
+beside the locked testbench (with the third bench patch), the rebuild
+decoder testbench and the keep check testbench. Two monitors run in every
+run: ``apb_pslverr`` may be high only with ``apb_psel``, ``apb_penable``
+and ``apb_pready``, and ``apb_pready`` stays low at the first three pclk
+edges after ``presetn`` rises. The resets are held for their specified
+lengths, 8 clk cycles and 4 pclk cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Covers
+   * - ``unlisted``
+     - Every unlisted word address, 0x024 to 0xFFC, read (0 and
+       ``apb_pslverr``) and written with 0xFFFFFFF1 (``apb_pslverr``), and
+       after each write every listed register read back unchanged. The run
+       starts from an append that ended with ``KEEP``, so that ``ERROR``,
+       ``STATUS`` and ``IRQ_STATUS`` hold values that a stray write would
+       change.
+   * - ``offsets``
+     - Every listed register read at byte offsets 1, 2 and 3 without
+       ``apb_pslverr`` and with the data of offset 0, and the writable ones
+       written at an offset with the effect of offset 0.
+   * - ``alternate``
+     - 400 transfers back to back, listed and unlisted in turn, reads and
+       writes, each answer checked.
+   * - ``resets``
+     - An unlisted access during a core reset, one in the first cycle
+       after ``rst_n`` rises and one in the first cycle after ``presetn``
+       rises, each followed by listed accesses that behave normally.
+   * - ``ready``
+     - Core register accesses with wait states between unlisted ones,
+       which load ``apb_pslverr`` only with ``apb_pready``.
+   * - ``id``
+     - ``ID`` reads 0x48524503 at 0x000 to 0x003.
+
+All six runs pass on revision 3's RTL, in well under a second each. On
+revision 2's RTL five fail, and ``offsets`` passes, as it must, since it
+covers behaviour that revision 3 keeps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - On revision 2
+   * - ``unlisted``
+     - 2,030 accesses end without ``apb_pslverr``
+   * - ``alternate``
+     - 200 unlisted accesses without the error
+   * - ``resets``
+     - 6 accesses without the error, 4 reads of the old ``ID``
+   * - ``ready``
+     - 120 failures
+   * - ``id``
+     - ``ID`` reads 0x48524502
+
+Six faults made in scratch copies of revision 3's APB block were caught,
+each by at least two runs: the error on reads only, ``IRQ_ENABLE`` left out
+of the listed words, a decode of four address bits (so that high addresses
+alias listed registers), ``apb_pslverr`` never cleared, a wait state before
+the answer, and no error from a core register during a core reset. The last
+is caught only by ``resets`` (the access in the first cycle after ``rst_n``
+rises) and ``ready``, because the APB side sees a core reset two to three
+pclk cycles late, after an 8-cycle reset has already ended.
+
+The locked testbench with the third bench patch passes its twelve runs on
+revision 3's RTL. With revision 2's patches alone it fails ``registers``
+(``ID`` at 0x000 and 0x003 and the five unlisted accesses) and ``resets``
+(two ``ID`` reads), which is finding S3 of the design review.
+
 Not covered
 -----------
 
