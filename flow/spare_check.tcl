@@ -219,5 +219,16 @@ foreach inst $spare_cells {
         $inst setDoNotTouch 1
     }
 }
+
+# SUPPLY RULES
+# A database read from a DEF has no global connections, and the finish stage
+# joins the fill cells to the supplies by these.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
 write_db $build/eco/$top.odb
 write_def $build/eco/$top.def
