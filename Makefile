@@ -184,8 +184,9 @@ mutants:
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, and the last line counts them. The
 # mutant run holds the lock, design, bench and coverage checks as well, and
-# revision 2 gets its lock, design and bench checks.
-CI_STEPS := mutants place equiv early checks signoff-eco-design
+# revision 2, the spare layout and revision 3 get their lock, design and bench
+# checks.
+CI_STEPS := mutants place equiv early checks signoff-eco-design signoff-spare-design signoff-rev3-design
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -207,4 +208,6 @@ FORCE:
 include flow/backend.mk
 include flow/handoff.mk
 include flow/keep.mk
+include flow/spare.mk
+include flow/rev3.mk
 endif

@@ -419,3 +419,87 @@ notes.
        ``signoff/hebe_hre_eco.toml`` (structure check), the keep bench
        ``tests/hebe_hre_keep_tb.sv`` run ``first`` (keep 0000 on the first
        beat, among its fifteen patterns)
+
+Spare cells and metal-only ECO review
+-------------------------------------
+
+The plan of release 1.3, spare clusters added to revision 2's layout and
+revision 3 made on them as a metal-only ECO, was read against revision 2's
+RTL, scripts and testbench and the sign-off command's notes by working
+cases through it. The function held in the traced cases (an unlisted
+access during a core reset, right after ``presetn``, unlisted writes), a
+five-gate build of revision 3 from one cluster was found, and the area fits
+(about 6,600 um2 of spares against about 508,000 um2 of free sites). The
+faults were in the routing method, the ties and the locked testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The project's ECO routing (the changed nets' wires destroyed, then
+       incremental global and detailed routing) also reroutes neighbours
+       and clock trunks, as revision 2's ECO rerouted 136 nets for 112
+       changed. Wires on Metal4 and Metal5 would then change and land on
+       fill that is kept there. Lowering the routing layers on a routed
+       database stops at the old guides, and the finish stage refills
+       every layer. The held layers, the rerouted-net goal or DRC fails.
+     - high
+     - The patch nets are routed in a session from the final DEF in which
+       every other net is held as special wiring, and their wiring is
+       spliced into the patched DEF. The fill comes off and goes back on
+       Metal1 to Metal3 only, and the rerouted-net goal is the counted
+       patch nets.
+     - ``flow/held_route.tcl``, ``flow/splice_def.py``, the frozen check
+       of ``hebe_hre_rev3`` with Via3 and above held, its
+       ``nets_rerouted`` goal, ``runs/apb_error_eco.rst``
+   * - S2
+     - Tie nets routed with the project's settings can reach Metal4 in
+       crowded rows. When revision 3 frees one input, the whole tie net is
+       routed again and its Via3 and Metal4 shapes change.
+     - medium
+     - Tie nets are routed on Metal1 and Metal2 only, each input on its
+       own branch, with the held-net method, and the spare stage fails on
+       any tie-net shape on Via2 or above.
+     - the tie-layer check in ``flow/spare_check.tcl`` and its failure on
+       a raised tie net (``make check-selftest-spare``),
+       ``runs/spare_cells.rst``
+   * - S3
+     - The locked testbench reads 0x024, 0x100 and 0xFFC and writes 0x100,
+       and fails on ``apb_pslverr``. It also reads 0x003 and expects
+       ``ID``. Revision 3 fails it on RTL and on every netlist.
+     - medium
+     - ``apb_paddr[1:0]`` stay ignored. A third bench patch sets the
+       ``ID`` value and expects the error at the unlisted accesses, and
+       changes nothing else. The interface specification states the
+       change as revision 3 beside revision 2's behaviour.
+     - ``eco/apb_error_bench.patch``, the locked bench on revision 3 in
+       ``hebe_hre_rev3``, ``tests/hebe_hre_apb_tb.sv`` runs ``unlisted``
+       and ``offsets``, ``doc/interface.rst``
+   * - S4
+     - A cluster has about 32 tied inputs (27 logic inputs and five flop
+       pins), so one tie-high and one tie-low cell would drive 16 or more
+       loads against the fanout limit of 8, and the goal on added cells
+       would not count the extra ties.
+     - medium
+     - Each cluster has five tie cells, two high and three low, each with
+       at most 8 loads, and they are counted in the goal. Each input is
+       tied to its non-controlling value.
+     - the cells-added goal of ``hebe_hre_spare`` (665), the electrical
+       check's fanout limit, ``doc/spec.rst`` (Spare cells)
+   * - S5
+     - A spare flop that joins a clock leaf breaks revision 3's own
+       ``clock_tree`` keep, and with its reset tied inactive it has no
+       reset.
+     - low
+     - Revision 3's function needs no flop. A later change that uses one
+       connects its reset to its own domain's reset buffer, stitches it
+       on a chain of its own clock and lists it under the frozen check's
+       exceptions.
+     - the ``clock_tree`` keep of ``hebe_hre_rev3``, ``doc/spec.rst``
+       (Spare cells)

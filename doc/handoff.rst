@@ -11,8 +11,16 @@ views too, but copies no reports, since its own run comes after them.
 ``make eco-handoff`` writes revision 2's views the same way into
 ``build/rev2/handoff/``, from the ECO's final stage and with the reports of
 ``build/signoff/hebe_hre_eco``. Its test top also routes ``rdbk_tkeep[3:0]``
-to top pins, because revision 2 reads them. ``make handoff`` builds both
-revisions' views, release 1.1's first.
+to top pins, because revision 2 reads them.
+
+``make spare-handoff`` and ``make rev3-handoff`` write the views of the
+spare layout and of revision 3 into ``build/spare/handoff/`` and
+``build/rev3/handoff/`` in the same way, with the reports of
+``build/signoff/hebe_hre_spare`` and ``build/signoff/hebe_hre_rev3``. Beside
+them lies ``spare_cells.csv``, one line for each spare and tie cell: its
+name, cell, place in um, orientation, the tie value of each input, and for
+a spare that a later revision uses, the nets that took its inputs and
+output. ``make handoff`` builds all four sets of views, release 1.1's first.
 
 Views
 -----

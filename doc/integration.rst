@@ -88,6 +88,36 @@ with ``ERROR.KEEP``. The ports and registers that revision 2 changes are:
      - 0x48524501.
      - 0x48524502.
 
+Revision 3 answers an APB access to a word address that is not listed
+(0x024 to 0xFFC) with ``apb_pslverr`` in the transfer's ``apb_pready``
+cycle. It still reads 0 and has no effect. ``apb_paddr[1:0]`` stay ignored,
+so 0x001 to 0x003 read ``ID`` without an error. Firmware that reads an
+unlisted address on purpose, to probe the block, sees the error where
+revision 2 answered without one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port or register
+     - Revision 2
+     - Revision 3
+   * - ``apb_pslverr``
+     - Only for a core register accessed during a core reset.
+     - Also for every access to an unlisted word address.
+   * - ``ID`` (0x000)
+     - 0x48524502.
+     - 0x48524503.
+
+Revision 3 is a metal-only change of the spare layout, which is revision 2
+with 35 spare clusters (``build/spare/handoff/spare_cells.csv`` lists
+them). Sign-off's frozen check of ``hebe_hre_rev3`` holds its cells, their
+places, the fill cells, the ports, pins, outline and clock tree, and every
+shape of Via3 to TopMetal2, to the spare layout's. The masks that change
+are Metal1, Via1, Metal2, Via2 and Metal3 (``runs/apb_error_eco.rst``). The
+pins, the abstract's obstructions and the port timing apart from the APB
+outputs are the spare layout's, and those are revision 2's.
+
 Every other port, its pin and its function are those of release 1.1.
 
 Port paths

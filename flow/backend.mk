@@ -100,17 +100,33 @@ check-selftest-routed: $(FINAL).gds
 	@echo "every routed check failed on its bad input"
 
 # SIGN-OFF
-# Rebuilds every level from the sources, runs the sign-off command and the own
-# checks, for release 1.1 and then for revision 2, its ECO. The command's
-# verdict is OPEN while signoff/pending lists misses. SIGNOFF_ARGS passes
-# options such as --record to the command.
+# Rebuilds every level from the sources, runs the own checks and then the
+# sign-off command on the four configurations: release 1.1, revision 2 (its
+# functional ECO), the spare layout and revision 3 (the metal-only ECO). The
+# runs go two at a time, each on six cores, with their output in
+# build/signoff_NAME.log. The command's verdict is OPEN while
+# signoff/pending lists misses. SIGNOFF_ARGS passes options such as --record
+# to the command.
 SIGNOFF_ARGS ?=
+SIGNOFF_PAIRS := $(TOP),$(TOP)_spare $(TOP)_eco,$(TOP)_rev3
 signoff: $(FINAL).gds $(FINAL_TIMING) checks checks-routed
-	signoff run $(SIGNOFF_ARGS) signoff/$(TOP).toml; \
-		release=$$?; \
-		$(MAKE) --no-print-directory signoff-eco; \
-		revision=$$?; \
-		test $$release -eq 0 && test $$revision -eq 0
+	$(MAKE) --no-print-directory eco-final eco-equiv spare-final rev3-final rev3-equiv
+	@failed=0; \
+	for pair in $(SIGNOFF_PAIRS); do \
+		jobs=""; \
+		for name in $$(echo $$pair | tr , ' '); do \
+			signoff run -j 6 $(SIGNOFF_ARGS) signoff/$$name.toml > $(BUILD_DIR)/signoff_$$name.log 2>&1 & \
+			jobs="$$jobs $$!:$$name"; \
+		done; \
+		for job in $$jobs; do \
+			wait $${job%%:*} || failed=$$((failed + 1)); \
+			name=$${job#*:}; \
+			echo "== $$name"; \
+			tail -n 40 $(BUILD_DIR)/signoff_$$name.log; \
+		done; \
+	done; \
+	echo "signoff: $$failed of 4 configurations failed"; \
+	test $$failed -eq 0
 
 signoff-quick: $(FINAL).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical

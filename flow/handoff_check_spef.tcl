@@ -15,7 +15,8 @@ read_spef $views/${top}_$corner.spef
 # ANNOTATION
 # A driver whose net has no load has no wire to extract and needs no
 # annotation. These are the read data pins of the SRAM ports that only write,
-# and the inputs that the block does not read.
+# the inputs that the block does not read, and the open outputs of spare
+# cells, which have no net at all.
 with_output_to_variable report {report_parasitic_annotation -report_unannotated}
 set unloaded 0
 set missing {}
@@ -23,7 +24,8 @@ foreach {match name} [regexp -all -inline -line {^ (\S+)$} $report] {
     if {[get_ports -quiet $name] ne ""} {
         set loads [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]
     } else {
-        set loads [expr {[llength [get_pins -of_objects [get_nets -of_objects [get_pins $name]]]] - 1}]
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        set loads [expr {$net in {"" NULL} ? 0 : [llength [get_pins -of_objects $net]] - 1}]
     }
     if {$loads == 0} {
         incr unloaded

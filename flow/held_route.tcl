@@ -93,6 +93,56 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # CHECKS
 set violations [drt::detailed_route_num_drvs]
+
+# BRANCH MARKERS
+# A branch net takes over one pin of the net that it joins, and that net's
+# held wiring still lands on the pin. The router then reports the two nets
+# as a short there, and the held via as too small, though they are one net
+# once the branch is spliced in. Markers whose sources are only a branch and
+# its own net are not counted, and every other marker is. The finish stage
+# checks the spliced layout against the rules again.
+if {[info exists ::env(HELD_BRANCHES)]} {
+    set handle [open $::env(HELD_BRANCHES)]
+    set branch_of [dict create]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        if {[llength $line] == 2} {
+            lassign $line branch parent
+            dict set branch_of $branch $parent
+            dict set branch_of $parent $branch
+        }
+    }
+    close $handle
+    set handle [open $report]
+    set markers [regexp -all -inline {srcs:[^\n]*} [read $handle]]
+    close $handle
+    if {[llength $markers] != $violations} {
+        error "the report lists [llength $markers] of $violations violations"
+    }
+    set excused 0
+    foreach marker $markers {
+        set nets {}
+        set others 0
+        foreach source [lrange $marker 1 end] {
+            if {[string match net:* $source]} {
+                lappend nets [string range $source 4 end]
+            } else {
+                incr others
+            }
+        }
+        set pair {}
+        foreach name $nets {
+            if {[dict exists $branch_of $name]} {
+                set pair [list $name [dict get $branch_of $name]]
+            }
+        }
+        if {$others == 0 && [llength $pair] == 2
+                && [llength [lmap name $nets { expr {$name in $pair ? [continue] : $name} }]] == 0} {
+            incr excused
+        }
+    }
+    puts "$excused of $violations violations lie between a branch and its own net and are not counted"
+    set violations [expr {$violations - $excused}]
+}
 puts "$violations router violations, report in $report"
 if {$violations > 0} {
     error "$violations router violations on the listed nets"

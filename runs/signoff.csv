@@ -29,3 +29,18 @@ hebe_hre_eco,setup_slack_ns,1.22535
 hebe_hre_eco,synth_cells,39954
 hebe_hre_eco,timed_endpoints,30714
 hebe_hre_eco,wire_length_um,2.55932e+06
+hebe_hre_spare,bench_encode_bytes_per_kcycle,2000
+hebe_hre_spare,bench_rebuild_cycles_16k,4536
+hebe_hre_spare,cell_area_um2,806339
+hebe_hre_spare,core_area_um2,2.37805e+06
+hebe_hre_spare,die_area_um2,2.51518e+06
+hebe_hre_spare,excepted_endpoints,3414
+hebe_hre_spare,exceptions,16
+hebe_hre_spare,hold_slack_ns,0.107052
+hebe_hre_spare,max_delays_ns,32
+hebe_hre_spare,period_ns,8.696
+hebe_hre_spare,power_mw,69.3538
+hebe_hre_spare,setup_slack_ns,1.22527
+hebe_hre_spare,synth_cells,39954
+hebe_hre_spare,timed_endpoints,30714
+hebe_hre_spare,wire_length_um,2.5682e+06
