@@ -213,6 +213,24 @@ without fill.
      - 0
      - 798,655
      - ``keep_eco.rst``
+   * - spare cells
+     - sign-off
+     - +1.225
+     - 0
+     - +0.107
+     -
+     - 0
+     - 806,339
+     - ``spare_cells.rst``
+   * - revision 3
+     - sign-off
+     - +1.225
+     - 0
+     - +0.107
+     -
+     - 0
+     - 806,339
+     - ``apb_error_eco.rst``
 
 The first full run took every unit of the RTL (39,389 cells after
 synthesis, 713,836 um2 of scan-netlist cells, 55.8% utilization, core
@@ -266,3 +284,13 @@ and the ECO's failed only for want of its record, which ``signoff run
 --record`` on the same build then wrote. The incremental global route of
 its 112 changed nets prints no overflow figure, so that column is blank. The release 1.2 run is in
 ``release.rst``.
+
+The spare cells run is revision 2's routed database before fill with the
+35 spare clusters and their tie nets, and the revision 3 run is the
+metal-only ECO on its final layout, both in the working build, on the
+sources of commits up to ``40bd22f``. The spare run's first whole sign-off
+failed the grid, frozen and goal checks, and passed after the fixes in its
+record. Revision 3's failed only its own rerouted-net goal (10 against 9). Neither routes
+globally with overflow to report, since only the tie nets and the patch
+nets are routed. Area is sign-off's cell area with the spares. The
+release 1.3 run is in ``release.rst``.

@@ -51,6 +51,13 @@ that step (commit ``c243ddc``), ``.ci/run`` with an empty home folder on a
 clean clone of ``c243ddc`` ended ``ci: 6 passed, 0 failed`` in 12 min 4 s,
 with the first step's mutant check at 321 s.
 
+Release 1.3 added two steps, the lock, design and bench checks of the
+spare layout's and revision 3's configurations, on revision 2's patched
+RTL and on revision 3's in ``build/rev3``. ``.ci/run`` with an empty home
+folder on a clean clone of ``1243d62``, beside the whole ``make signoff``
+of release 1.3 on the same machine, ended ``ci: 8 passed, 0 failed`` in
+17 min 11 s.
+
 Timing
 ------
 

@@ -29,6 +29,21 @@ hebe_hre_eco,setup_slack_ns,1.22535
 hebe_hre_eco,synth_cells,39954
 hebe_hre_eco,timed_endpoints,30714
 hebe_hre_eco,wire_length_um,2.55932e+06
+hebe_hre_rev3,bench_encode_bytes_per_kcycle,2000
+hebe_hre_rev3,bench_rebuild_cycles_16k,4536
+hebe_hre_rev3,cell_area_um2,806339
+hebe_hre_rev3,core_area_um2,2.37805e+06
+hebe_hre_rev3,die_area_um2,2.51518e+06
+hebe_hre_rev3,excepted_endpoints,3414
+hebe_hre_rev3,exceptions,16
+hebe_hre_rev3,hold_slack_ns,0.107052
+hebe_hre_rev3,max_delays_ns,32
+hebe_hre_rev3,period_ns,8.696
+hebe_hre_rev3,power_mw,69.3542
+hebe_hre_rev3,setup_slack_ns,1.22527
+hebe_hre_rev3,synth_cells,39972
+hebe_hre_rev3,timed_endpoints,30714
+hebe_hre_rev3,wire_length_um,2.56863e+06
 hebe_hre_spare,bench_encode_bytes_per_kcycle,2000
 hebe_hre_spare,bench_rebuild_cycles_16k,4536
 hebe_hre_spare,cell_area_um2,806339
