@@ -273,3 +273,138 @@ the global Metal2 rule fails, as on release 1.0's layout:
 
 Metal2 stays for the chip's fill outside the block to make up, as the
 README says.
+
+Release 1.3 runs
+================
+
+Release 1.3 adds the spare layout and revision 3, the APB decode error as a
+metal-only ECO on it (``spare_cells.rst``, ``apb_error_eco.rst``). It rests
+on commit ``10b3674``. A clean clone of ``40bd22f``, with an empty build
+folder, ran ``make signoff SIGNOFF_ARGS=--record``, which rebuilt release
+1.1, revision 2, the spare layout and revision 3 from the sources and ran
+the four sign-off configurations two at a time. It took 93.6 minutes, the
+first 40 beside a CI run, with 7.5 GB of memory at most:
+
+::
+
+    SIGNOFF PASS hebe_hre: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_spare: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS  frozen       14 of 14 items passed
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail nets_rerouted: 10 (at most 9)
+    SIGNOFF FAIL hebe_hre_rev3 (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
+
+Revision 3's configuration at ``40bd22f`` bounded the rerouted nets by the
+nine counted ones, which the working build had already shown to read 10
+(``apb_error_eco.rst``). Commit ``1243d62`` set the bound to 10 with its
+reason, and ``10b3674`` committed the record rows of the working build's
+runs. The clone was then brought to ``10b3674``, which changes no build
+input (only ``signoff/hebe_hre_rev3.toml``, ``runs/`` and the README), and
+the figures that ``make signoff`` had written to ``runs/signoff.csv`` were
+identical to that commit's. On the same build, three runs then went side
+by side, four cores each:
+
+- ``signoff run --record signoff/hebe_hre_rev3.toml``, 41.9 minutes,
+  wrote the same figures again (``git status`` clean after it):
+
+  ::
+
+      PASS  frozen       14 of 14 items passed, 606 s
+      PASS  goals        7 of 7 items passed, 0 s
+      SIGNOFF PASS hebe_hre_rev3: 30 passed; not applicable: rebuilt, levels, faults, record
+
+- ``signoff run --release signoff/hebe_hre_spare.toml``, 33.7 minutes:
+
+  ::
+
+      PASS  frozen       7 of 7 items passed, 680 s
+              note: clock_tree: frozen.except allows 35 changes
+      PASS  goals        6 of 6 items passed, 0 s
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS hebe_hre_spare: 31 passed; not applicable: rebuilt, levels, faults
+
+- ``signoff run --release signoff/hebe_hre_rev3.toml``, 33.3 minutes:
+
+  ::
+
+      PASS  frozen       14 of 14 items passed, 679 s
+      PASS  goals        7 of 7 items passed, 0 s
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS hebe_hre_rev3: 31 passed; not applicable: rebuilt, levels, faults
+
+At the release bars coverage and mutants count the locked testbench alone:
+lines 98.9%, branches 98.5%, 27 of 30 general and 17 of 20 control mutants,
+on both configurations. The frozen check of revision 3 found no change on
+the base layers and on each of Via3, Metal4, Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2. Cells added, removed, moved and resized
+read 0, and nets rerouted 10 (176 for the spare layout).
+
+``make handoff`` then built and read back the views of release 1.1,
+revision 2, the spare layout and revision 3 from the same build:
+
+It took 21.2 minutes, beside the last sign-off run. Release 1.1's views
+had been built by ``make signoff``, and the run's reports were copied
+beside them. Revision 2's, the spare layout's and revision 3's view
+sessions gave the same slacks, and each test top routed 20 signal nets,
+``rdbk_tkeep[3:0]`` among them:
+
+::
+
+    slack slow_1p08V_125C setup +1.225 ns hold +0.328 ns
+    slack typ_1p20V_25C setup +2.403 ns hold +0.180 ns
+    slack fast_1p32V_m40C setup +3.026 ns hold +0.105 ns
+    20 signal nets routed to the block, 0 router violations
+    sign-off run of hebe_hre_rev3: PASS
+    layout: the run read the final DEF of these views
+
+``build/spare/handoff/spare_cells.csv`` and
+``build/rev3/handoff/spare_cells.csv`` list the 665 spare and tie cells.
+In revision 3's list the two used gates show their nets:
+
+::
+
+    spare_apb_control_2_nor3,sg13g2_nor3_1,117.60,461.16,R0,A=_07583_ B=_07585_ C=_07593_,Y=eco_apb_unlisted
+    spare_apb_control_2_or2,sg13g2_or2_1,123.36,464.94,MX,B=eco_apb_unlisted A=_07615_,X=eco_apb_answer_error
+
+The release commit ``10b3674`` is the one whose ``make handoff`` ran in
+this build. Later commits change the README and the run records only.
+
+Own checks of the run
+---------------------
+
+::
+
+    build/synth/hebe_hre.v: 40010 cells (40010 of the function, 0 spare), 0 excluded
+    build/stitch/hebe_hre.v: 46605 cells (46605 of the function, 0 spare), 0 excluded
+    build/final/hebe_hre.v: 49508 cells (49508 of the function, 0 spare), 0 excluded
+    build/rev2/final/hebe_hre.v: 49555 cells (49555 of the function, 0 spare), 0 excluded
+    build/spare/final/hebe_hre.v: 50220 cells (49555 of the function, 665 spare), 0 excluded
+    build/rev3/synth/hebe_hre.v: 39982 cells (39982 of the function, 0 spare), 0 excluded
+    build/rev3/final/hebe_hre.v: 50220 cells (49555 of the function, 665 spare), 0 excluded
+    utilization 55.09% (cells 719834 um2, core 2378052 um2, SRAM 1071433 um2), target 56%
+    release 1.1, revision 2, spare layout and revision 3:
+        hold buffers: 1563 cells, 11690 um2, 1.47% / 1.46% / 1.46% / 1.46%, limit 8%
+        routed utilization 61.06% / 61.12% / 61.12% / 61.12%
+        spare cells: 0 / 0 / 665 cells, 7684 um2 / 665 cells, 7684 um2, not counted above
+        SCAN FLUSH PASS (four times), chain 7: 201 / 202 / 202 / 202 flops
+        RESET KNOWN PASS (four times)
+    spares: 35 clusters, 490 spare cells, 175 tie cells, 665 cells added, 175 tie nets
+    0 of 49555 released cells moved
+    patch: spare cells 2, new nets 2, nets gaining pins 5, nets losing pins 1, nets removed 1, tie inputs freed 5
+    0 router violations (tie nets and patch nets), held layers unchanged
+
+The flow's last timing on revision 3's final layout gave +1.225 ns setup
+and +0.107 ns hold, against sign-off's +1.225 and +0.107.
+
+Density
+-------
+
+The kit's density deck ran by hand on revision 3's GDS of the same build
+(``run_drc.py --density_only --density_thr=4``, 12.8 minutes beside the
+sign-off runs). Only the global Metal2 rule fails, as before. Metal2 reads
+33.36% against 33.49% on revision 2's GDS, since the spares' tie wires took
+room from the Metal2 fill, and every other layer is within 0.13 points of
+revision 2's figures above (Activ 35.07%, GatPoly 17.96%, Metal1 39.30%,
+Metal3 to TopMetal2 unchanged). The kit's extra DRC rules were not run on
+the spare layout or on revision 3.
