@@ -57,6 +57,8 @@ RTL and on revision 3's in ``build/rev3``. ``.ci/run`` with an empty home
 folder on a clean clone of ``1243d62``, beside the whole ``make signoff``
 of release 1.3 on the same machine, ended ``ci: 8 passed, 0 failed`` in
 17 min 11 s.
+On a clean clone of ``c5a9ff7``, which adds the release 1.3 record, it
+ended ``ci: 8 passed, 0 failed`` in 13 min 48 s alone.
 
 Timing
 ------
