@@ -503,3 +503,105 @@ faults were in the routing method, the ties and the locked testbench.
        exceptions.
      - the ``clock_tree`` keep of ``hebe_hre_rev3``, ``doc/spec.rst``
        (Spare cells)
+
+130 MHz speed grade review
+--------------------------
+
+The plan of release 1.4, revision 3's function laid out afresh at 130 MHz
+on revision 3's outline and pins, was read against revision 3's RTL, SDC,
+flow scripts, final netlist and timing reports, the Liberty files and the
+sign-off command's notes by working cases through it. These held with the
+same delays: the register wall keeps about +0.22 ns at 7.692 ns, the SRAM
+reads keep about +1.1 ns (512x32) and +2.3 ns (256x32) into their capture
+registers, recovery falls from +2.80 to +1.80 ns, hold and the SRAM early
+branch do not depend on the period, and the SRAMs set no minimum period.
+The faults were in the reset tree, the spare ties, the port paths, the area
+and CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A reset tree with a fanout of 16 breaks the fanout limit of 8 (the
+       Liberty default, ``set_max_fanout 8`` in the SDC and sign-off's
+       electrical check) on every one of its nets. If repair may split
+       them, its single-load buffering is how revision 3's chain of 21
+       buffers to hash bank 0 arose.
+     - high
+     - Fanout at most 8, and 7 at the leaves so that a later change has a
+       spare load, in about three levels for the core reset. The tree
+       nets are kept from repair, which may resize the tree buffers but
+       not add or remove them. The reset-tree check fails above 5 buffers
+       in series.
+     - the grade's reset stage (``flow/reset_tree.tcl``), the reset-tree
+       check (``flow/checks/reset_tree.tcl``) and its failure on a bad
+       input (``make check-selftest-130``), the electrical check of
+       ``hebe_hre_130``, ``runs/grade_130.rst``
+   * - G2
+     - Spare ties cannot stay on Metal1 and Metal2 in a fresh flow. Placed
+       before the clock tree, they join the main route on Metal2 to Metal5
+       and reach Metal3 through Via2, which the tie-layer check fails.
+       Routed early as held wiring, they lie under cells that later
+       repair places.
+     - high
+     - Release 1.3's spare stage runs on the grade's routed database
+       before fill: clusters in free sites with every other cell locked,
+       ties routed with every other net held, and the same tie-layer
+       check.
+     - the grade's spare stage with its tie-layer check,
+       ``runs/grade_130.rst``
+   * - G3
+     - Half of the wall is input port paths with logic before the first
+       register (``comp_tready`` 5 levels to the output FIFO skid,
+       ``host_tvalid`` 3 to the aligner, ``rdbk_tvalid`` 12 to the
+       readback ready register, ``host_tready`` an AND of three
+       registers). With the port budgets kept in ns, each loses the whole
+       1.004 ns and keeps +0.25 to +0.62 ns before any new placement. An
+       RTL change inside the block does not reach them.
+     - medium
+     - The specification lists them with the wall, the grade's ports
+       stage bounds the port front logic to regions at its pins, and a
+       registered ready with one more skid entry is the allowed port-side
+       change, keeping the AXI4-Stream rules, with a directed test at a
+       full skid.
+     - the port path reports of the grade at placement and after
+       routing (``port_paths_slow.txt``), sign-off's port budgets in
+       ``hebe_hre_130``, ``doc/spec.rst`` (130 MHz grade)
+   * - G4
+     - The reset trees have 1,401 loads, not about 6,600. Of 6,603 scan
+       flops, 5,198 have ``RESET_B`` tied high, 1,342 take the core reset,
+       59 the APB reset and 4 are synchronizer flops. A stage that
+       collects reset pins by name gives resets to registers that have
+       none, one of which launches the worst path, and fails equivalence.
+       One sized for 6,600 loads adds about 750 buffers.
+     - medium
+     - Each tree's loads are the loads of its reset mux's output net,
+       spares left out, and the reset-tree check fails on a load whose
+       register has no reset in the synthesis netlist.
+     - the reset-tree check and its failure on a bad input, sign-off's
+       equivalence in ``hebe_hre_130``
+   * - G5
+     - CI would not build the grade's layout. With only its lock, design
+       and bench checks, an SDC line of the grade that matches nothing, or
+       a scan netlist that passes 56% on the fixed outline (about
+       11,900 um2 of headroom over release 1.1, 4,200 um2 in the centre
+       column under its 60% cap), stays green until ``make signoff``.
+     - medium
+     - CI builds the grade through scan stitching, proves that netlist,
+       runs sign-off's early check on it and the floorplan, scan and cell
+       checks. Synthesis keeps its area settings, and the first synthesis
+       and floorplan measure both headrooms.
+     - CI (``make ci``, ``runs/ci.rst``), the headrooms in
+       ``doc/spec.rst`` (130 MHz grade)
+
+The plan's crossing bound of 8.0 ns lies above the grade's 7.692 ns clk
+period. The handshake captures its data two clk edges after the first
+synchronizer stage, so the bound would hold, but the grade's SDC bounds
+each crossing at 7.4 ns, below one core period, with its reason derived
+again.

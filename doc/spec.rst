@@ -1177,6 +1177,207 @@ listed words sets the registered error answer that the core reset already
 uses, and ``ID`` reads 0x48524503 (unit interfaces, APB decode). No flop
 is added, and ``apb_pready`` rises in the same cycle as in revision 2.
 
+130 MHz grade
+-------------
+
+The 130 MHz grade is revision 3's function laid out afresh with a 7.692 ns
+core clock, on revision 3's outline, pins and pin order, so that the chip
+floorplan takes either grade. The 16 KB rebuild then takes 34.9 us at its
+4,536 cycles, and the encoder takes host data at 260 MB/s. The RTL, the
+``ID`` (0x48524503), the benches and the bench patches are revision 3's.
+This section is the grade's plan, with the figures of revision 3's routed
+layout timed at the new period and the headrooms of the grade's first
+synthesis and floorplan.
+
+Clocks and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Notes
+   * - clk
+     - 7.692 ns
+     - Core, 130 MHz. Setup uncertainty 0.26 ns, hold 0.05 ns, as before.
+   * - pclk
+     - 20 ns
+     - APB, unchanged.
+
+Both clocks run at 40 ns in shift mode, and the shift SDC is the released
+one. The grade has its own functional SDC. Each APB handshake holds its
+data while its toggle passes a two-flop synchronizer in the receiving
+domain, whose second stage takes it one receiving period after the first.
+A crossing path therefore only has to arrive within one period of the
+faster clock, and the grade bounds each at 7.4 ns, below the 7.692 ns clk
+period (the released 8.0 ns would lie above it). Revision 3's worst
+crossing paths take 3.50 ns (clk to pclk, the released core reset into the
+APB side's synchronizer) and 2.10 ns (pclk to clk). The reset ports keep
+their 4.0 ns bound, which covers the wire from the pin to the reset
+synchronizers and does not scale with the clock.
+
+Port paths
+~~~~~~~~~~
+
+The port budgets stay in ns (host 3.9 ns, readback 3.5 ns, compressed
+4.3 ns, APB 10 ns, minimum 0, against the mean clock arrival), since the
+formatter's side of each port is a register and a short path whose delay
+does not shrink with the period. Every clk port path therefore loses the
+whole 1.004 ns. In revision 3's layout at 7.692 ns, at the slow corner,
+four port paths come within 0.7 ns. Logic levels do not count buffers and
+inverters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 10 30
+
+   * - Port
+     - Worst path
+     - Levels
+     - Slack
+     - Notes
+   * - ``comp_tready``
+     - into the output FIFO skid (``skid[2][24]``)
+     - 5
+     - +0.254 ns
+     - 70 endpoints below +0.7 ns, through three fanout-8 buffers
+   * - ``host_tvalid``
+     - into the aligner's beat register (``beat_data[16]``)
+     - 3
+     - +0.256 ns
+     - 25 endpoints below +0.7 ns, 0.31 ns of hold buffers at the end
+   * - ``rdbk_tvalid``
+     - into the readback FIFO's ready register
+     - 12
+     - +0.330 ns
+     - one endpoint
+   * - ``host_tready``
+     - ``ready_q`` AND ``al_enable`` AND NOT ``enc_restart``
+     - 2
+     - +0.637 ns
+     - ``enc_restart`` sits in the control region, 1,069 um from the pin
+
+Every other port group keeps +1.05 ns or more (``host_tkeep``), and the
+APB groups do not move. The grade's ports stage bounds the logic between
+each stream port and its first or last register to a region at the port's
+pins (host on the north edge, readback and compressed on the south edge).
+A port path that placement and repair cannot meet is the only reason for
+an RTL change at a port: a registered ready with one more skid entry,
+which keeps the AXI4-Stream rules, with a directed test at a full skid.
+
+Register paths and SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3's register wall needs 7.47 ns with uncertainty, OCV and setup
+counted, so the same delays keep +0.221 ns at 7.692 ns. All of the 20 worst
+register paths lie in the rebuild decoder, from the unpacker's
+``check_count`` and the symbol queue's ``read_ptr`` into ``u_out``'s
+``below_high`` and ``head_wait`` and the unpacker's window, and 240 of its
+endpoints keep less than +0.5 ns. The next unit is the hash front end at
++0.346 ns. A new placement can lose these margins, so placement, repair
+and the routed ECO stage all run at 7.692 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - SRAM path at 7.692 ns
+     - Slack
+     - Notes
+   * - 256x32 read into its capture register
+     - +2.34 ns
+     - clock to DOUT 5.6 ns
+   * - 512x32 read (staging FIFOs)
+     - +1.07 ns
+     - clock to DOUT 7.0 ns
+   * - 512x32 read, history copy 3 into the rebuild capture
+     - +0.765 ns
+     - the worst read
+   * - into SRAM inputs
+     - +0.400 ns
+     - history copy 0's ``B_ADDR`` from the hash front end
+
+The SRAM clock pins stay about 1.0 ns ahead of the register leaves at the
+slow corner (0.89 to 1.08 ns in revision 3), which the reads gain and the
+input paths lose. Hold and the early branch do not depend on the period,
+and the SRAMs set no minimum period. Hold buffers stay under 8% of the cell
+area.
+
+Area on the fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Starting utilization is measured on the scan netlist at the floorplan, and
+the outline is fixed. Synthesis keeps its area settings, and speed comes
+from placement, repair and, where they cannot, the RTL. The grade's first
+synthesis and floorplan measured both headrooms before placement work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1
+     - Grade
+     - Limit
+   * - Synthesis cells
+     - 39,203
+     - 40,716
+     -
+   * - Scan netlist cells
+     - 719,834 um2
+     - 728,023 um2
+     - 731,707 um2 (56%)
+   * - Starting utilization
+     - 55.09%
+     - 55.72%
+     - 56%
+   * - Centre column after stitching
+     - 58.7%
+     - 59.5%
+     - 60%
+
+The grade takes 8,189 um2 of the 11,873 um2 of headroom over release 1.1,
+and the centre column 0.8 of its 1.3 points (about 2,600 of 4,200 um2).
+
+Reset trees
+~~~~~~~~~~~
+
+In revision 3 the core reset reaches hash bank 0 through 21 buffers in
+series, and recovery at 7.692 ns would fall from +2.80 to +1.80 ns. The
+grade builds both reset trees at placement, in a stage of its own. Each
+tree's loads are the loads of its reset mux's output net (``test_mode``
+selects the port over the synchronizer): 1,342 core reset pins and 59 APB
+reset pins in revision 3, spares left out. The 5,198 flops whose
+``RESET_B`` is tied high stay so. Buffers are placed at the centres of
+regions and then at groups of reset pins, with a fanout of at most 8 and 7
+at the leaves, so that a later change has a spare load. This makes about
+three levels for the core reset (about 192, 24 and 3 buffers) and two for
+the APB reset. No tree buffer has another tree buffer as its only load.
+The tree nets are kept from later repair, which may resize the tree
+buffers but not add or remove them. The reset-tree check reports each
+tree's levels, its largest count of buffers in series, its insertion delay
+and skew at the slow corner, and fails above 5 in series or on a load
+whose register has no reset in the synthesis netlist. Recovery and removal
+are in sign-off's timing.
+
+Spare cells and power
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare plan of release 1.3 (Spare cells) runs on the grade's routed
+database before fill: 35 clusters of 14 cells with five tie cells each,
+665 cells, on the same grid, since the grade's regions are revision 3's.
+The clusters go into free sites with every other cell locked, the ties are
+routed on Metal1 and Metal2 with every other net held, and the same
+tie-layer check runs. A main route would take the ties onto Metal2 to
+Metal5 through Via2, so they are not routed with the design.
+
+Dynamic power scales with the clock. Revision 3's 69.35 mW at the typical
+corner with the workload's activity (58.61 mW internal, 10.74 mW switching,
+0.01 mW leakage) gives an estimate of about 78.4 mW at 130 MHz. The static
+IR drop stays far inside 3%.
+
 Verification
 ------------
 
