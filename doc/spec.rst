@@ -1321,8 +1321,8 @@ synthesis and floorplan measured both headrooms before placement work.
      - Release 1.1
      - Grade
      - Limit
-   * - Synthesis cells
-     - 39,203
+   * - Cells after synthesis (synthesis log)
+     - 40,010
      - 40,716
      -
    * - Scan netlist cells
