@@ -7,7 +7,7 @@ REV3_SOURCES := $(REV3)/src
 REV3_RTL_FILES := $(patsubst rtl/%,$(REV3_SOURCES)/rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 REV3_MAKE = $(MAKE) --no-print-directory REVISION=3 BUILD_DIR=$(REV3) RTL_FILES="$(REV3_RTL_FILES)"
 
-.PHONY: rev3-rtl rev3-synth rev3-equiv rev3-layout rev3-final rev3-handoff signoff-rev3 signoff-rev3-design check-selftest-rev3
+.PHONY: rev3-rtl rev3-synth rev3-equiv rev3-layout rev3-final rev3-handoff signoff-rev3 signoff-rev3-design check-selftest-rev3 check-selftest-rev3-truth
 
 ifeq ($(REVISION),1)
 
@@ -82,6 +82,22 @@ check-selftest-rev3: $(REV3)/final/$(TOP).odb
 		$(call layout,flow/apb_error_finish.tcl,$(REV3_SELFTEST)/apb_error_finish.log) )
 	grep -q '^FAIL: fill: lost' $(REV3_SELFTEST)/apb_error_finish.log
 	@echo "the held-layer check failed on its bad input"
+
+# The truth-table check of the ECO stage on a copy of the spare layout in
+# which every cluster's NOR3 and NAND3 have traded names
+REV3_TRUTH_SELFTEST := $(BUILD_DIR)/selftest_rev3_truth
+check-selftest: check-selftest-rev3-truth
+check-selftest-rev3-truth: $(REV3)/final/$(TOP).odb
+	rm -rf $(REV3_TRUTH_SELFTEST)
+	mkdir -p $(REV3_TRUTH_SELFTEST)
+	cp -r $(REV3)/setup $(REV3_TRUTH_SELFTEST)/setup
+	BUILD_DIR=$(REV3_TRUTH_SELFTEST) SPARE_DB=$(SPARE)/final/$(TOP).odb SWAPPED_DB=$(REV3_TRUTH_SELFTEST)/swapped.odb \
+		$(call layout,flow/checks/swap_spare_nor3_nand3.tcl,$(REV3_TRUTH_SELFTEST)/swap.log)
+	! ( BUILD_DIR=$(REV3_TRUTH_SELFTEST) SPARE_DB=$(REV3_TRUTH_SELFTEST)/swapped.odb \
+		$(call layout,flow/apb_error_eco.tcl,$(REV3_TRUTH_SELFTEST)/apb_error_eco.log) )
+	grep -q 'the patched next state of apb_pslverr is not the old one or an unlisted access$$' \
+		$(REV3_TRUTH_SELFTEST)/apb_error_eco.log
+	@echo "the truth-table check failed on its bad input"
 
 # GDS, TIMING AND OWN CHECKS
 rev3-final: $(REV3)/final/$(TOP).odb

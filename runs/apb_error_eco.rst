@@ -41,6 +41,18 @@ after the patch and fails unless the new one is the old one or an
 unlisted access while ``apb_psel`` is high and ``apb_pready`` low. Two wrong
 wirings made in a scratch copy failed there.
 
+``make check-selftest-rev3-truth`` runs the stage on a copy of the spare
+layout in which every cluster's NOR3 and NAND3 have traded names
+(``flow/checks/swap_spare_nor3_nand3.tcl``). The stage then wires a NAND3
+as the unlisted flag, and the target passes only if the stage stops on its
+truth-table check, with the error "the patched next state of apb_pslverr
+is not the old one or an unlisted access". With the real spare layout in
+place of the copy, the recipe fails at the stage's line, because the stage
+passes. The stage's script is left as it is. A NAND3 master put in the
+NOR3's place was tried first, but the NAND3's pins lie elsewhere in the
+cell, so the tie wiring missed them and the stage stopped at its
+extraction before the check.
+
 Counted before the first routing run and checked by the stage:
 
 .. list-table::
@@ -110,6 +122,34 @@ layout's only around the patch (x 36 to 126 um, y 459 to 554 um), where
 114 shapes went and 86 came. The full design-rule check of the router on
 the filled layout finds 0 violations, and ``check_wiring`` 0 faults.
 
+.. image:: ../doc/apb_error_region.png
+   :width: 600
+   :alt: The patch nets of revision 3 and the cells on them, with the two
+         spare gates, the ID bit 0 register and revision 2's nets into the
+         spare gates labelled
+
+The picture shows the wires of the patch nets and every cell on them,
+taken from revision 3's final DEF (``flow/apb_error_picture.tcl``). The
+two spare gates and the ``apb_prdata[0]`` register are filled in magenta
+and labelled. Each of revision 2's nets into the spare gates is labelled
+with its name and role over the left end of its longest Metal3 wire. The
+bar in the lower left corner is 10 um long.
+
+- Metal2 is drawn in red, Metal3 in green and Metal4 in light green. Cell
+  outlines are blue.
+- Revision 2's decode and error-answer logic sits in the upper left, beside
+  the register. Cluster ``apb_control_2`` is in the lower right.
+- The light green vertical wire is the word 8 net's Metal4 wiring, held
+  from the spare layout. The unlabelled cell left of the NOR3 is
+  ``remap12486``, whose B pin the word 8 branch starts from.
+- ``eco_apb_answer_error`` is the long Metal3 wire from the OR2 back to
+  the register's row, where the gate that took the error answer sits.
+  ``eco_apb_unlisted`` is the short wire between the NOR3 and the OR2.
+- The topmost cell is ``eco_apb_id_bit0``, with its output open. The cell
+  right above the register is the gate that took the error answer, and the
+  cell right below it drives the ``ID`` bit 0 net. The cell below the NOR3
+  is the tie cell of the freed tie net.
+
 Held layers
 -----------
 
@@ -154,7 +194,20 @@ differ by its 175 new tie nets, so the figure reads one more than the
 changed nets in both runs. Both changes also leave pins open
 (``eco_apb_id_bit0``'s output here, the spares' outputs there), and our
 reading, not checked inside the command, is that these count as one more.
-The goal is the nine counted nets and that one, 10.
+The goal is the nine counted nets and that one, 10, as both its lower and
+its upper bound, since a lower figure would mean that the patch missed a
+counted net. A run of the frozen check and the goals alone on this build
+(``signoff run -v signoff/hebe_hre_rev3.toml --only frozen,goals``, 2
+minutes) reads for that goal:
+
+::
+
+    pass nets_rerouted/min: 10 (at least 10)
+    pass nets_rerouted/max: 10 (at most 10)
+
+With both bounds the goals check has eight items where it had seven. The
+recorded figures in ``runs/signoff.csv`` do not include the goals, so the
+record stands.
 
 Timing before and after
 -----------------------

@@ -169,8 +169,9 @@ plusargs = ["+test=unlisted", "+test=offsets", "+test=alternate", "+test=resets"
 # freed tie net, and the removed net of revision 2's ID gate). The figure
 # reads one more than the nets whose DEF entries differ, here as on the
 # spare layout (176 for 175 new tie nets), and in both the change also
-# leaves pins open: our reading is that those count as one more. So the
-# bound is the nine nets and one.
+# leaves pins open: our reading is that those count as one more. The nine
+# nets and one bound the figure from both sides, since a lower figure would
+# mean that the patch missed a counted net.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -189,4 +190,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+min = 10
 max = 10
