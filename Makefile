@@ -36,6 +36,7 @@ $(wordlist 2,$(words $(GOALS)),$(GOALS)): $(firstword $(GOALS)) ;
 else
 
 include tools/tools.mk
+include tools/grade.mk
 -include model/murphi/model.mk
 
 .PHONY: all setup synth units floorplan place equiv early checks check-selftest signoff-design mutants ci clean FORCE
@@ -53,7 +54,10 @@ $(BUILD_DIR)/$(1)/inputs.sha: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl constraints/func.sdc $(BUILD_DIR)/setup/dont_use.txt tools/tools.mk
+# The speed grade's builds add their own SDC and session files here.
+FUNC_SDC ?= constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl constraints/func.sdc $(BUILD_DIR)/setup/dont_use.txt tools/tools.mk \
+	$(GRADE_COMMON)
 STAGE_DB = $(BUILD_DIR)/$(1)/$(TOP).odb
 
 # SETUP
@@ -66,20 +70,20 @@ $(BUILD_DIR)/setup/dont_use.txt: $(BUILD_DIR)/setup/inputs.sha
 # SYNTHESIS
 synth: $(BUILD_DIR)/synth/$(TOP).v
 
-$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc $(BUILD_DIR)/setup/dont_use.txt))
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(BUILD_DIR)/setup/dont_use.txt))
 $(BUILD_DIR)/synth/$(TOP).v: $(BUILD_DIR)/synth/inputs.sha
 	rm -rf $(@D)/stages
-	$(call synthesize,$@,$(@D)/stages,$(BUILD_DIR)/setup/dont_use.txt,constraints/func.sdc,$(@D)/synth.log)
+	$(call synthesize,$@,$(@D)/stages,$(BUILD_DIR)/setup/dont_use.txt,$(FUNC_SDC),$(@D)/synth.log)
 	tclsh flow/checks/excluded_cells.tcl $(BUILD_DIR)/setup/dont_use.txt $@
 
 # Cell count by unit, from a second build that keeps the units' borders
 UNITS := hre_host_align hre_hash hre_verify hre_parser hre_packer hre_rebuild hre_scoreboard hre_control
 units: $(BUILD_DIR)/units/$(TOP).v
 
-$(eval $(call stamp,units,$(RTL_FILES) tools/synth.tcl constraints/func.sdc $(BUILD_DIR)/setup/dont_use.txt))
+$(eval $(call stamp,units,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(BUILD_DIR)/setup/dont_use.txt))
 $(BUILD_DIR)/units/$(TOP).v: $(BUILD_DIR)/units/inputs.sha
 	rm -rf $(@D)/stages
-	KEEP_UNITS="$(UNITS)" $(call synthesize,$@,$(@D)/stages,$(BUILD_DIR)/setup/dont_use.txt,constraints/func.sdc,$(@D)/synth.log)
+	KEEP_UNITS="$(UNITS)" $(call synthesize,$@,$(@D)/stages,$(BUILD_DIR)/setup/dont_use.txt,$(FUNC_SDC),$(@D)/synth.log)
 	grep -E '^=== |cells$$' $(@D)/synth.log | paste - - > $(@D)/cells.txt
 
 # FLOORPLAN, SCAN AND POWER GRID
@@ -89,7 +93,11 @@ $(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/scan_cells.
 $(call STAGE_DB,floorplan): $(BUILD_DIR)/floorplan/inputs.sha
 	$(call layout,flow/floorplan.tcl,$(@D)/floorplan.log)
 
-$(eval $(call stamp,scan,$(FLOW_COMMON) flow/scan.tcl flow/scan_cells.tcl $(call STAGE_DB,floorplan)))
+# A grade may put a stage of its own ahead of scan or stitching.
+SCAN_FROM ?= floorplan
+STITCH_FROM ?= place
+
+$(eval $(call stamp,scan,$(FLOW_COMMON) flow/scan.tcl flow/scan_cells.tcl $(call STAGE_DB,$(SCAN_FROM))))
 $(call STAGE_DB,scan): $(BUILD_DIR)/scan/inputs.sha
 	$(call layout,flow/scan.tcl,$(@D)/scan.log)
 
@@ -104,7 +112,7 @@ $(eval $(call stamp,place,$(FLOW_COMMON) flow/place.tcl $(call STAGE_DB,pdn)))
 $(call STAGE_DB,place): $(BUILD_DIR)/place/inputs.sha
 	$(call layout,flow/place.tcl,$(@D)/place.log)
 
-$(eval $(call stamp,stitch,$(FLOW_COMMON) flow/stitch.tcl flow/scan_cells.tcl $(call STAGE_DB,place)))
+$(eval $(call stamp,stitch,$(FLOW_COMMON) flow/stitch.tcl flow/scan_cells.tcl $(call STAGE_DB,$(STITCH_FROM))))
 $(call STAGE_DB,stitch): $(BUILD_DIR)/stitch/inputs.sha
 	$(call layout,flow/stitch.tcl,$(@D)/stitch.log)
 	$(call image,flow/picture.tcl,$(@D)/picture.log)
@@ -185,8 +193,10 @@ mutants:
 # Every step runs even after one fails, and the last line counts them. The
 # mutant run holds the lock, design, bench and coverage checks as well, and
 # revision 2, the spare layout and revision 3 get their lock, design and bench
-# checks.
-CI_STEPS := mutants place equiv early checks signoff-eco-design signoff-spare-design signoff-rev3-design
+# checks. The 130 MHz grade is built through stitching, proved, checked early
+# and by the own checks, and gets its lock, design and bench checks.
+CI_STEPS := mutants place equiv early checks signoff-eco-design signoff-spare-design signoff-rev3-design \
+	g130-place g130-equiv g130-early g130-checks signoff-130-design
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -210,4 +220,5 @@ include flow/handoff.mk
 include flow/keep.mk
 include flow/spare.mk
 include flow/rev3.mk
+include flow/grade.mk
 endif

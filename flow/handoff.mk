@@ -41,7 +41,7 @@ $(HANDOFF)/$(TOP).lef: $(HANDOFF)/lef/inputs.sha
 # the views are timed with a copy of the functional SDC that has none.
 FINAL_PARASITICS := $(BUILD_DIR)/final/parasitics
 
-$(HANDOFF)/undriven/func.sdc: constraints/func.sdc
+$(HANDOFF)/undriven/func.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
@@ -60,25 +60,30 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call corner_views,$(corner))))
 # STAND-ALONE CONSTRAINTS
 # The committed SDCs are timed on the views at the slow and fast corners,
 # which gives the clock arrival that their budgets count from. The hand-off
-# SDCs carry those budgets as numbers against the clock ports.
+# SDCs carry those budgets as numbers against the clock ports. A speed grade
+# has a functional SDC of its own.
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
 read_back = openroad -no_splash -threads 4 -exit $(1) > $(2) 2>&1
 timer = sta -no_splash -exit $(1) > $(2) 2>&1
 BUDGET_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
 define port_timing
-$(HANDOFF)/sdc/$(1)_$(2)_committed.txt: constraints/$(1).sdc flow/handoff_ports.tcl $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_$(2).spef
+$(HANDOFF)/sdc/$(1)_$(2)_committed.txt: $(call mode_sdc,$(1)) flow/handoff_ports.tcl $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_$(2).spef
 	mkdir -p $$(@D)
-	HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC=constraints/$(1).sdc HANDOFF_FIGURES=$$@ \
+	HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC=$(call mode_sdc,$(1)) HANDOFF_FIGURES=$$@ \
 		$$(call timer,flow/handoff_ports.tcl,$$(@D)/$(1)_$(2)_committed.log)
 	grep -q '^reference ' $$(@D)/$(1)_$(2)_committed.log
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(BUDGET_CORNERS),$(eval $(call port_timing,$(mode),$(corner)))))
 
-$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl \
-		$(HANDOFF)/sdc/%_slow_1p08V_125C_committed.txt $(HANDOFF)/sdc/%_fast_1p32V_m40C_committed.txt
-	tclsh flow/handoff_sdc.tcl $< $(HANDOFF)/sdc/$*_slow_1p08V_125C_committed.txt \
-		$(HANDOFF)/sdc/$*_fast_1p32V_m40C_committed.txt $@
-	! grep -n -E 'at_mean_arrival|mean_clock_arrival|^ *source |(^| )/[a-z]' $@
+define mode_constraints
+$(HANDOFF)/$(TOP)_$(1).sdc: $(call mode_sdc,$(1)) flow/handoff_sdc.tcl \
+		$(HANDOFF)/sdc/$(1)_slow_1p08V_125C_committed.txt $(HANDOFF)/sdc/$(1)_fast_1p32V_m40C_committed.txt
+	tclsh flow/handoff_sdc.tcl $$< $(HANDOFF)/sdc/$(1)_slow_1p08V_125C_committed.txt \
+		$(HANDOFF)/sdc/$(1)_fast_1p32V_m40C_committed.txt $$@
+	! grep -n -E 'at_mean_arrival|mean_clock_arrival|^ *source |(^| )/[a-z]' $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_constraints,$(mode))))
 
 # CHECKS
 # Each view is read back once. The Liberty check of the fast corner compares

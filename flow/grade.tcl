@@ -1,0 +1,27 @@
+# SDC OF THE GRADE
+# The stage scripts name the released functional SDC. In a grade's session
+# the grade's own is read in its place, every other file as named.
+rename read_sdc released_read_sdc
+proc read_sdc {args} {
+    set file [lindex $args end]
+    if {$file eq "constraints/func.sdc"} {
+        set args [lreplace $args end end $::env(GRADE_SDC)]
+        puts "reading $::env(GRADE_SDC) for $file"
+    }
+    uplevel 1 [list released_read_sdc {*}$args]
+}
+
+# INPUT DATABASE
+# A stage that follows one of the grade's own stages reads that stage's
+# database in place of the one its script names.
+if {[info exists ::env(GRADE_INPUT_DB)] && $::env(GRADE_INPUT_DB) ne ""} {
+    rename read_db released_read_db
+    proc read_db {args} {
+        set file [lindex $args end]
+        set args [lreplace $args end end $::env(GRADE_INPUT_DB)]
+        puts "reading $::env(GRADE_INPUT_DB) for $file"
+        uplevel 1 [list released_read_db {*}$args]
+    }
+}
+
+source $::env(GRADE_STAGE)

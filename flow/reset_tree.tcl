@@ -1,0 +1,486 @@
+source flow/settings.tcl
+set input_db $build/place/$top.odb
+source flow/setup.tcl
+set dbu [$block getDbUnitsPerMicron]
+
+# RESET MUXES
+# Global placement may have buffered the nets of the ports and synchronizers,
+# so the mux inputs are followed back through buffers.
+set reset_trees {
+    core {synchronizer u_core_rst.stage2 port rst_n}
+    apb {synchronizer u_apb_rst.stage2 port presetn}
+}
+set select_port test_mode
+set mux_pattern sg13g2_mux2_*
+
+# Buffers and inverters by their Liberty function
+proc master_is {master property} {
+    global master_properties
+    set key [$master getName],$property
+    if {![info exists master_properties($key)]} {
+        set cells [get_lib_cells -quiet [$master getName]]
+        set master_properties($key) [expr {[llength $cells] > 0 && [get_property $cells $property]}]
+    }
+    return $master_properties($key)
+}
+
+# Net ahead of any buffers
+proc root_net {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![master_is [[$driver getInst] getMaster] is_buffer]} {
+            return $net
+        }
+        set net [[[$driver getInst] getFirstInput] getNet]
+    }
+}
+
+proc root_port {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set bterms [[root_net $net] getBTerms]
+    expr {[llength $bterms] == 1 ? [[lindex $bterms 0] getName] : ""}
+}
+
+# Muxes by their connections
+set muxes [dict create]
+foreach inst [$block getInsts] {
+    if {![string match $mux_pattern [[$inst getMaster] getName]]} continue
+    if {[root_port [$inst findITerm S]] ne $select_port} continue
+    set data [$inst findITerm A0]
+    if {[$data getNet] eq "NULL"} continue
+    foreach {tree ends} $reset_trees {
+        if {[[root_net [$data getNet]] getName] eq [dict get $ends synchronizer]
+                && [root_port [$inst findITerm A1]] eq [dict get $ends port]} {
+            dict lappend muxes $tree $inst
+        }
+    }
+}
+foreach {tree ends} $reset_trees {
+    if {![dict exists $muxes $tree] || [llength [dict get $muxes $tree]] != 1} {
+        error "no single $tree reset mux from [dict get $ends synchronizer] and [dict get $ends port]"
+    }
+}
+
+# LOADS
+# The loads are every sink behind the mux output and the buffers that global
+# placement put there. Those buffers are removed. Spare cells are no loads,
+# and any behind a removed buffer goes back on the mux output.
+set spare_pattern spare_*
+
+proc collect_sinks {net} {
+    global spare_pattern old_buffers old_nets spares
+    set sinks {}
+    if {[llength [$net getBTerms]] > 0} {
+        error "reset net [$net getName] reaches a port"
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match $spare_pattern [$inst getName]]} {
+            lappend spares $iterm
+            continue
+        }
+        if {[master_is $master is_inverter]} {
+            error "reset net [$net getName] drives inverter [$inst getName]"
+        }
+        if {[master_is $master is_buffer]} {
+            if {[$inst isDoNotTouch]} {
+                error "reset net [$net getName] drives dont_touch buffer [$inst getName]"
+            }
+            set output [[$inst getFirstOutput] getNet]
+            lappend old_buffers $inst
+            lappend old_nets $output
+            lappend sinks {*}[collect_sinks $output]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Placement buffers out
+set loads [dict create]
+foreach tree [dict keys $reset_trees] {
+    set old_buffers {}
+    set old_nets {}
+    set spares {}
+    set mux_net [[[dict get $muxes $tree] findITerm X] getNet]
+    dict set loads $tree [collect_sinks $mux_net]
+    foreach iterm [dict get $loads $tree] {
+        $iterm disconnect
+    }
+    foreach inst $old_buffers {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $old_nets {
+        odb::dbNet_destroy $net
+    }
+    foreach iterm $spares {
+        if {[$iterm getNet] eq "NULL"} {
+            $iterm connect $mux_net
+        }
+    }
+    puts "$tree reset: mux [[dict get $muxes $tree] getName], [llength [dict get $loads $tree]] loads,\
+        [llength $old_buffers] buffers of global placement removed"
+}
+
+# SHAPE
+# A leaf buffer drives at most seven loads, so that a later change can hang
+# one more on it within the fanout limit of 8.
+set leaf_fanout 7
+set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set handle [open $dont_use_file]
+set excluded [split [string trim [read $handle]] "\n"]
+close $handle
+set reset_buffers [lmap master $reset_buffers { expr {$master in $excluded ? [continue] : $master} }]
+
+# Buffers by level, counted from the leaves up
+proc level_counts {load_count} {
+    global leaf_fanout max_fanout
+    set counts [list [expr {($load_count + $leaf_fanout - 1) / $leaf_fanout}]]
+    while {[lindex $counts 0] > $max_fanout} {
+        set counts [linsert $counts 0 [expr {([lindex $counts 0] + $max_fanout - 1) / $max_fanout}]]
+    }
+    return $counts
+}
+
+# Children of buffer index at level, as a range of indices one level down
+proc children {counts level index} {
+    set here [lindex $counts $level-1]
+    set below [lindex $counts $level]
+    list [expr {$index * $below / $here}] [expr {($index + 1) * $below / $here - 1}]
+}
+
+# Leaves under a buffer
+proc leaf_count {counts level index} {
+    if {$level == [llength $counts]} {
+        return 1
+    }
+    lassign [children $counts $level $index] first last
+    set total 0
+    for {set child $first} {$child <= $last} {incr child} {
+        incr total [leaf_count $counts [expr {$level + 1}] $child]
+    }
+    return $total
+}
+
+# REGIONS
+# Points {x y item} are cut across the wider side of their box, each part in
+# proportion to the leaves under it. Rounding down keeps every part within
+# the loads its leaves can take.
+proc total {values} {
+    tcl::mathop::+ 0 {*}$values
+}
+
+proc bisect {points weights} {
+    if {[llength $weights] == 1} {
+        return [list $points]
+    }
+    set half [expr {[llength $weights] / 2}]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide >= $high ? 0 : 1}] $points]
+    set cut [expr {[llength $points] * [total [lrange $weights 0 $half-1]] / [total $weights]}]
+    concat [bisect [lrange $sorted 0 $cut-1] [lrange $weights 0 $half-1]] \
+        [bisect [lrange $sorted $cut end] [lrange $weights $half end]]
+}
+
+proc box_centre {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+}
+
+proc pin_centre {iterm} {
+    global dbu
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# PLACEMENT POINTS
+# A buffer goes inside the core and off the macro blockages. Where its point
+# falls on a blockage, it takes the nearest free spot beside one of the
+# blockages' sides, since the halos of facing macros touch.
+set core [$block getCoreArea]
+set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
+
+proc free_spot {left bottom width height} {
+    global core blockages
+    if {$left < [$core xMin] || $bottom < [$core yMin]
+            || $left + $width > [$core xMax] || $bottom + $height > [$core yMax]} {
+        return 0
+    }
+    foreach box $blockages {
+        if {$left < [$box xMax] && $left + $width > [$box xMin]
+                && $bottom < [$box yMax] && $bottom + $height > [$box yMin]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc legal_origin {master x y} {
+    global dbu core blockages
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set left [expr {min(max(round($x * $dbu - $width / 2.0), [$core xMin]), [$core xMax] - $width)}]
+    set bottom [expr {min(max(round($y * $dbu - $height / 2.0), [$core yMin]), [$core yMax] - $height)}]
+    set candidates [list [list $left $bottom]]
+    foreach box $blockages {
+        lappend candidates [list [expr {[$box xMin] - $width}] $bottom] [list [$box xMax] $bottom] \
+            [list $left [expr {[$box yMin] - $height}]] [list $left [$box yMax]]
+    }
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate x1 y1
+        if {![free_spot $x1 $y1 $width $height]} continue
+        set distance [expr {abs($x1 - $left) + abs($y1 - $bottom)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x1 $y1]
+        }
+    }
+    if {$best eq ""} {
+        error "no free spot near ($x, $y)"
+    }
+    lrange $best 1 2
+}
+
+# TREES
+# Each buffer stands at the middle of the box of what it drives.
+proc make_buffer {tree level number input_net} {
+    global block reset_buffers tree_buffers tree_nets
+    set name reset_${tree}_L${level}_$number
+    set master [[ord::get_db] findMaster [lindex $reset_buffers 0]]
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm A] connect $input_net
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inst getFirstOutput] connect $output
+    dict lappend tree_buffers $tree [list $level $inst]
+    dict lappend tree_nets $tree $output
+    return $inst
+}
+
+proc place_at {inst point} {
+    lassign [legal_origin [$inst getMaster] {*}$point] left bottom
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus PLACED
+}
+
+proc build {tree counts level index points input_net} {
+    set inst [make_buffer $tree $level [expr {$index + 1}] $input_net]
+    set output [[$inst getFirstOutput] getNet]
+    if {$level == [llength $counts]} {
+        foreach point $points {
+            [lindex $point 2] connect $output
+        }
+        place_at $inst [box_centre $points]
+        return [box_centre $points]
+    }
+    lassign [children $counts $level $index] first last
+    set weights {}
+    for {set child $first} {$child <= $last} {incr child} {
+        lappend weights [leaf_count $counts [expr {$level + 1}] $child]
+    }
+    set centres {}
+    set child $first
+    foreach group [bisect $points $weights] {
+        lappend centres [build $tree $counts [expr {$level + 1}] $child $group $output]
+        incr child
+    }
+    place_at $inst [box_centre $centres]
+    return [box_centre $centres]
+}
+
+# Both trees
+set tree_buffers [dict create]
+set tree_nets [dict create]
+set shapes [dict create]
+foreach tree [dict keys $reset_trees] {
+    set mux_net [[[dict get $muxes $tree] findITerm X] getNet]
+    set points [lmap iterm [dict get $loads $tree] { list {*}[pin_centre $iterm] $iterm }]
+    set counts [level_counts [llength $points]]
+    dict set shapes $tree $counts
+    set weights {}
+    for {set index 0} {$index < [lindex $counts 0]} {incr index} {
+        lappend weights [leaf_count $counts 1 $index]
+    }
+    set index 0
+    foreach group [bisect $points $weights] {
+        build $tree $counts 1 $index $group $mux_net
+        incr index
+    }
+}
+
+# No buffer with a single tree buffer as its load
+proc sinks {net} {
+    lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+dict for {tree entries} $tree_buffers {
+    foreach entry $entries {
+        set sinks [sinks [[[lindex $entry 1] getFirstOutput] getNet]]
+        if {[llength $sinks] == 1 && [string match reset_${tree}_L* [[[lindex $sinks 0] getInst] getName]]} {
+            error "[[lindex $entry 1] getName] drives a single tree buffer"
+        }
+    }
+}
+
+# SIZES
+# Repair does not resize the driver of a dont_touch net, so the tree is sized
+# here, to a quarter of the slow corner's limits: the slew limit at every pin
+# of a tree net and the driver's capacitance limit. The margin is for
+# legalization and routing. A buffer over its share grows by one size each
+# round. A mux over its share takes its strongest size, and then its
+# first-level buffers move a quarter of the way toward it each round, so that
+# the weakest driver gets the shortest wires.
+set limit_share 0.25
+set rounds_max 12
+
+proc liberty_limits {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set limits [dict create]
+    if {![regexp {default_max_transition\s*:\s*([0-9.eE+-]+)} $text -> slew]} {
+        error "$file gives no default slew limit"
+    }
+    dict set limits slew $slew
+    foreach {match cell} [regexp -all -inline {\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text] {
+        set start [string first $match $text]
+        if {[regexp -start $start {max_capacitance\s*:\s*([0-9.eE+-]+)} $text -> capacitance]} {
+            dict set limits capacitance $cell $capacitance
+        }
+    }
+    return $limits
+}
+# Limits of the slow corner
+set limits [liberty_limits [lindex $slow_libs 0]]
+set slew_target [expr {$limit_share * [dict get $limits slew]}]
+
+# Worst slew on a net and its load
+proc net_figures {net} {
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+    }
+    list $slew [get_property [sta::db_net_to_sta $net] capacitance]
+}
+
+proc over_share {net} {
+    global limits limit_share slew_target
+    lassign [net_figures $net] slew capacitance
+    set master [[[$net getFirstOutput] getInst] getMaster]
+    expr {$slew > $slew_target
+        || $capacitance > $limit_share * [dict get $limits capacitance [$master getName]]}
+}
+
+# Mux sizes
+set mux_sizes {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match $mux_pattern [$master getName]] && [$master getName] ni $excluded} {
+            lappend mux_sizes [list [dict get $limits capacitance [$master getName]] [$master getName]]
+        }
+    }
+}
+set strongest_mux [lindex [lsort -real -index 0 $mux_sizes] end 1]
+
+# Sizing rounds
+for {set round 1} {$round <= $rounds_max} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    dict for {tree entries} $tree_buffers {
+        foreach entry $entries {
+            set inst [lindex $entry 1]
+            if {![over_share [[$inst getFirstOutput] getNet]]} continue
+            set master [[$inst getMaster] getName]
+            set next [lindex $reset_buffers [expr {[lsearch $reset_buffers $master] + 1}]]
+            if {$next ne ""} {
+                $inst swapMaster [[ord::get_db] findMaster $next]
+                set changed 1
+            }
+        }
+
+        set mux [dict get $muxes $tree]
+        if {![over_share [[$mux findITerm X] getNet]]} continue
+        set changed 1
+        if {[[$mux getMaster] getName] ne $strongest_mux} {
+            $mux swapMaster [[ord::get_db] findMaster $strongest_mux]
+            continue
+        }
+        lassign [pin_centre [$mux findITerm X]] mux_x mux_y
+        foreach entry $entries {
+            lassign $entry level inst
+            if {$level != 1} continue
+            lassign [pin_centre [$inst findITerm A]] x y
+            place_at $inst [list [expr {$x + ($mux_x - $x) / 4.0}] [expr {$y + ($mux_y - $y) / 4.0}]]
+        }
+    }
+    if {!$changed} break
+}
+if {$round > $rounds_max} {
+    puts "reset trees: sizes not settled after $rounds_max rounds"
+} else {
+    puts "reset trees: sizes settled in $round rounds"
+}
+
+# HELD NETS
+# Repair must neither buffer nor remove the tree, so its nets, the mux
+# outputs among them, are dont_touch. The buffers stay free to be resized.
+set held_nets {}
+foreach tree [dict keys $reset_trees] {
+    lappend held_nets [[[dict get $muxes $tree] findITerm X] getNet]
+    lappend held_nets {*}[dict get $tree_nets $tree]
+}
+set_dont_touch [lmap net $held_nets { sta::db_net_to_sta $net }]
+foreach net $held_nets {
+    if {![$net isDoNotTouch]} {
+        error "[$net getName] is not dont_touch"
+    }
+}
+
+# REPORTS
+estimate_parasitics -placement
+foreach tree [dict keys $reset_trees] {
+    set counts [dict get $shapes $tree]
+    set mux [dict get $muxes $tree]
+    set nets [concat [list [[$mux findITerm X] getNet]] [dict get $tree_nets $tree]]
+
+    # Figures of every tree net
+    set largest 0
+    set worst_slew 0.0
+    set worst_share 0.0
+    set masters [dict create]
+    foreach net $nets {
+        set largest [expr {max($largest, [llength [sinks $net]])}]
+        lassign [net_figures $net] slew capacitance
+        set driver [[[$net getFirstOutput] getInst] getMaster]
+        set worst_slew [expr {max($worst_slew, $slew)}]
+        set worst_share [expr {max($worst_share, $capacitance / [dict get $limits capacitance [$driver getName]])}]
+        if {$net ne [lindex $nets 0]} {
+            dict incr masters [$driver getName]
+        }
+    }
+    puts [format "%s reset tree: %d levels, buffers by level %s, largest fanout %d, %d loads" \
+        $tree [llength $counts] [join $counts /] $largest [llength [dict get $loads $tree]]]
+    puts [format "%s reset tree: worst slew %.3f ns (target %.3f), largest load %.0f%% of its driver's limit, %s" \
+        $tree $worst_slew $slew_target [expr {100 * $worst_share}] \
+        [join [lmap {master count} $masters { string cat "$count $master" }] ", "]]
+
+    if {$worst_slew > [dict get $limits slew] || $worst_share > 1.0} {
+        error "the $tree reset tree is over the slow corner's limits"
+    }
+}
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# SAVE
+write_db $build/resets/$top.odb
+write_def $build/resets/$top.def
