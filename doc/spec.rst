@@ -987,17 +987,18 @@ registers at the slow corner and 0.29 to 0.47 ns at the fast corner. The
 setup into the SRAMs, negative in their Liberty, absorbs this, and the read
 paths gain the same time.
 
-The released core reset is not a planned tree. From the synchronizer's
-``u_core_rst.stage2`` and the ``test_mode`` mux behind it, the path to hash
-bank 0's clear flops (``u_hash.u_bank0.clr_pair`` and ``clr_busy``) runs
-through 21 buffers in series, 15 of them with a single load, which timing
-repair left as ``rebuffer`` and ``load_slew`` cells. In revision 2's routed
-layout, at the slow corner, it takes 4.90 ns from the synchronizer's output
-to ``RESET_B`` (7.03 ns from the clock edge), and the recovery check passes
-with +2.80 ns. It meets timing, but a reset tree built at placement, with a
-register stage or balanced buffers near each region, is work for the next
-full re-layout. The ECO releases keep revision 2's placement, so they leave
-it as it is.
+The core reset of the 115 MHz releases is not a planned tree. From the
+synchronizer's ``u_core_rst.stage2`` and the ``test_mode`` mux behind it,
+the path to hash bank 0's clear flops (``u_hash.u_bank0.clr_pair`` and
+``clr_busy``) runs through 21 buffers in series, 14 of them driving a net
+with a single sink (15 was given in release 1.3; a recount on revision 3's
+final DEF finds 14), which timing repair left as ``rebuffer`` and
+``load_slew`` cells. In revision 2's routed layout, at the slow corner, it
+takes 4.90 ns from the synchronizer's output to ``RESET_B`` (7.03 ns from
+the clock edge), and the recovery check passes with +2.80 ns. It meets
+timing. The ECO releases keep revision 2's placement, so they leave it as
+it is, and the 130 MHz grade builds planned trees at placement (130 MHz
+grade, Reset trees).
 
 Floorplan
 ---------

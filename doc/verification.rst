@@ -672,6 +672,15 @@ revision 3's RTL. With revision 2's patches alone it fails ``registers``
 (``ID`` at 0x000 and 0x003 and the five unlisted accesses) and ``resets``
 (two ``ID`` reads), which is finding S3 of the design review.
 
+The 130 MHz grade has revision 3's RTL, so its configuration
+(``signoff/hebe_hre_130.toml``, with ``eco/design_130.json``) lists the
+same benches as revision 3's: the locked testbench with its two bench
+patches and the rebuild, keep check and APB decode testbenches. Only the
+clock period in the design file changes, to 7.692 ns. The benches count
+cycles, so their figures do not move with the period, and sign-off runs
+them on the grade's RTL and on its netlists. No RTL change was made for the
+grade, so no directed test at a full skid was needed.
+
 Not covered
 -----------
 
