@@ -544,6 +544,69 @@ Timing models
   slack at the slow corner and the APB and scan port paths up to 0.48 ns,
   and no port path lost more than 4 ps of hold slack at the fast corner.
 
+130 MHz grade
+-------------
+
+The 130 MHz grade (release 1.4) is revision 3 laid out afresh with a
+7.692 ns core clock, so a chip floorplan takes either grade. Its views are
+built from ``build/g130_spare`` and sign off with
+``signoff/hebe_hre_130.toml``.
+
+These are the same in both grades:
+
+- the outline, 1,863.84 by 1,349.46 um, and every pin, its layer, place
+  and order, which sign-off's frozen check holds to revision 3's final
+  DEF;
+- the function, the registers and ``ID`` (0x48524503), with revision 3's
+  APB decode error, and the benches;
+- the power pins on TopMetal2, the resets, the scan chains' ports and the
+  cell list.
+
+These differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Revision 3
+     - 130 MHz grade
+   * - ``clk``
+     - 8.696 ns (115 MHz)
+     - 7.692 ns (130 MHz); ``pclk`` stays 20 ns
+   * - Clock-crossing bound between clk and pclk
+     - 8.0 ns
+     - 7.4 ns, below the clk period
+   * - Late clk arrival at the port registers, slow corner
+     - 1.983 ns
+     - 1.781 ns, so the hand-off SDC's host input budget reads
+       ``-max 5.681``
+   * - Early clk arrival, fast corner
+     - 0.752 ns
+     - 0.700 ns (``-min 0.700`` on host inputs)
+   * - SRAM clock pins ahead of the registers, slow and fast
+     - 1.03 to 1.25 ns, 0.33 to 0.48 ns
+     - 0.91 to 1.06 ns, 0.32 to 0.43 ns
+   * - Worst stream port path, slow corner
+     - ``comp_tready`` +1.258 ns at 8.696 ns
+     - ``rdbk_tvalid`` +0.684 ns, ``comp_tready`` +0.828 ns
+   * - Timing models
+     - timed at 8.696 ns
+     - timed at 7.692 ns, the block's slack at the slow corner +0.471 ns
+   * - Power, workload at the typical corner
+     - 69.4 mW
+     - 78.9 mW (sign-off estimate from the workload, 69.4 mW in revision 3)
+   * - Reset trees
+     - repair's buffering, up to 21 buffers in series
+     - planned trees of 3 (core) and 2 (APB) levels
+
+The port budgets are the same in ns in both grades, so the formatter's side
+of every port is unchanged, and the block's side has 1.004 ns less for the
+same budget. The grade's layout, placement, routing and spare clusters are
+its own, so the abstract's obstructions and the SPEF views are not
+revision 3's. ``build/g130_spare/handoff/spare_cells.csv`` lists its 665
+spare and tie cells, in the same 35 clusters as revision 3's.
+
 Cell list
 ---------
 
