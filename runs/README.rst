@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at 115 MHz. Up to stitching, timing is at
+Each row is one run of the flow, at 115 MHz unless it names the 130 MHz grade. Up to stitching, timing is at
 the slow corner (1.08 V, 125 C) with 5% derates, ideal clocks and parasitics
 estimated from the placement, and hold, overflow and DRC are blank. For
 routed runs, WNS and TNS are sign-off's setup figures at the slow corner on
@@ -231,6 +231,24 @@ without fill.
      - 0
      - 806,339
      - ``apb_error_eco.rst``
+   * - 130 MHz trial
+     - ECO stage
+     - +0.478
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - not kept
+     - ``grade_130.rst``
+   * - 130 MHz grade
+     - sign-off
+     - +0.472
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 818,210
+     - ``grade_130.rst``
 
 The first full run took every unit of the RTL (39,389 cells after
 synthesis, 713,836 um2 of scan-netlist cells, 55.8% utilization, core
@@ -294,3 +312,12 @@ record. Revision 3's failed only its own rerouted-net goal (10 against 9). Neith
 globally with overflow to report, since only the tie nets and the patch
 nets are routed. Area is sign-off's cell area with the spares. The
 release 1.3 run is in ``release.rst``.
+
+The 130 MHz runs are at 7.692 ns. The trial ran the released stage scripts
+alone on the grade's synthesis, without the grade's ports, reset and
+electrical stages or the spares, and its figures are the flow's own on the
+ECO stage's extracted wires. The grade's row is its first whole sign-off
+run, in the working build on the sources of commit ``c08cd27``, which
+passed every check but the record, for which the configuration had no row
+yet. Its routed run passed the spare stage at the third attempt
+(``grade_130.rst``). The release 1.4 run is in ``release.rst``.

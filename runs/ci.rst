@@ -60,6 +60,19 @@ of release 1.3 on the same machine, ended ``ci: 8 passed, 0 failed`` in
 On a clean clone of ``c5a9ff7``, which adds the release 1.3 record, it
 ended ``ci: 8 passed, 0 failed`` in 13 min 48 s alone.
 
+Release 1.4 added five steps for the 130 MHz grade: its synthesis, floorplan,
+ports stage, scan swap, power grid, global placement, reset trees and
+stitching in ``build/g130`` (``g130-place``), the equivalence proofs of its
+synthesis and stitched netlists (``g130-equiv``), the early sign-off run on
+its stitched DEF (``g130-early``), its cell, utilization, hold-buffer,
+floorplan, scan and reset-tree checks (``g130-checks``), and the lock,
+design and bench checks of ``signoff/hebe_hre_130.toml``
+(``signoff-130-design``). ``.ci/run`` with an empty home folder on a clean
+clone of ``c08cd27``, beside a whole sign-off run of the grade on the same
+machine, ended ``ci: 13 passed, 0 failed`` in 22 min 10 s. The grade's
+checks there read 55.72% starting utilization, the centre column at 58.7%
+and both reset trees passing.
+
 Timing
 ------
 
