@@ -14,6 +14,21 @@ hebe_hre,setup_slack_ns,1.22582
 hebe_hre,synth_cells,40000
 hebe_hre,timed_endpoints,30678
 hebe_hre,wire_length_um,2.55546e+06
+hebe_hre_130,bench_encode_bytes_per_kcycle,2000
+hebe_hre_130,bench_rebuild_cycles_16k,4536
+hebe_hre_130,cell_area_um2,818205
+hebe_hre_130,core_area_um2,2.37805e+06
+hebe_hre_130,die_area_um2,2.51518e+06
+hebe_hre_130,excepted_endpoints,3414
+hebe_hre_130,exceptions,16
+hebe_hre_130,hold_slack_ns,0.102095
+hebe_hre_130,max_delays_ns,39.4
+hebe_hre_130,period_ns,7.692
+hebe_hre_130,power_mw,78.8727
+hebe_hre_130,setup_slack_ns,0.471872
+hebe_hre_130,synth_cells,40706
+hebe_hre_130,timed_endpoints,30714
+hebe_hre_130,wire_length_um,2.65929e+06
 hebe_hre_eco,bench_encode_bytes_per_kcycle,2000
 hebe_hre_eco,bench_rebuild_cycles_16k,4536
 hebe_hre_eco,cell_area_um2,798655
