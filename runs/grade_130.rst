@@ -115,8 +115,17 @@ spares, read:
 Global routing left 163 gcell edges over the adjusted capacity, all with
 free tracks, and detailed routing ended with no violation, so the
 congestion asked for no change. The picture after
-stitching (``build/g130/stitch/hebe_hre.png``) shows the three port regions
-as dense patches at the north pins and between the staging FIFOs.
+stitching shows the three port regions as dense patches at the north pins
+and between the staging FIFOs.
+
+.. image:: ../doc/placement_130.png
+   :width: 600
+   :alt: The grade after stitching, with the port regions at the north pins
+         and between the staging FIFOs
+
+.. image:: ../doc/layout_130.png
+   :width: 600
+   :alt: The grade's final layout
 
 Port paths
 ----------
@@ -282,7 +291,7 @@ attempts.
        is placed and routed by then.
    * - 3
      - 35 clusters, 490 spares, 175 tie cells, 665 cells added, 175 tie
-       nets, 0 of 50,706 released cells moved, 0 spares moved by the
+       nets, 0 of 50,711 released cells moved, 0 spares moved by the
        legalizer, farthest spare 44.8 um from its centre
      -
 

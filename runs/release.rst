@@ -408,3 +408,109 @@ room from the Metal2 fill, and every other layer is within 0.13 points of
 revision 2's figures above (Activ 35.07%, GatPoly 17.96%, Metal1 39.30%,
 Metal3 to TopMetal2 unchanged). The kit's extra DRC rules were not run on
 the spare layout or on revision 3.
+
+Release 1.4 runs
+================
+
+Release 1.4 adds the 130 MHz grade, revision 3's RTL laid out afresh with a
+7.692 ns core clock on revision 3's outline and pins (``grade_130.rst``).
+It rests on commit ``38bbd59``. A clean clone of ``53b2db2``, with an empty
+build folder, ran ``make signoff SIGNOFF_ARGS=--record``, which rebuilt
+release 1.1, revision 2, the spare layout, revision 3 and the grade from
+the sources and ran the five sign-off configurations, three and then two
+at a time on five cores each. It took 108.9 minutes, the last 35 beside
+the grade's release run, with 8.0 GB of memory at most:
+
+::
+
+    SIGNOFF PASS hebe_hre: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_spare: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_130: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS  frozen       14 of 14 items passed, 429 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS hebe_hre_rev3: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: 0 of 5 configurations failed
+
+The record that the run wrote differs from the committed one by the
+grade's 15 new rows alone, so the four released configurations kept their
+figures, and their final DEFs are byte for byte those of the working
+build. Commit ``38bbd59`` adds the grade's rows and changes no build input
+(only ``runs/``). The clone was brought to it, and on the same build
+``signoff run -j 4 --release signoff/hebe_hre_130.toml`` took 30.0 minutes:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 427 s
+    PASS  slack        39 of 39 items passed, 429 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hebe_hre_130: 31 passed; not applicable: rebuilt, levels, faults
+
+The frozen check found no change of ports, pins, pin order or outline
+against revision 3's final DEF. At the release bars coverage and mutants
+count the locked testbench alone: lines 98.9%, branches 98.5%, 27 of 30
+general and 17 of 20 control mutants, as for revision 3. The grade's
+equivalence check proved all 6,610 registers, 75 outputs and 3,088 macro
+inputs of the final netlist against its synthesis.
+
+``make handoff`` then built and read back the views of release 1.1,
+revision 2, the spare layout, revision 3 and the grade from the same
+build. It took 23.4 minutes, alone. Release 1.1's views had been built by
+``make signoff``. The released views gave the slacks of release 1.3, and
+the grade's view sessions at 7.692 ns gave:
+
+::
+
+    slack slow_1p08V_125C setup +0.471 ns hold +0.291 ns
+    slack typ_1p20V_25C setup +1.797 ns hold +0.166 ns
+    slack fast_1p32V_m40C setup +2.264 ns hold +0.093 ns
+    20 signal nets routed to the block, 0 router violations
+    sign-off run of hebe_hre_130: PASS
+    layout: the run read the final DEF of these views
+
+The view session's fast hold reads 9 ps below sign-off's +0.102 ns
+(2 ps for revision 3). Its SDC has no set_driving_cell, and the cause of
+the gap was not traced further.
+``build/g130_spare/handoff/spare_cells.csv`` lists the grade's 665 spare
+and tie cells. Its hand-off SDC of the func mode has clk at 7.692 ns, and
+its budgets count from the grade's clock arrivals (1.781 ns late at the
+slow corner, 0.700 ns early at the fast corner, against revision 3's 1.983
+and 0.752 ns).
+
+The release commit ``38bbd59`` is the one whose ``make handoff`` ran in
+this build. Later commits change the README and the run records only.
+
+Own checks of the run
+---------------------
+
+The released four gave the figures of release 1.3 above. The grade's:
+
+::
+
+    build/g130/synth/hebe_hre.v: 40716 cells (40716 of the function, 0 spare), 0 excluded
+    build/g130_spare/final/hebe_hre.v: 51376 cells (50711 of the function, 665 spare), 0 excluded
+    utilization 55.72% (cells 728023 um2, core 2378052 um2, SRAM 1071433 um2), target 56%
+    region centre 58.7% of 320866 um2, floorplan and scan targets met
+    PASS: core reset tree (3 levels of 4/25/193 buffers, 3 in series)
+    PASS: apb reset tree (2 levels of 2/9 buffers, 2 in series)
+    35 spare rooms freed, 3 port regions taken off
+    spares: 35 clusters, 490 spare cells, 175 tie cells, 665 cells added, 175 tie nets
+    0 of 50711 released cells moved
+    hold buffers: 1677 cells, 12586 um2, 1.55% of 810511 um2 of cells, limit 8%
+    routed utilization 62.03% (cells 810511 um2 without fill, core 2378052 um2, SRAM 1071433 um2)
+    SCAN FLUSH PASS, RESET KNOWN PASS
+
+The flow's last timing on the grade's final layout gave +0.471 ns setup
+and +0.102 ns hold, against sign-off's +0.472 and +0.102.
+
+Density
+-------
+
+The kit's density deck ran by hand on the grade's GDS from the working
+build, byte for byte the release build's layout (``run_drc.py
+--density_only --density_thr=4``, 11.4 minutes). Only the global Metal2
+rule fails, as in every release. Metal2 reads 33.48% (33.36% on revision
+3's GDS), Activ 35.16%, GatPoly 17.88%, Metal1 39.31%, Metal3 35.68%,
+Metal4 43.87%, Metal5 35.80%, TopMetal1 35.50% and TopMetal2 35.82%. The
+kit's extra DRC rules were not run on the grade.
