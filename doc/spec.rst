@@ -1342,8 +1342,8 @@ synthesis and floorplan measured both headrooms before placement work.
 The grade takes 8,189 um2 of the 11,873 um2 of headroom over release 1.1.
 In a trial placement with the released stages alone the centre column took
 0.8 of its 1.3 points (about 2,600 of 4,200 um2). The grade's own
-placement keeps room free at the spare clusters' centres, six of them in
-the centre column, which moves cells out of it, and reads 58.7%.
+placement, with the port regions and the room kept free at the spare
+clusters' centres (six of them in the centre column), reads 58.7%.
 
 Reset trees
 ~~~~~~~~~~~
