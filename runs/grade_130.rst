@@ -47,8 +47,8 @@ netlist at 728,023 um2 of standard cells, 55.72% of the free core, against
 release 1.1's 719,834 um2 (55.09%) on the same outline. The grade takes
 8,189 um2 of the 11,873 um2 up to 56%. After stitching the centre column
 holds 58.7% and the south channel 58.2%, under the cap of 60%, with the
-room for the spares kept empty (59.5% and 58.2% in the trial below,
-without it). The specification's section records both headrooms.
+port regions in place and the room for the spares kept empty (59.5% and
+58.2% in the trial below, which had neither). The specification's section records both headrooms.
 
 First placement
 ---------------
