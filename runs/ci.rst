@@ -72,6 +72,8 @@ clone of ``c08cd27``, beside a whole sign-off run of the grade on the same
 machine, ended ``ci: 13 passed, 0 failed`` in 22 min 10 s. The grade's
 checks there read 55.72% starting utilization, the centre column at 58.7%
 and both reset trees passing.
+On a clean clone of ``650633e``, which declares release 1.4, it ended
+``ci: 13 passed, 0 failed`` in 16 min 20 s alone.
 
 Timing
 ------
