@@ -1,0 +1,190 @@
+Release notes
+=============
+
+Each release of Hebe-HRE rests on one commit. A clean clone of that
+commit, or of an earlier one with the same build inputs, is built from the
+sources to GDS and signed off, and the commands with their output are
+recorded in ``runs/release.rst``.
+
+Release 1.4
+-----------
+
+Release 1.4 rests on commit ``38bbd59`` and adds the 130 MHz grade:
+revision 3's RTL, ``ID`` and benches laid out afresh with a 7.692 ns core
+clock on revision 3's outline, pins and pin order (block specification, 130
+MHz grade; ``runs/grade_130.rst``). The port budgets stay in ns, so every
+port path lost 1.004 ns against revision 3, and the plan listed the four
+that came within 0.7 ns. The released stage scripts run unchanged at the
+new period in build folders of the grade's own, with four stages added: a
+ports stage that places revision 3's pins, holds the stream ports' front
+logic in regions at their pins and keeps room for the spare clusters, a
+reset stage that builds both reset trees after global placement (3 and 2
+levels, fanout 8 and 7 at the leaves, kept from repair), a repair of slew,
+capacitance and fanout on the ECO stage's extracted wires, and the spare
+room stage before release 1.3's spare stage. The flow met 130 MHz without
+an RTL change, with +0.472 ns of setup and +0.102 ns of hold, and every
+stream port path gained over revision 3's layout at the new period
+(``rdbk_tvalid`` +0.684 ns, ``comp_tready`` +0.828 ns). Power is 78.9 mW
+with the workload's activity at the typical corner.
+
+The grade is built by ``flow/grade.mk`` with the constraints in
+``constraints/func_130.sdc``, and its reset trees are made by
+``flow/reset_tree.tcl`` and checked by ``flow/checks/reset_tree.tcl``. Its
+sign-off configuration is ``signoff/hebe_hre_130.toml``.
+
+.. image:: layout_130.png
+   :width: 480
+   :alt: The 130 MHz grade's routed layout, with the same macro places as
+         revision 3
+
+A clean clone of ``53b2db2`` ran ``make signoff SIGNOFF_ARGS=--record``
+(108.9 minutes), which rebuilt release 1.1, revision 2, the spare layout,
+revision 3 and the 130 MHz grade from the sources to GDS, ended SIGNOFF
+PASS on all five configurations and wrote the grade's rows to
+``runs/signoff.csv``, with the released rows unchanged. Brought to
+``38bbd59``, which adds those rows and changes no build input, the same
+build ran ``signoff run --release`` on the grade (SIGNOFF PASS, 31 checks,
+the record compared, ports, pins, pin order and outline unchanged against
+revision 3) and ``make handoff``, which built all five sets of views from
+that layout (``runs/release.rst``). CI on a clean clone of ``c08cd27``
+ended ``ci: 13 passed, 0 failed`` in 22 min 10 s beside a sign-off run,
+and on ``650633e`` in 16 min 20 s alone (``runs/ci.rst``). The rebuild time
+stays open in ``signoff/pending`` at 4,536 cycles against 4,300.
+
+The review findings on release 1.3 are fixed. Revision 3's rerouted-net
+goal is bounded below as well (10), the ECO stage's truth-table check fails
+on a bad input in ``make check-selftest``, and
+``doc/apb_error_region.png`` is labelled.
+
+Release 1.3
+-----------
+
+Release 1.3 rests on commit ``10b3674``. Revision 2's routed layout gets 35
+spare clusters before its base layers are made (block specification, Spare
+cells): 490 spare cells of the kinds that the control logic uses and 175
+tie cells, placed in free sites with every cell of revision 2 in its place,
+and 175 tie nets routed on Metal1 and Metal2 only, with every other net held
+as special wiring (``flow/spare_cells.tcl``, ``runs/spare_cells.rst``). The
+function and ``ID`` stay revision 2's. The spare layout is signed off by
+``signoff/hebe_hre_spare.toml``.
+
+Revision 3 answers an APB access to an unlisted word address (0x024 to
+0xFFC) with ``apb_pslverr`` and reads ``ID`` as 0x48524503 (interface
+specification, Registers). The RTL change is ``eco/apb_error.patch`` after
+revision 2's, and the locked testbench takes a third patch,
+``eco/apb_error_bench.patch``, that sets ``ID`` and expects the error at
+its five unlisted accesses. The layout change is metal-only: two spare
+gates of the cluster by the APB registers (a NOR3 of revision 2's three
+decode nets and an OR2 into the error answer) and ``ID`` bit 0 back on its
+old net, nine nets routed on Metal1 to Metal3 with every other net held, and
+the fill of those layers renewed. No cell is added, moved, removed or
+resized, and sign-off's frozen check finds no change on the base layers
+or on Via3 to TopMetal2, so the masks that change are Metal1 to Metal3 and
+Via1 to Via2 (``flow/apb_error_eco.tcl``, ``runs/apb_error_eco.rst``,
+integration notes). Revision 3 is signed off by
+``signoff/hebe_hre_rev3.toml``. The new testbench
+``tests/hebe_hre_apb_tb.sv`` passes its six runs on revision 3, and five of
+them fail on revision 2.
+
+A clean clone of ``40bd22f`` ran ``make signoff SIGNOFF_ARGS=--record``
+(93.6 minutes), which rebuilt release 1.1, revision 2, the spare layout and
+revision 3 from the sources to GDS and ended SIGNOFF PASS on release 1.1,
+revision 2 and the spare layout. Revision 3's configuration there still
+bounded the rerouted nets at the nine counted ones and failed that goal
+alone (10). Brought to ``10b3674``, which changes no build input and whose
+record equals what that run wrote, the same build ran revision 3's
+sign-off again (SIGNOFF PASS, 30 checks, the record unchanged), ``signoff
+run --release`` on the spare layout's and revision 3's configurations
+(SIGNOFF PASS, 31 checks each, the record compared) and ``make handoff``,
+which built all four sets of views from that layout
+(``runs/release.rst``). CI on a clean clone of ``1243d62`` ended ``ci: 8
+passed, 0 failed`` (``runs/ci.rst``).
+
+This release gave 15 of the 21 buffers on the core reset's path to hash
+bank 0's clear flops as driving a single sink. A recount on revision 3's
+final DEF finds 14.
+
+Release 1.2
+-----------
+
+Release 1.2 rests on commit ``06ba616`` and is revision 2 of the block. A
+readback beat taken during a rebuild with ``rdbk_tkeep`` other than 1111
+raises ``ERROR[5]`` ``KEEP`` and stops the rebuild by the existing error
+path, and ``ID`` reads 0x48524502 (block specification, Readback keep
+check). The top must now drive ``rdbk_tkeep`` with the source's keep
+(integration notes). The RTL change is ``eco/rtl.patch`` on release
+1.1's locked RTL, and the layout is release 1.1's routed database patched
+at net level by ``flow/keep_eco.tcl``: 7 scan flops on chains of their own
+clocks and 40 gates in free sites, no released cell moved, 136 nets routed
+again, then the release's own finish stage (``runs/keep_eco.rst``).
+
+On a clean clone of ``06ba616``, ``make signoff SIGNOFF_ARGS=--record``
+ended SIGNOFF PASS on ``signoff/hebe_hre.toml`` (release 1.1) and on
+``signoff/hebe_hre_eco.toml`` (revision 2, the frozen layout and the goals
+included), and left ``runs/signoff.csv`` unchanged. ``signoff run
+--release`` on the ECO's configuration ended SIGNOFF PASS with 31 checks,
+the record compared, and ``make handoff`` built and read back both
+revisions' views, with a test top for revision 2 that drives
+``rdbk_tkeep`` (``runs/release.rst``). The same commands on ``c379599``,
+before the keep check testbench's last run was added, gave the same
+figures. The keep check testbench ``tests/hebe_hre_keep_tb.sv`` passes its
+eleven runs on revision 2, and ten of them fail on release 1.1's RTL, which
+takes a bad keep as data. In the kit's density deck, which sign-off does
+not run, Metal2 reads 33.49% on revision 2's GDS.
+
+Commit ``06ba616`` builds a hand-off summary of the sign-off report that
+names the wrong DEF: it looks up release 1.1's final DEF, which the ECO's
+report holds as the frozen start, so revision 2's summary says that its
+run read a different DEF. The fix is ``eb4900e``, after the release
+commit. The views and the sign-off figures of release 1.2 are not
+affected, and the summary reads correctly when built from ``eb4900e`` or
+later.
+
+Release 1.1
+-----------
+
+Release 1.1 rests on commit ``5fb9b90``. It changes the rebuild decoder for
+rate: a planner over two symbol entries with early far reads, whole-word
+``hist3`` writes from a two-word assembly, an 18-byte near reach, and bank
+inserts fed from a two-word key window, paid for by a 21-word output packer
+queue. The workload readback rebuilds in 4,536 cycles against 5,337 in
+release 1.0, on the same outline at 55.09% utilization. On a clean clone,
+``make signoff`` ended SIGNOFF PASS (30 checks, the record included),
+``signoff run --release`` on the same build ended SIGNOFF PASS, and ``make
+handoff`` built the views from that layout (``runs/release.rst``). The
+kit's extra DRC rules passed on its GDS in a run of their own. A new
+testbench beside the locked one (``tests/hebe_hre_rebuild_tb.sv``) holds
+the directed tests of the change. Its routed netlist has 49,508 cells, none
+of them excluded, and its cells take 61.06% of the area outside the SRAMs
+after routing (the routed checks of the release 1.2 build, which rebuilds
+release 1.1 unchanged). Until release 1.2 the README gave release 1.0's
+figures for these two, 48,420 cells and 61.8%.
+
+Release 1.0
+-----------
+
+Release 1.0 rests on commit ``4fcdae6``. On a clean clone of it, ``make
+signoff`` rebuilt the block to GDS, passed the project's own checks and ended
+SIGNOFF PASS (30 checks, the record included), and ``signoff run
+--release`` on the same build ended SIGNOFF PASS. ``make handoff`` then built
+the views from that layout with the run's reports (``runs/release.rst``).
+Later commits change documents and test probes only.
+
+At this release ``signoff/pending`` was empty. The items still open were
+the rebuild time (5,337 cycles against about 4,100), the ECMA-321 facts
+that could not be checked against the standard's text, Metal2's global
+density (33.66% against 35%, for the chip's fill to make up), the IR drop
+above the block, and the surviving mutants (27 of 30 and 19 of 20 caught).
+
+Two of the project's own checks are not needed here. Flat timing across a
+hierarchy has nothing to check, because the block is one flat level. The
+clock-path slew needs no check of its own, because neither SDC limits it
+with ``set_max_transition -clock_path``. The worst clock-pin slew at the
+typical corner is 52.0 ps, against sign-off's 150 ps.
+
+RTL freeze was declared at commit ``9bf8151``. Its die outline is now fixed
+in the floorplan. Three RTL changes followed, each for a reason recorded in
+the design review (C1, C2) or the verification document: a copy of the hash
+clear state in each bank, the removal of the scoreboard's dead next-word
+path and the verifier's unused input, and an assertion in the clock gate
+wrapper.
