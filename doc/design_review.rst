@@ -605,3 +605,89 @@ period. The handshake captures its data two clk edges after the first
 synchronizer stage, so the bound would hold, but the grade's SDC bounds
 each crossing at 7.4 ns, below one core period, with its reason derived
 again.
+
+Low-power layout review
+-----------------------
+
+The plan of release 1.5, revision 3's function laid out afresh at 115 MHz
+with register clock gates, was read against revision 3's RTL, SDC, flow
+scripts, run records, the cell and SRAM Liberty files and the sign-off
+command's notes by working cases through it. These held: the clock pin
+figures (0.025 pJ a cycle, 2.9 uW at 115 MHz for ``sg13g2_sdfrbpq_1`` at
+the typical corner), the area (one 30.8 um2 gate replaces at least eight
+muxes, so the scan netlist shrinks), ``scan_en`` on every gate's test
+enable as on the coarse gates, a coarse gate closed above a fine gate,
+hold into the SRAMs from gated launch registers and into gated capture
+registers, enable paths at 115 MHz against +1.225 ns of slack, equivalence
+with the gates in the netlist, and CI at about 19 minutes. The faults were
+in the power target, the SRAM enables, the trees below the gates, the
+shared reset stage and the gating checks before the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The 62.4 mW target was fixed before the measurement, and the named
+       measures fall short of it. In the workload the decoder clock is
+       stopped, so the register and rebuild insert queues already take no
+       clock. The groups that run and load one entry at a time hold 1,237
+       flops, about 3.6 mW of clock pins and 1.2 mW of leaf buffers. About
+       2.2 mW of the 6.95 mW has no named source.
+     - high
+     - The target is carried by the level's configuration as a goal and
+       is not locked. The specification first gives each measure's
+       expected saving from revision 3's per-instance power and says
+       before layout work whether they add up. The clock tree's build and
+       cell sizes are named sources, and a miss after three attempts is
+       listed with its best figure.
+     - ``doc/spec.rst`` (Low-power layout), sign-off's power on each
+       trial in ``runs/low_power.rst``
+   * - P2
+     - The SRAM enable measure has almost no target. Idle hash ports with
+       REN or WEN high take at most 0.37 mW. Gating the verifiers' read
+       enables puts a 13-bit subtraction and a compare in front of a pin
+       that is clocked 1.0 ns early, on the path that is already the
+       worst SRAM input.
+     - medium
+     - The patch holds only the hash ports' idle REN and WEN low. The
+       verifier enables change only if a placed report shows that path
+       meeting with the compare in front of it.
+     - the locked benches on ``eco/hash_idle.patch``, the placed SRAM
+       input report in ``runs/low_power.rst``
+   * - P3
+     - Gated groups of 8 to 10 flops get no clock tree, since the tree
+       builder may leave ten registers or fewer without one, which
+       sign-off fails. A gate over 8 sinks breaks the fanout limit of 8.
+     - medium
+     - The clock stage buffers every gated net that the tree builder left
+       bare, no gated net drives more than 8 sinks, and a report lists
+       each gate's sinks, levels and skew.
+     - sign-off's clock and electrical checks in ``hebe_hre_lp``, the gate
+       report in ``runs/low_power.rst``
+   * - P4
+     - The reset-tree crosstalk fix in the shared reset stage changes the
+       released 130 MHz grade with no record, and its record rows and
+       views would stay those of the released layout.
+     - medium
+     - The grade is laid out again in this release with the fixed stage,
+       its record rows and views renewed with the reason, and release
+       1.4's grade stays buildable from its commit.
+     - the grade's sign-off and the router's crosstalk estimate on every
+       tree net before and after, ``runs/grade_130.rst``
+   * - P5
+     - Gating checks read at placement cannot show the insertion delay
+       below a gate, since clocks are ideal until the tree is built and
+       the gates are fixed in the netlist by then.
+     - low
+     - At placement the flow sets a latency on the gates' clock pins equal
+       to the planned insertion below a gate, the checks are read again
+       after the clock tree, and a group whose enable cannot meet is left
+       ungated, with the reason.
+     - the gating checks at placement and after the clock tree in
+       ``runs/low_power.rst``, sign-off's gating slack in ``hebe_hre_lp``
