@@ -190,25 +190,37 @@ mutants:
 	signoff run -j 8 signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after one fails, and the last line counts them. The
-# mutant run holds the lock, design, bench and coverage checks as well, and
-# revision 2, the spare layout and revision 3 get their lock, design and bench
-# checks. The 130 MHz grade is built through stitching, proved, checked early
-# and by the own checks, and gets its lock, design and bench checks.
-CI_STEPS := mutants place equiv early checks signoff-eco-design signoff-spare-design signoff-rev3-design \
-	g130-place g130-equiv g130-early g130-checks signoff-130-design
+# The steps run in two lanes side by side, one step after another within a
+# lane, and every step runs even after one fails; the last line counts them.
+# The mutant run holds the lock, design, bench and coverage checks as well,
+# and revision 2, the spare layout and revision 3 get their lock, design and
+# bench checks. The 130 MHz grade and the low-power layout are built through
+# stitching in their own folders, proved, checked early and by the own
+# checks, and get their lock, design and bench checks. No two lanes build in
+# one folder. Each step's output is in build/ci/STEP.log, and the tail of a
+# failed step is printed.
+CI_LANES := mutants,place,equiv,early,checks,signoff-eco-design,signoff-spare-design,signoff-rev3-design \
+	g130-place,g130-equiv,g130-early,g130-checks,signoff-130-design,lp-place,lp-equiv,lp-early,lp-checks,signoff-lp-design
+CI_LOGS := $(BUILD_DIR)/ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then \
-			passed=$$((passed + 1)); \
-		else \
-			failed=$$((failed + 1)); \
-			echo "ci: step $$step failed"; \
-		fi; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	for lane in $(CI_LANES); do \
+		for step in $$(echo $$lane | tr , ' '); do \
+			start=$$(date +%s); \
+			if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+				touch $(CI_LOGS)/$$step.passed; \
+				echo "ci: step $$step passed in $$(( $$(date +%s) - start )) s"; \
+			else \
+				echo "ci: step $$step failed in $$(( $$(date +%s) - start )) s"; \
+				tail -n 30 $(CI_LOGS)/$$step.log | sed "s/^/$$step: /"; \
+			fi; \
+		done & \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	wait; \
+	steps=$$(echo $(CI_LANES) | tr ', ' '\n\n' | grep -c .); \
+	passed=$$(ls $(CI_LOGS) | grep -c '\.passed$$' || true); \
+	echo "ci: $$passed passed, $$((steps - passed)) failed"; \
+	test $$passed -eq $$steps
 
 clean:
 	rm -rf $(BUILD_DIR)/*
@@ -221,4 +233,5 @@ include flow/keep.mk
 include flow/spare.mk
 include flow/rev3.mk
 include flow/grade.mk
+include flow/lp.mk
 endif

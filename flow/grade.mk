@@ -13,7 +13,7 @@ G130_SDC := constraints/func_130.sdc
 G130_SETTINGS := REVISION=130 GRADE=130 RTL_FILES="$(G130_RTL_FILES)" FUNC_SDC=$(G130_SDC)
 G130_MAKE = $(MAKE) --no-print-directory $(G130_SETTINGS) BUILD_DIR=$(G130) SCAN_FROM=ports STITCH_FROM=resets
 G130_SPARE_MAKE = $(MAKE) --no-print-directory $(subst REVISION=130,REVISION=130-spare,$(G130_SETTINGS)) BUILD_DIR=$(G130_SPARE) \
-	G130_SYNTH=$(G130)/synth/$(TOP).v
+	GRADE_SYNTH=$(G130)/synth/$(TOP).v
 
 .PHONY: g130-rtl g130-synth g130-place g130-equiv g130-early g130-checks g130-layout g130-spare g130-final \
 	g130-handoff g130-pins signoff-130 signoff-130-design check-selftest-130
@@ -129,7 +129,9 @@ signoff-130-design: g130-rtl
 g130-pins: $(REV3)/final/$(TOP).odb
 	python3 flow/pins_from_def.py $(REV3)/final/$(TOP).def "revision 3's final DEF" > flow/pins_rev3.tcl
 
-else ifeq ($(REVISION),130)
+else ifneq ($(filter 130 lp,$(REVISION)),)
+
+# The low-power layout's first build folder takes the grade's stages too.
 
 # PORTS STAGE
 $(eval $(call stamp,ports,$(FLOW_COMMON) flow/grade_ports.tcl flow/pins_rev3.tcl flow/spare_grid.tcl $(call STAGE_DB,floorplan)))
@@ -158,11 +160,11 @@ endif
 # RESET-TREE CHECK
 # On the stitched layout with estimated wires, and on the final layout with
 # its extracted wires
-ifneq ($(filter 130 130-spare,$(REVISION)),)
+ifneq ($(filter 130 130-spare lp lp-spare,$(REVISION)),)
 .PHONY: reset-tree
 reset-tree: $(BUILD_DIR)/checks/reset_tree.log
 
-ifeq ($(REVISION),130)
+ifneq ($(filter 130 lp,$(REVISION)),)
 $(BUILD_DIR)/checks/reset_tree.log: $(call STAGE_DB,stitch) flow/checks/reset_tree.tcl
 	mkdir -p $(@D)
 	CHECK_DEF=$(BUILD_DIR)/stitch/$(TOP).def CHECK_SYNTH=$(BUILD_DIR)/synth/$(TOP).v \
@@ -170,7 +172,7 @@ $(BUILD_DIR)/checks/reset_tree.log: $(call STAGE_DB,stitch) flow/checks/reset_tr
 else
 $(BUILD_DIR)/checks/reset_tree.log: $(BUILD_DIR)/final/parasitics/slow.spef flow/checks/reset_tree.tcl
 	mkdir -p $(@D)
-	CHECK_DEF=$(FINAL).def CHECK_SYNTH=$(G130_SYNTH) CHECK_SPEF_DIR=$(BUILD_DIR)/final/parasitics \
+	CHECK_DEF=$(FINAL).def CHECK_SYNTH=$(GRADE_SYNTH) CHECK_SPEF_DIR=$(BUILD_DIR)/final/parasitics \
 		$(call layout,flow/checks/reset_tree.tcl,$@)
 endif
 endif

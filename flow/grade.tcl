@@ -24,4 +24,11 @@ if {[info exists ::env(GRADE_INPUT_DB)] && $::env(GRADE_INPUT_DB) ne ""} {
     }
 }
 
+# CLOCK GATE HOOKS
+# The low-power layout times its gates' enables before the tree and buffers
+# the gated nets after it, in the released stage scripts' own sessions.
+if {[info exists ::env(GRADE_GATES)] && $::env(GRADE_GATES) ne ""} {
+    source $::env(GRADE_GATES)
+}
+
 source $::env(GRADE_STAGE)

@@ -440,7 +440,9 @@ def trace_domain(net, instances, cells, drivers, clock_cells, ports):
         if name not in clock_cells:
             return "unclocked"
         if "clock_gating_integrated_cell" in cells[instances[name]["cell"]]["attributes"]:
-            return name.split(".")[0]
+            if name.split(".")[0] in GATES:
+                return name.split(".")[0]
+            # A register clock gate counts in the domain of the clock above it.
         net = clock_input(instances[name], cells)
 
 
