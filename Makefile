@@ -155,7 +155,8 @@ signoff-design:
 checks: $(call STAGE_DB,stitch)
 	mkdir -p $(BUILD_DIR)/checks
 	tclsh flow/checks/excluded_cells.tcl $(BUILD_DIR)/setup/dont_use.txt $(BUILD_DIR)/stitch/$(TOP).v
-	CHECK_DEF=$(BUILD_DIR)/scan/$(TOP).def $(call layout,flow/checks/utilization.tcl,$(BUILD_DIR)/checks/utilization.log)
+	CHECK_DEF=$(BUILD_DIR)/scan/$(TOP).def $(if $(FIXED_OUTLINE),CHECK_FIXED_OUTLINE=1) \
+		$(call layout,flow/checks/utilization.tcl,$(BUILD_DIR)/checks/utilization.log)
 	CHECK_DEF=$(BUILD_DIR)/stitch/$(TOP).def $(call layout,flow/checks/hold_buffers.tcl,$(BUILD_DIR)/checks/hold_buffers.log)
 	CHECK_DEF=$(BUILD_DIR)/stitch/$(TOP).def CHECK_FLOORPLAN_DEF=$(BUILD_DIR)/scan/$(TOP).def \
 		$(call layout,flow/checks/floorplan.tcl,$(BUILD_DIR)/checks/floorplan.log)

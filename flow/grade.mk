@@ -10,7 +10,7 @@ G130_SPARE := $(BUILD_DIR)/g130_spare
 G130_SOURCES := $(G130)/src
 G130_RTL_FILES := $(patsubst rtl/%,$(G130_SOURCES)/rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 G130_SDC := constraints/func_130.sdc
-G130_SETTINGS := REVISION=130 GRADE=130 RTL_FILES="$(G130_RTL_FILES)" FUNC_SDC=$(G130_SDC)
+G130_SETTINGS := REVISION=130 GRADE=130 RTL_FILES="$(G130_RTL_FILES)" FUNC_SDC=$(G130_SDC) FIXED_OUTLINE=1
 G130_MAKE = $(MAKE) --no-print-directory $(G130_SETTINGS) BUILD_DIR=$(G130) SCAN_FROM=ports STITCH_FROM=resets
 G130_SPARE_MAKE = $(MAKE) --no-print-directory $(subst REVISION=130,REVISION=130-spare,$(G130_SETTINGS)) BUILD_DIR=$(G130_SPARE) \
 	GRADE_SYNTH=$(G130)/synth/$(TOP).v

@@ -9,7 +9,7 @@ LP_SPARE := $(BUILD_DIR)/lp_spare
 LP_SOURCES := $(LP)/src
 LP_RTL_FILES := $(patsubst rtl/%,$(LP_SOURCES)/rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 LP_PATCHES := eco/rtl.patch eco/apb_error.patch eco/clock_gates.patch eco/hash_idle.patch
-LP_SETTINGS := REVISION=lp GRADE=lp RTL_FILES="$(LP_RTL_FILES)" FUNC_SDC=constraints/func.sdc GRADE_GATES=flow/lp_gates.tcl
+LP_SETTINGS := REVISION=lp GRADE=lp RTL_FILES="$(LP_RTL_FILES)" FUNC_SDC=constraints/func.sdc GRADE_GATES=flow/lp_gates.tcl FIXED_OUTLINE=1
 LP_MAKE = $(MAKE) --no-print-directory $(LP_SETTINGS) BUILD_DIR=$(LP) SCAN_FROM=ports STITCH_FROM=resets
 LP_SPARE_MAKE = $(MAKE) --no-print-directory $(subst REVISION=lp,REVISION=lp-spare,$(LP_SETTINGS)) BUILD_DIR=$(LP_SPARE) \
 	GRADE_SYNTH=$(LP)/synth/$(TOP).v

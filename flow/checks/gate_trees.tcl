@@ -162,4 +162,8 @@ puts [format "%d gates below the coarse ones, %d registers, worst gating slack %
 if {$failures > 0} {
     exit 1
 }
-puts "PASS: every gated net is buffered and within the fanout limit"
+if {$ideal} {
+    puts "PASS: every gate's enable meets with the planned latencies"
+} else {
+    puts "PASS: every gated net is buffered and within the fanout limit, and every enable meets"
+}

@@ -17,7 +17,14 @@ if {$cell_area == 0 || $sram_area == 0} {
 set measured [expr {$cell_area / ($core_area - $sram_area)}]
 puts [format "utilization %.2f%% (cells %.0f um2, core %.0f um2, SRAM %.0f um2), target %.0f%%" \
     [expr {100 * $measured}] $cell_area $core_area $sram_area [expr {100 * $utilization}]]
-if {abs($measured - $utilization) > $utilization_tolerance} {
+# A layout on revision 3's fixed outline must stay at or under the target,
+# since its netlist is its own and the die is not sized from it.
+if {[info exists ::env(CHECK_FIXED_OUTLINE)] && $::env(CHECK_FIXED_OUTLINE)} {
+    if {$measured > $utilization} {
+        puts "FAIL: utilization is over its target on the fixed outline"
+        exit 1
+    }
+} elseif {abs($measured - $utilization) > $utilization_tolerance} {
     puts "FAIL: utilization is off its target"
     exit 1
 }
