@@ -141,3 +141,11 @@ drc-extra: $(FINAL).gds
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > $(DRC_EXTRA)/$(TOP).toml
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$(TOP).toml
 	signoff run -j 4 $(DRC_EXTRA)/$(TOP).toml --only drc --out $(DRC_EXTRA)/signoff
+
+# drc-extra-NAME does the same for configuration signoff/hebe_hre_NAME.toml
+# on the GDS that it names, which must be built first.
+drc-extra-%:
+	mkdir -p $(BUILD_DIR)/drc_extra_$*
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP)_$*.toml > $(BUILD_DIR)/drc_extra_$*/$(TOP)_$*.toml
+	grep -q '^extra_rules = true$$' $(BUILD_DIR)/drc_extra_$*/$(TOP)_$*.toml
+	signoff run -j 4 $(BUILD_DIR)/drc_extra_$*/$(TOP)_$*.toml --only drc --out $(BUILD_DIR)/drc_extra_$*/signoff
