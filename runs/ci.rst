@@ -75,6 +75,21 @@ and both reset trees passing.
 On a clean clone of ``650633e``, which declares release 1.4, it ended
 ``ci: 13 passed, 0 failed`` in 16 min 20 s alone.
 
+Release 1.5 added five steps for the low-power layout in ``build/lp``: its
+synthesis through stitching (``lp-place``), the proofs of its synthesis and
+stitched netlists (``lp-equiv``), the early run (``lp-early``), the own
+checks with the reset trees and the clock gate report at placement
+(``lp-checks``), and the lock, design and bench checks of
+``signoff/hebe_hre_lp.toml`` (``signoff-lp-design``). To stay near 20
+minutes the steps now run in two lanes side by side: the release and ECO
+steps in one, the grade's and the low-power layout's in the other, each in
+its own build folders. Each step's output goes to ``build/ci/STEP.log``, and
+the last 30 lines of a failed step are printed. ``.ci/run`` with an empty
+home folder on a clean clone of ``e2a15c9``, beside a drc run with the extra
+rules and a layout run of the grade, ended ``ci: 18 passed, 0 failed`` in
+16 min 29 s (989 s). The longest steps were the mutants (368 s) and the
+release's, grade's and low-power layout's own checks (331, 325 and 261 s).
+
 Timing
 ------
 
