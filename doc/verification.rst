@@ -842,6 +842,36 @@ ones:
        the only state in which the register is high, so that case rests on
        this reasoning alone.
 
+The low-power layout's RTL (revision 3's with ``eco/clock_gates.patch``
+and ``eco/hash_idle.patch``) draws its own mutants. The mutant check alone
+on it caught 26 of 30 in the general draw (86.7%), with two more proved
+equivalent, and 18 of 20 in the control draw (90%). ``refresh_send``,
+``clr_busy``, ``enc_ce`` and ``al_discard`` survive as above. The two new
+survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Mutant
+     - Draw
+     - Caught by, or why it survives
+   * - ``hre_clock_gate.v:9``: the clock inverted at pin CLK of
+       ``u_packer.g_queue_bank[2].g_queue_row[6].u_entry_gate.u_icg``
+     - all
+     - Survives, and the prover finds an output that differs in the first
+       frame. The entry then loads at the falling edge, half a cycle early,
+       with the data of the same cycle, and the queue reads an entry only
+       in a later cycle. No bench checks the edge at which a gated entry
+       loads, and the wrapper's assertion, which would see an edge with
+       both enables low, is dropped in Yosys's reading. It has no test yet.
+   * - ``hre_scoreboard.v:227``: bit 0 of ``cur_valid ? cur_mask : 4'b0000``
+       inverted in ``landing_mask``
+     - all
+     - Survives, and the prover did not decide it within its time. We
+       have not worked out whether a landing can show it. It has no test
+       yet.
+
 The mutant check simulates Yosys's reading of the RTL. In that reading the
 scoreboard of commit ``f32bcfd`` wrote only byte 0 of each landing word into
 ``hist0`` to ``hist2``, while the RTL in Verilator wrote all four. The cause
