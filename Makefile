@@ -235,4 +235,5 @@ include flow/spare.mk
 include flow/rev3.mk
 include flow/grade.mk
 include flow/lp.mk
+include flow/worst_paths.mk
 endif

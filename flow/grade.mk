@@ -106,7 +106,7 @@ $(G130_SPARE)/eco/$(TOP).odb: $(G130_SPARE)/eco/inputs.sha
 
 # FINISH, TIMING AND OWN CHECKS
 g130-final: $(G130_SPARE)/eco/$(TOP).odb
-	$(G130_SPARE_MAKE) -o $(G130_SPARE)/eco/$(TOP).odb final checks-routed reset-tree picture \
+	$(G130_SPARE_MAKE) -o $(G130_SPARE)/eco/$(TOP).odb final checks-routed reset-tree worst-paths picture \
 		$(G130_SPARE)/final/spare_clusters.png $(G130_SPARE)/final/spare_cells.csv \
 		$(G130_SPARE)/final/port_paths_slow.txt $(G130_SPARE)/final/port_paths_fast.txt
 

@@ -24,6 +24,23 @@ if {[info exists ::env(GRADE_INPUT_DB)] && $::env(GRADE_INPUT_DB) ne ""} {
     }
 }
 
+# HELD ROUTING
+# In the spare stage the tie nets are routed with every other net held. On
+# the low-power layout the router stopped there with 17 markers between the
+# ties of one cluster and said that a further call may close the route, so
+# a grade's held routing calls it again, from its own wires, up to three
+# times while markers remain.
+if {[file tail $::env(GRADE_STAGE)] eq "held_route.tcl"} {
+    rename detailed_route released_detailed_route
+    proc detailed_route {args} {
+        uplevel 1 [list released_detailed_route {*}$args]
+        for {set call 2} {$call <= 4 && [drt::detailed_route_num_drvs] > 0} {incr call} {
+            puts "detailed route, call $call: [drt::detailed_route_num_drvs] markers left"
+            uplevel 1 [list released_detailed_route {*}$args]
+        }
+    }
+}
+
 # CLOCK GATE HOOKS
 # The low-power layout times its gates' enables before the tree and buffers
 # the gated nets after it, in the released stage scripts' own sessions.

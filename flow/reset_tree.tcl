@@ -138,6 +138,20 @@ set excluded [split [string trim [read $handle]] "\n"]
 close $handle
 set reset_buffers [lmap master $reset_buffers { expr {$master in $excluded ? [continue] : $master} }]
 
+# The router's crosstalk estimate on a tree net falls with the strength of
+# its driver and the input capacitance of its loads, and not with the
+# spacing of its wires. On release 1.4's layout, ten tree nets were over the
+# level at which repair buffers an ordinary reset net, and one was with
+# every tree buffer at the strongest size, so every tree buffer takes it.
+set tree_master [lindex $reset_buffers end]
+
+# A leaf whose loads span more than this in x and y together is cut in
+# halves until each part spans no more or holds one load, and the leaf
+# buffer drives one buffer at the middle of each part. A long net whose
+# loads are the strongest buffers read under the level, and one that ends on
+# a few reset pins did not.
+set leaf_span_max 300.0
+
 # Buffers by level, counted from the leaves up
 proc level_counts {load_count} {
     global leaf_fanout max_fanout
@@ -257,7 +271,7 @@ proc legal_origin {master x y} {
 proc make_buffer {tree level number input_net} {
     global block reset_buffers tree_buffers tree_nets
     set name reset_${tree}_L${level}_$number
-    set master [[ord::get_db] findMaster [lindex $reset_buffers 0]]
+    set master [[ord::get_db] findMaster $::tree_master]
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm A] connect $input_net
     set output [odb::dbNet_create $block ${name}_net]
@@ -273,9 +287,41 @@ proc place_at {inst point} {
     $inst setPlacementStatus PLACED
 }
 
+proc box_span {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc parts {points} {
+    global leaf_span_max
+    if {[llength $points] == 1 || [box_span $points] <= $leaf_span_max} {
+        return [list $points]
+    }
+    lassign [bisect $points {1 1}] first second
+    concat [parts $first] [parts $second]
+}
+
 proc build {tree counts level index points input_net} {
+    global part_counts root_points
     set inst [make_buffer $tree $level [expr {$index + 1}] $input_net]
     set output [[$inst getFirstOutput] getNet]
+    set groups [expr {$level == [llength $counts] ? [parts $points] : {}}]
+    if {[llength $groups] > 1} {
+        set centres {}
+        foreach group $groups {
+            dict incr part_counts $tree
+            set part [make_buffer $tree [expr {$level + 1}] [dict get $part_counts $tree] $output]
+            foreach point $group {
+                [lindex $point 2] connect [[$part getFirstOutput] getNet]
+            }
+            place_at $part [box_centre $group]
+            lappend centres [box_centre $group]
+        }
+        place_at $inst [box_centre $centres]
+        return [box_centre $centres]
+    }
     if {$level == [llength $counts]} {
         foreach point $points {
             [lindex $point 2] connect $output
@@ -294,26 +340,42 @@ proc build {tree counts level index points input_net} {
         lappend centres [build $tree $counts [expr {$level + 1}] $child $group $output]
         incr child
     }
-    place_at $inst [box_centre $centres]
-    return [box_centre $centres]
+    set point [box_centre $centres]
+    if {$level == 1} {
+        set pull [expr {[lindex $counts 0] > 2 ? 0.5 : 1.0}]
+        lassign $point x y
+        lassign [dict get $root_points $tree] root_x root_y
+        set point [list [expr {$x + $pull * ($root_x - $x)}] [expr {$y + $pull * ($root_y - $y)}]]
+    }
+    place_at $inst $point
+    return $point
 }
 
 # Both trees
+# The mux drives one root buffer beside it, and the first-level buffers stand
+# halfway between the root and the middle of what they drive, so that
+# neither the root's net nor theirs runs the whole way. A root with only two
+# loads holds a long net poorly, so two first-level buffers stand beside it.
 set tree_buffers [dict create]
 set tree_nets [dict create]
-set shapes [dict create]
+set part_counts [dict create]
+set root_points [dict create]
 foreach tree [dict keys $reset_trees] {
-    set mux_net [[[dict get $muxes $tree] findITerm X] getNet]
+    set mux_output [[dict get $muxes $tree] findITerm X]
+    set root [make_buffer $tree 0 1 [$mux_output getNet]]
+    dict set root_points $tree [pin_centre $mux_output]
+    place_at $root [dict get $root_points $tree]
+    set root_net [[$root getFirstOutput] getNet]
+
     set points [lmap iterm [dict get $loads $tree] { list {*}[pin_centre $iterm] $iterm }]
     set counts [level_counts [llength $points]]
-    dict set shapes $tree $counts
     set weights {}
     for {set index 0} {$index < [lindex $counts 0]} {incr index} {
         lappend weights [leaf_count $counts 1 $index]
     }
     set index 0
     foreach group [bisect $points $weights] {
-        build $tree $counts 1 $index $group $mux_net
+        build $tree $counts 1 $index $group $root_net
         incr index
     }
 }
@@ -333,15 +395,11 @@ dict for {tree entries} $tree_buffers {
 }
 
 # SIZES
-# Repair does not resize the driver of a dont_touch net, so the tree is sized
-# here, to a quarter of the slow corner's limits: the slew limit at every pin
-# of a tree net and the driver's capacitance limit. The margin is for
-# legalization and routing. A buffer over its share grows by one size each
-# round. A mux over its share takes its strongest size, and then its
-# first-level buffers move a quarter of the way toward it each round, so that
-# the weakest driver gets the shortest wires.
+# The tree is held to a quarter of the slow corner's limits: the slew limit
+# at every pin of a tree net and the driver's capacitance limit. The margin
+# is for legalization and routing. The buffers are already the strongest, so
+# only a mux over its share changes, to its strongest size.
 set limit_share 0.25
-set rounds_max 12
 
 proc liberty_limits {file} {
     set handle [open $file]
@@ -392,64 +450,95 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set strongest_mux [lindex [lsort -real -index 0 $mux_sizes] end 1]
 
-# Sizing rounds
-for {set round 1} {$round <= $rounds_max} {incr round} {
-    estimate_parasitics -placement
-    set changed 0
-    dict for {tree entries} $tree_buffers {
-        foreach entry $entries {
-            set inst [lindex $entry 1]
-            if {![over_share [[$inst getFirstOutput] getNet]]} continue
-            set master [[$inst getMaster] getName]
-            set next [lindex $reset_buffers [expr {[lsearch $reset_buffers $master] + 1}]]
-            if {$next ne ""} {
-                $inst swapMaster [[ord::get_db] findMaster $next]
-                set changed 1
-            }
-        }
-
-        set mux [dict get $muxes $tree]
-        if {![over_share [[$mux findITerm X] getNet]]} continue
-        set changed 1
-        if {[[$mux getMaster] getName] ne $strongest_mux} {
-            $mux swapMaster [[ord::get_db] findMaster $strongest_mux]
-            continue
-        }
-        lassign [pin_centre [$mux findITerm X]] mux_x mux_y
-        foreach entry $entries {
-            lassign $entry level inst
-            if {$level != 1} continue
-            lassign [pin_centre [$inst findITerm A]] x y
-            place_at $inst [list [expr {$x + ($mux_x - $x) / 4.0}] [expr {$y + ($mux_y - $y) / 4.0}]]
-        }
+# Muxes over their share
+estimate_parasitics -placement
+foreach tree [dict keys $reset_trees] {
+    set mux [dict get $muxes $tree]
+    if {[over_share [[$mux findITerm X] getNet]]} {
+        $mux swapMaster [[ord::get_db] findMaster $strongest_mux]
     }
-    if {!$changed} break
-}
-if {$round > $rounds_max} {
-    puts "reset trees: sizes not settled after $rounds_max rounds"
-} else {
-    puts "reset trees: sizes settled in $round rounds"
 }
 
-# HELD NETS
+# HELD NETS AND CELLS
 # Repair must neither buffer nor remove the tree, so its nets, the mux
-# outputs among them, are dont_touch. The buffers stay free to be resized.
+# outputs among them, are dont_touch. Timing repair still resizes the driver
+# of such a net, and took most leaf buffers down to sg13g2_buf_1, so the
+# muxes and tree buffers are dont_touch too and keep the sizes chosen above.
 set held_nets {}
+set held_cells {}
 foreach tree [dict keys $reset_trees] {
     lappend held_nets [[[dict get $muxes $tree] findITerm X] getNet]
     lappend held_nets {*}[dict get $tree_nets $tree]
+    lappend held_cells [dict get $muxes $tree]
+    lappend held_cells {*}[lmap entry [dict get $tree_buffers $tree] { lindex $entry 1 }]
+}
+
+# A port whose net has a dont_touch load gets no port buffer, so a mux input
+# on a port's net moves behind a buffer of its own.
+foreach tree [dict keys $reset_trees] {
+    set mux [dict get $muxes $tree]
+    foreach pin {A0 A1} {
+        set iterm [$mux findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+        set name reset_${tree}_port
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $reset_buffers 0]] $name]
+        [$buffer findITerm A] connect $net
+        $iterm disconnect
+        set output [odb::dbNet_create $block ${name}_net]
+        [$buffer getFirstOutput] connect $output
+        $iterm connect $output
+        place_at $buffer [pin_centre $iterm]
+        puts "$tree reset: [$mux getName]/$pin moved from port net [$net getName] behind $name"
+    }
 }
 set_dont_touch [lmap net $held_nets { sta::db_net_to_sta $net }]
+set_dont_touch [get_cells [lmap inst $held_cells { $inst getName }]]
+foreach item [concat $held_nets $held_cells] {
+    if {![$item isDoNotTouch]} {
+        error "[$item getName] is not dont_touch"
+    }
+}
+
+# SPACING
+# Neighbours that switch beside a long tree net can throw it far enough to
+# clear registers in mid-dataset. Sign-off does not model crosstalk, and
+# repair leaves a dont_touch net alone, so every tree net is routed at twice
+# the width and spacing of its layer.
+set reset_rule reset_tree
+create_ndr -name $reset_rule -width *2 -spacing *2
 foreach net $held_nets {
-    if {![$net isDoNotTouch]} {
-        error "[$net getName] is not dont_touch"
+    assign_ndr -ndr $reset_rule -net [$net getName]
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        error "[$net getName] has no routing rule"
+    }
+}
+puts "reset trees: [llength $held_nets] nets on rule $reset_rule, [llength $held_cells] cells held"
+
+# LEGAL PLACES
+# At stitching, with its tie cells and repair buffers added, the legalizer
+# moved tree buffers out of the full channels between macros to the far side
+# of a macro, up to 600 um of wire from their loads. The design is legalized
+# here instead, where no tree buffer moved more than 20 um, and the tree
+# buffers are locked for the later stages.
+detailed_placement
+dict for {tree entries} $tree_buffers {
+    foreach entry $entries {
+        [lindex $entry 1] setPlacementStatus LOCKED
     }
 }
 
 # REPORTS
 estimate_parasitics -placement
 foreach tree [dict keys $reset_trees] {
-    set counts [dict get $shapes $tree]
+    set counts {}
+    foreach entry [dict get $tree_buffers $tree] {
+        lassign $entry level
+        while {[llength $counts] <= $level} {
+            lappend counts 0
+        }
+        lset counts $level [expr {[lindex $counts $level] + 1}]
+    }
     set mux [dict get $muxes $tree]
     set nets [concat [list [[$mux findITerm X] getNet]] [dict get $tree_nets $tree]]
 

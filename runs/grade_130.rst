@@ -341,3 +341,425 @@ Final layout
 
 The sign-off run is in the runs table (``README.rst``) and
 ``signoff.csv``.
+
+Reset tree nets and crosstalk (release 1.5)
+-------------------------------------------
+
+Release 1.4 held the tree nets from repair but left the tree buffers free.
+Timing repair then took 211 of the 233 tree buffers down to
+``sg13g2_buf_1``, and the router's crosstalk estimate warned on tree nets at
+every stage after the reset stage. A glitch on an asynchronous reset net
+clears registers in mid-dataset, so release 1.5 changes the grade's reset
+stage. Every other stage and the released builds are unchanged.
+
+Reading the estimate
+~~~~~~~~~~~~~~~~~~~~
+
+No command reports the estimate for each net. The warning of repair
+(``RSZ-9971``) gives a count and the worst net alone, and prints a given text
+only once in a session. We read it one net at a time on a copy of the
+database: every tree net held, the warning names the worst net, that net's
+loads are taken off in a trial, and the next repair names the next one,
+until nothing is named. The lowest figure ever named was 0.62 of the supply.
+
+Repair acts on an ordinary net below that. We freed one tree net at a time,
+with every other tree net held, and ran the routing stage's slew and load
+repair in a trial. On release 1.4's ECO stage it buffered 10 tree nets, of
+which 4 were named (0.62 to 0.73) and 6 read under 0.62, where the estimate
+is not printed. The level at which repair acts on an ordinary reset net is
+therefore below 0.62 and cannot be read as a number, so repair's own
+decision is the test in the tables below. From the extracted SPEF we also
+give each net's coupling capacitance against its total
+(``report_net_couplings``).
+
+The estimate does not follow the spacing of the wires:
+
+- With the tree routed at double width and spacing, the extracted coupling
+  of every tree net fell below 0.4 fF, but the worst named figure stayed at
+  0.73 to 0.76.
+- Assigning or removing the rule in a session, and scaling the SPEF's
+  couplings from 0.5 to 3 times, moved the worst figure by 0.02 at most.
+- Moving one tree buffer by 300 um in a session moved it by 0.03.
+- With every tree buffer of release 1.4's ECO database swapped to
+  ``sg13g2_buf_4``, ``buf_8`` or ``buf_16``, repair acted on 6, 3 or 1 tree
+  nets. The strength of the driver and the input capacitance of the loads
+  count.
+
+Cause
+~~~~~
+
+Repair acted on the nets that were long for their driver. All 10 had at
+least 370 um of wire, and 8 of them were driven by ``sg13g2_buf_2`` or
+``buf_4``. Part of the length came from the legalizer at stitching, which
+moved tree buffers out of the full channels between macros, with the
+stage's tie cells and repair buffers added there. In release 1.4 it moved
+five tree buffers by 169 to 193 um, and in our first trial with
+``sg13g2_buf_16`` it moved ``reset_core_L2_12`` 605 um, to the far side of
+a macro.
+
+Fix
+~~~
+
+The reset stage (``flow/reset_tree.tcl``) now does the following:
+
+- Every tree buffer is ``sg13g2_buf_16``, the strongest that is not barred.
+- The mux drives one root buffer beside it. The first-level buffers stand
+  halfway between the root and the middle of what they drive, or beside the
+  root where there are only two of them.
+- A leaf whose loads span more than 300 um in x and y together is cut in
+  halves until each part spans no more or holds one load, and the leaf
+  buffer drives a buffer at the middle of each part.
+- The tree nets, the muxes and the tree buffers are ``dont_touch``.
+- Every tree net has the rule ``reset_tree``, twice the width and spacing of
+  each layer.
+- A mux input on a port's net moves behind a buffer of its own
+  (``reset_apb_port``), since a port net with a ``dont_touch`` load gets no
+  port buffer. Without it sign-off failed ``port_buffers`` on ``presetn``.
+- The stage legalizes the design and locks the tree buffers, so that no
+  later stage moves them.
+
+The reset-tree check needed no change. The check's self-test still fails on
+both bad copies.
+
+Estimate on the tree nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table lists every tree net that was named or that repair acted on in
+any of the four readings, with its driver, routed length and coupling share.
+The ECO stage is read with its extracted wires, the final layout with the
+final extraction and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Net
+     - 1.4, ECO stage
+     - 1.4, final
+     - 1.5, ECO stage
+     - 1.5, final
+   * - ``_08087_`` (core mux)
+     - ``mux2_2``, 538 um, 0.003, repaired
+     - repaired
+     - 7 um, not repaired
+     - not repaired
+   * - ``reset_core_L1_4_net``
+     - ``buf_8``, 831 um, 0.070, repaired
+     - repaired
+     - ``buf_16``, 1,528 um, 0.000, not repaired
+     - not repaired
+   * - ``reset_core_L2_4_net``
+     - ``buf_2``, 370 um, 0.065, repaired
+     - repaired
+     - ``buf_16``, 513 um, 0.000, not repaired
+     - not repaired
+   * - ``reset_core_L2_10_net``
+     - ``buf_2``, 411 um, 0.218, repaired
+     - not repaired
+     - ``buf_16``, 646 um, 0.000, not repaired
+     - not repaired
+   * - ``reset_core_L2_11_net``
+     - ``buf_2``, 1,012 um, 0.121, 0.71, repaired
+     - 0.70, repaired
+     - ``buf_16``, 835 um, 0.000, not repaired
+     - not repaired
+   * - ``reset_core_L2_12_net``
+     - ``buf_4``, 1,528 um, 0.089, 0.73, repaired
+     - 0.73, repaired
+     - ``buf_16``, 1,308 um, 0.000, not repaired
+     - not repaired
+   * - ``reset_core_L2_23_net``
+     - ``buf_2``, 457 um, 0.038, repaired
+     - repaired
+     - ``buf_16``, 600 um, 0.000, not repaired
+     - not repaired
+   * - ``reset_core_L3_78_net``
+     - ``buf_4``, 982 um, 0.252, 0.62, repaired
+     - repaired
+     - ``buf_16``, 1,017 um, 0.000, not repaired
+     - not repaired
+   * - ``reset_core_L3_81_net``
+     - ``buf_4``, 747 um, 0.031, repaired
+     - not repaired
+     - ``buf_16``, 703 um, 0.000, not repaired
+     - not repaired
+   * - ``reset_core_L3_193_net``
+     - ``buf_4``, 1,482 um, 0.092, 0.66, repaired
+     - 0.66, repaired
+     - ``buf_16``, 1,214 um, 0.000, repaired
+     - repaired
+   * - Every other tree net
+     - 225 nets, none named or repaired, coupling share up to 0.503
+     - 227 nets, none named or repaired
+     - 246 nets, none named or repaired, coupling share up to 0.016
+     - 246 nets, none named or repaired
+
+A figure such as 0.73 is the named estimate, as a share of the supply. A net
+without one read under 0.62. The sums by reading are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Reading
+     - Reset nets
+     - Named, worst
+     - Repaired
+   * - 1.4, ECO stage
+     - 235
+     - 4, 0.73 on ``reset_core_L2_12_net``
+     - 10
+   * - 1.4, final
+     - 235
+     - 3, 0.73 on ``reset_core_L2_12_net``
+     - 8
+   * - 1.5, ECO stage
+     - 256
+     - none
+     - 1
+   * - 1.5, final
+     - 256
+     - none
+     - 1
+   * - Revision 3, final
+     - 292
+     - none
+     - none
+
+The warnings of the stages themselves went as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Stage
+     - 1.4
+     - 1.5
+   * - stitching
+     - 18 nets, 0.75 on ``reset_core_L1_2_net``
+     - none
+   * - clock tree and repair
+     - 11 nets, 0.76 on ``reset_core_L2_12_net``
+     - none
+   * - global routing and repair
+     - 6 nets, 0.74 on ``reset_core_L2_11_net``
+     - none
+   * - ECO stage, extracted
+     - 4 nets, 0.73 on ``reset_core_L2_12_net``
+     - none
+   * - electrical, extracted
+     - 4 nets, 0.73 on ``reset_core_L2_12_net``
+     - none
+
+Revision 3's reset nets were ordinary nets, so repair buffered them as it
+went. On its final database none of its 292 reset nets is named or
+repaired. The longest is 429 um, and their coupling share is up to 0.577
+(median 0.156). The price is the long chains of small buffers, mostly
+``sg13g2_buf_1`` (204) and ``buf_2`` (75).
+
+One grade net is still over the level. ``reset_core_L3_193`` is a leaf of
+seven loads in three far parts, so its own net runs 1,214 um to three part
+buffers. A part limit of 200 um cleared it in one trial but left two other
+part nets over the level, whose loads lay on both sides of a macro. Its
+coupling on the extracted wires is 0.00 fF, and the warning does not name
+it.
+
+Buffer sizes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Tree
+     - 1.4, chosen and final
+     - 1.5, chosen and final
+   * - Core
+     - 214 ``buf_2``, 6 ``buf_4``, 2 ``buf_8``, then 202 ``buf_1``, 13
+       ``buf_2``, 6 ``buf_4``, 1 ``buf_8``
+     - 242 ``buf_16`` (1 root, 4, 25, 193 and 19 part buffers), unchanged
+   * - APB
+     - 11 ``buf_2``, then 9 ``buf_1``, 2 ``buf_2``
+     - 12 ``buf_16`` (1 root, 2, 9), unchanged
+   * - Muxes
+     - core ``mux2_2``, APB ``mux2_2`` then ``mux2_1``
+     - core ``mux2_2``, APB ``mux2_1``, unchanged
+
+Figures that moved
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - 1.4
+     - 1.5
+   * - Setup, slow, func (flow)
+     - +0.471 ns
+     - +0.238 ns
+   * - Hold, fast, func (flow)
+     - +0.102 ns
+     - +0.096 ns
+   * - Setup and hold, shift
+     - +5.740 ns and +0.102 ns
+     - +5.785 ns and +0.096 ns
+   * - Core recovery, slow and fast
+     - +4.756 ns, +6.393 ns
+     - +5.325 ns, +6.472 ns
+   * - Core removal, slow and fast
+     - +1.526 ns, +0.549 ns
+     - +1.151 ns, +0.443 ns
+   * - APB recovery, slow and fast
+     - +18.322 ns, +19.175 ns
+     - +18.392 ns, +19.134 ns
+   * - APB removal, slow and fast
+     - +0.990 ns, +0.358 ns
+     - +1.064 ns, +0.438 ns
+   * - Power (sign-off)
+     - 78.87 mW, 11.51 mW of it clock
+     - 78.70 mW, 11.44 mW of it clock
+   * - Placed cells, cell area (sign-off)
+     - 51,366, 818,205 um2
+     - 51,689, 828,843 um2
+   * - Hold buffers
+     - 1,677 cells, 12,586 um2, 1.55%
+     - 1,256 cells, 9,477 um2, 1.15%
+   * - Routed utilization without fill
+     - 62.03%
+     - 62.85%
+   * - Core tree, levels, in series
+     - 3 (4/25/193), 3
+     - 5 (1/4/25/193/19), 4 to 5
+   * - APB tree, levels, in series
+     - 2 (2/9), 2
+     - 3 (1/2/9), 3
+   * - Core insertion delay, skew (stitched, estimate)
+     - 1.645 ns, 0.848 ns
+     - 1.165 ns, 0.404 ns
+   * - APB insertion delay, skew (stitched, estimate)
+     - 0.435 ns, 0.062 ns
+     - 0.506 ns, 0.011 ns
+   * - Core insertion delay, skew (final, extracted)
+     - 1.457 ns, 0.575 ns
+     - 1.232 ns, 0.509 ns
+   * - APB insertion delay, skew (final, extracted)
+     - 0.548 ns, 0.137 ns
+     - 0.530 ns, 0.034 ns
+
+Recovery and removal are the worst from each synchronizer's clock pin on
+the final layout's extracted wires. The worst setup path moved to
+``u_verify.c7_start1``, away from the reset trees. Its slack varied from
++0.24 to +0.65 ns between our layouts of nearly the same trees, so we take
+it as the draw of this layout, not as a cost of the trees.
+
+Sign-off
+~~~~~~~~
+
+The grade's own checks (``make g130-checks check-selftest-130``) passed, and
+``make g130-equiv`` proved the stitched netlist. Sign-off ran on 6 cores in
+27 minutes, and every design check passed:
+
+::
+
+    FAIL  lock         2 of 3 items passed, 3 s
+            fail files: 1 of 140 locked files are missing or changed: signoff/hebe_hre_lp.limits.toml
+    PASS  electrical   19 of 19 items passed, 555 s
+    PASS  slack        39 of 39 items passed, 558 s
+    PASS  drc          3 of 3 items passed, 1434 s
+    PASS  lvs          11 of 11 items passed, 1256 s
+    FAIL  record       16 of 17 items passed, 0 s
+            fail setup_slack_ns: 0.23786, recorded as 0.47187 (within 0.154)
+    SIGNOFF FAIL hebe_hre_130 (not signed off): 29 passed; failed: lock, record; not applicable: rebuilt, levels, faults
+
+Lock failed because the work tree of this run predates the low-power
+layout's limits file, which the lock now lists. Record failed because
+``signoff.csv`` still holds release 1.4's setup slack. Both are cleared by
+the change on the main line and a run with ``--record``.
+
+Worst endpoints
+~~~~~~~~~~~~~~~
+
+``make worst-paths`` (``flow/worst_paths.mk``) writes
+``final/worst_paths.txt`` for the final layout in ``BUILD_DIR``, one corner a
+session. For the grade it runs with ``BUILD_DIR=build/g130_spare GRADE=130
+FUNC_SDC=constraints/func_130.sdc``. The unit is the endpoint's top-level
+instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 18 60
+
+   * - Rank
+     - Setup, slow
+     - Unit
+     - Endpoint
+   * - 1
+     - +0.238 ns
+     - ``u_verify``
+     - ``u_verify.c7_start1$_DFF_P_/D``
+   * - 2
+     - +0.416 ns
+     - ``u_hash``
+     - ``u_hash.bank_pos[0][11]$_DFF_P_/D``
+   * - 3
+     - +0.470 ns
+     - ``hist3``
+     - ``hist3.u_macro/A_MEN``
+   * - 4
+     - +0.480 ns
+     - ``hist3``
+     - ``hist3.u_macro/A_WEN``
+   * - 5
+     - +0.560 ns
+     - ``u_rebuild``
+     - ``u_rebuild.u_unpack.window[72]$_DFF_PP0_/D``
+   * - 6
+     - +0.562 ns
+     - ``u_rebuild``
+     - ``u_rebuild.u_fifo.rdbk_tready$_DFF_PP0_/D``
+   * - 7
+     - +0.575 ns
+     - ``u_rebuild``
+     - ``u_rebuild.u_unpack.window[54]$_DFF_PP0_/D``
+   * - 8
+     - +0.589 ns
+     - ``u_verify``
+     - ``u_verify.g_slot[2].u_slot.c6_near_match[1]$_DFF_P_/D``
+   * - 9
+     - +0.600 ns
+     - ``u_rebuild``
+     - ``u_rebuild.u_unpack.window[81]$_DFF_PP0_/D``
+   * - 10
+     - +0.602 ns
+     - ``u_rebuild``
+     - ``u_rebuild.u_out.words[2][15]$_DFFE_PP_/D``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 18 60
+
+   * - Rank
+     - Hold, fast
+     - Unit
+     - Endpoint
+   * - 1
+     - +0.096 ns
+     - ``u_hash``
+     - ``u_hash.u_bank0.read_check[2]$_DFF_P_/D``
+   * - 2
+     - +0.098 ns
+     - ``u_hash``
+     - ``u_hash.u_bank0.write_check[3]$_DFF_P_/D``
+   * - 3
+     - +0.100 ns
+     - ``u_align``
+     - ``u_align.beat_data[31]$_DFFE_PP_/D``
+   * - 4
+     - +0.102 ns
+     - ``u_rebuild``
+     - ``u_rebuild.u_fifo.rdbk_stage_a_din[11]$_DFFE_PP_/D``
+   * - 5
+     - +0.103 ns
+     - ``u_hash``
+     - ``u_hash.u_bank1.read_check[4]$_DFF_P_/D``
