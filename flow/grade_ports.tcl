@@ -127,8 +127,11 @@ puts "$free cells in the cones of two regions stay free"
 source flow/spare_grid.tcl
 foreach {cluster x y} $clusters {
     odb::dbBlockage_create $block {*}[room_box $x $y]
+    if {$room_routing_layer ne ""} {
+        odb::dbObstruction_create $block [[$block getTech] findLayer $room_routing_layer] {*}[room_box $x $y]
+    }
 }
-puts "[expr {[llength $clusters] / 3}] spare clusters get room"
+puts "[expr {[llength $clusters] / 3}] spare clusters get room of $room_rows rows"
 
 # SAVE
 write_db $build/ports/$top.odb

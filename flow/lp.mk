@@ -83,10 +83,11 @@ $(LP)/electrical/$(TOP).odb: $(LP_SOURCES)/patched FORCE
 # fill, once the room kept for the clusters is freed
 lp-spare: $(LP_SPARE)/eco/$(TOP).odb
 
-$(eval $(call stamp,lp_spare/eco,$(FLOW_COMMON) flow/grade.tcl tools/grade.mk flow/corners.tcl \
+$(eval $(call stamp,lp_spare/eco,$(FLOW_COMMON) flow/grade.tcl tools/grade.mk flow/lp_gates.tcl flow/corners.tcl \
 	flow/spare_grid.tcl flow/spare_room.tcl $(SPARE_STAGE) $(LP)/electrical/$(TOP).odb))
 $(LP_SPARE)/eco/$(TOP).odb: private LAYOUT_THREADS := 8
 $(LP_SPARE)/eco/$(TOP).odb: private GRADE_SDC := constraints/func.sdc
+$(LP_SPARE)/eco/$(TOP).odb: private GRADE_GATES := flow/lp_gates.tcl
 $(LP_SPARE)/eco/$(TOP).odb: $(LP_SPARE)/eco/inputs.sha
 	$(LP_SPARE_MAKE) setup
 	ROOM_DB=$(LP)/electrical/$(TOP).odb ROOM_OUT=$(@D)/room.odb $(call grade_layout,flow/spare_room.tcl,$(@D)/spare_room.log)
@@ -100,7 +101,7 @@ $(LP_SPARE)/eco/$(TOP).odb: $(LP_SPARE)/eco/inputs.sha
 # FINISH, TIMING AND OWN CHECKS
 lp-final: $(LP_SPARE)/eco/$(TOP).odb
 	$(LP_MAKE) gate-trees
-	$(LP_SPARE_MAKE) -o $(LP_SPARE)/eco/$(TOP).odb final checks-routed reset-tree gate-trees picture \
+	$(LP_SPARE_MAKE) -o $(LP_SPARE)/eco/$(TOP).odb final checks-routed reset-tree gate-trees worst-paths picture \
 		$(LP_SPARE)/final/spare_clusters.png $(LP_SPARE)/final/spare_cells.csv \
 		$(LP_SPARE)/final/port_paths_slow.txt $(LP_SPARE)/final/port_paths_fast.txt
 

@@ -106,6 +106,14 @@ proc compare_x {first second} {
     expr {[lindex [iterm_centre $first] 0] < [lindex [iterm_centre $second] 0] ? -1 : 1}
 }
 
+# SPARE ROOM
+# With two rows kept at each cluster centre, one cluster in the south
+# channel spread over 28 um of rows and one of its tie nets found no way on
+# Metal2 among the held wires. This layout keeps four rows, and Metal2 clear
+# above them, until the spare stage.
+set room_rows 4
+set room_routing_layer Metal2
+
 # HOOKS
 # Before the tree the stages that time take the latencies with the SDC. The
 # clock stage builds the tree with the cells and cluster span below and

@@ -76,7 +76,15 @@ foreach {region box pitch} $regions {
 # as a flop in the pair channels, so the room is kept free of placement
 # until the spare stage.
 set room_width 28.8
-set room_rows 2
+if {![info exists room_rows]} {
+    set room_rows 2
+}
+
+# A layout may also keep a routing layer clear over each room until the
+# spare stage, for the tie nets.
+if {![info exists room_routing_layer]} {
+    set room_routing_layer ""
+}
 proc room_box {x y} {
     global block dbu room_width room_rows
     set row [lindex [$block getRows] 0]

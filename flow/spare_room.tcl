@@ -26,6 +26,27 @@ if {[dict size $rooms] > 0} {
 }
 puts "$freed spare rooms freed"
 
+# The routing layer kept clear over the rooms, if any, is freed too.
+if {$room_routing_layer ne ""} {
+    set rooms [dict create]
+    foreach {cluster x y} $clusters {
+        dict set rooms [room_box $x $y] $cluster
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ne $room_routing_layer} continue
+        set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $rooms $key]} {
+            dict unset rooms $key
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+    if {[dict size $rooms] > 0} {
+        error "no $room_routing_layer kept clear for [join [dict values $rooms]]"
+    }
+    puts "$room_routing_layer freed over $freed rooms"
+}
+
 # PORT REGIONS
 # Every cell is placed and routed, and the spare stage locks them, so the
 # port regions have done their work. Left in, they would keep spares and
