@@ -21,6 +21,12 @@ NAMED_GROUPS = [("Packer word queue", ["u_packer.queue"]),
                                       "u_scoreboard.queue_addr", "u_scoreboard.queue_mask"]),
                 ("Register crossing, clk-side copies", ["u_control.u_cdc_registers.write_response",
                                                         "u_control.u_cdc_registers.refresh_response"])]
+# The low-power layout's clock gate patch keeps each entry of these arrays in
+# a register of its own, which counts in the array's group.
+ENTRY_GROUPS = [(r"u_packer\.g_queue_bank\[\d+\]\.g_queue_row\[\d+\]\.word(\[\d+\])?", "u_packer.queue"),
+                (r"u_packer\.u_out_fifo\.g_mark\[\d+\]\.address(\[\d+\])?", "u_packer.u_out_fifo.marks"),
+                (r"u_packer\.u_out_fifo\.g_skid\[\d+\]\.word(\[\d+\])?", "u_packer.u_out_fifo.skid"),
+                (r"u_scoreboard\.(first|second)_(addr|mask|data|gap)(\[\d+\])?", r"u_scoreboard.queue_\2")]
 LARGEST = 25
 SMALLEST_GROUP = 8
 FLOPS_PER_GATE = 32
@@ -754,6 +760,9 @@ def main():
     # REGISTER GROUPS
     def group_name(name):
         base = re.sub(r"\$_\w+$", "", name)
+        for pattern, group in ENTRY_GROUPS:
+            if match := re.fullmatch(pattern, base):
+                return match.expand(group)
         return re.sub(r"(\[\d+\])+$", "", base)
 
     groups = collections.defaultdict(list)

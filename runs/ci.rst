@@ -89,6 +89,13 @@ home folder on a clean clone of ``e2a15c9``, beside a drc run with the extra
 rules and a layout run of the grade, ended ``ci: 18 passed, 0 failed`` in
 16 min 29 s (989 s). The longest steps were the mutants (368 s) and the
 release's, grade's and low-power layout's own checks (331, 325 and 261 s).
+On a clean clone of ``e6154b4``, the release 1.5 build's commit, beside
+the start of that release's ``make signoff`` and two drc runs with the
+extra rules, it ended ``ci: 18 passed, 0 failed`` in 15 min 5 s (905 s).
+The low-power layout's checks read 52.95% starting utilization, the centre
+column at 56.3% and the south channel at 55.4%, eight chains, both reset
+trees passing and every gate's enable met at placement (+0.456 ns with the
+planned latencies).
 
 Timing
 ------
