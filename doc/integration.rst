@@ -607,6 +607,83 @@ its own, so the abstract's obstructions and the SPEF views are not
 revision 3's. ``build/g130_spare/handoff/spare_cells.csv`` lists its 665
 spare and tie cells, in the same 35 clusters as revision 3's.
 
+Low-power layout
+----------------
+
+The low-power layout (release 1.5) is revision 3's function laid out
+afresh at 115 MHz with register clock gates, for a new mask set. Its views
+are built from ``build/lp_spare`` and sign off with
+``signoff/hebe_hre_lp.toml``. Revision 3's ECO layout stays the layout of
+the current mask set.
+
+These are the same as in revision 3's ECO layout:
+
+- the outline, 1,863.84 by 1,349.46 um, and every pin, its layer, place and
+  order, which sign-off's frozen check holds to revision 3's final DEF;
+- the function at every port, cycle for cycle, the registers, the register
+  map and ``ID`` (0x48524503), so software cannot tell the layouts apart;
+- the clocks and their periods, the port budgets, the power pins on
+  TopMetal2, the resets, the scan chains' ports and the cell list.
+
+These differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Revision 3
+     - Low-power layout
+   * - Power, workload at the typical corner
+     - 69.4 mW (SRAMs 26.7 mW, clock network 9.9 mW)
+     - 55.7 mW (SRAMs 20.5 mW, clock network 8.1 mW)
+   * - Clock gates
+     - the three coarse gates
+     - the three coarse gates and 47 register gates
+       (``sg13g2_slgcp_1``) below them or on the free clocks, over 1,409
+       flops, each with ``scan_en`` on its test enable
+   * - Clock tree
+     - ``sg13g2_buf_2`` to ``buf_16``, clusters up to 60 um
+     - ``sg13g2_buf_2`` and ``buf_4``, clusters up to 100 um, a tree of 2
+       to 4 levels below each register gate; the SRAM branch as in
+       revision 3
+   * - Hash SRAM enables
+     - REN or WEN high on idle ports
+     - REN and WEN low whenever MEN is low
+   * - Reset trees
+     - repair's buffering, up to 21 buffers in series
+     - planned trees of ``sg13g2_buf_16``, 5 (core) and 3 (APB) levels
+   * - Late clk arrival at the port registers, slow corner
+     - 1.803 ns, so the hand-off SDC's host input budget reads
+       ``-max 5.703``
+     - 3.134 ns (``-max 7.034``)
+   * - Early clk arrival, fast corner
+     - 0.702 ns (``-min 0.702`` on host inputs)
+     - 1.140 ns (``-min 1.140``)
+   * - pclk arrival, late and early
+     - 0.639 ns, 0.250 ns
+     - 1.359 ns, 0.485 ns
+   * - Timing model
+     - timed at 8.696 ns, the block's slack at the slow corner +1.225 ns,
+       hold at the fast corner +0.105 ns
+     - timed at 8.696 ns, the block's slack at the slow corner +0.978 ns,
+       hold at the fast corner +0.096 ns
+
+The tree of ``sg13g2_buf_2`` and ``buf_4`` takes more levels across the
+die, so the clocks reach the port registers about 1.3 ns later at the slow
+corner than in revision 3. The port budgets count from that arrival, as
+in every layout, so a top that balances its tree to the block's arrival,
+as the timing models give it, sees the same budgets, and one that does not
+must allow for the later arrival. The SRAM clock pins stay on their early
+branch from the clock port.
+
+In scan shift every register gate is open, as the coarse gates are, since
+``scan_en`` drives their test enables. The chains keep their eight ports,
+and their order follows this layout's placement. The layout, placement, routing and spare clusters are its own,
+so the abstract's obstructions and the SPEF views are not revision 3's.
+``build/lp_spare/handoff/spare_cells.csv`` lists its 665 spare and tie
+cells, in the same 35 clusters as revision 3's.
+
 Cell list
 ---------
 

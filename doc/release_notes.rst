@@ -6,6 +6,62 @@ commit, or of an earlier one with the same build inputs, is built from the
 sources to GDS and signed off, and the commands with their output are
 recorded in ``runs/release.rst``.
 
+Release 1.5
+-----------
+
+Release 1.5 rests on commit f024e50 and adds the low-power layout:
+revision 3's function laid out afresh at 115 MHz on revision 3's outline,
+pins and pin order, for a new mask set (block specification, Low-power
+layout; ``runs/low_power.rst``). Two RTL patches follow revision 3's.
+``eco/clock_gates.patch`` puts 47 register clock gates behind the clock
+gate wrapper over 1,409 flops that load one entry at a time (the packer's
+word queue, the mark FIFO, the output skid, the scoreboard queue and the
+register crossing's copies), each with ``scan_en`` on its test enable, and
+``eco/hash_idle.patch`` holds the hash ports' REN and WEN low in idle
+cycles. The locked benches pass on them unchanged, and registers, register
+map and ``ID`` are revision 3's. The layout runs the 130 MHz grade's stages
+at 8.696 ns, with the gates' planned insertion as a latency before the
+tree, a clock tree of ``sg13g2_buf_2`` and ``buf_4`` chosen from its power
+by cell size, and four rows kept at each spare cluster. Power on the
+sustained workload at the typical corner fell from 69.35 to 55.70 mW,
+6.70 mW under the goal of 62.4 mW. Downsizing on paths with slack gained
+0.08 mW in a trial and was not kept.
+
+The reset stage that the grade and the low-power layout share now builds
+its trees of ``sg13g2_buf_16`` held at size, on nets at double width and
+spacing, with long leaves split and a port buffer ahead of the APB reset
+mux. The router's crosstalk warning named 18 tree nets of release 1.4's
+grade at stitching and names none now, and one net in each layout stays
+over the level at which repair acts on an ordinary net. The 130 MHz grade
+is laid out again with this stage (``runs/grade_130.rst``), and release
+1.4's grade stays buildable from its commit.
+
+.. image:: layout_lp.png
+   :width: 480
+   :alt: The low-power layout's routed layout, with the same macro places as
+         revision 3
+
+The review findings on release 1.4 are fixed. The kit's extra DRC rules
+ran clean on revision 3's, the grade's and the low-power layout's GDS, the run
+records give the ten worst setup and five worst hold endpoints of the grade
+and the low-power layout (``make worst-paths``), and the README is short,
+with the release sections moved here.
+
+A clean clone of ``e6154b4`` ran ``make signoff SIGNOFF_ARGS=--record``
+(102.5 minutes), which rebuilt release 1.1, revision 2, the spare layout,
+revision 3, the 130 MHz grade and the low-power layout from the sources to
+GDS, ended SIGNOFF PASS on all six configurations and wrote the low-power
+layout's rows and the grade's renewed rows to ``runs/signoff.csv``, with
+the released rows unchanged. Brought to ``f024e50``, which adds those rows
+and changes no build input, the same build ran ``signoff run --release`` on
+the low-power layout and on the grade (SIGNOFF PASS, 31 checks each, ports,
+pins, pin order and outline unchanged against revision 3) and ``make
+handoff``, which built all six sets of views from that build
+(``runs/release.rst``). CI on a clean clone of ``e6154b4`` ended ``ci: 18
+passed, 0 failed`` in 15 min 5 s beside the release run (``runs/ci.rst``).
+The rebuild time stays open in ``signoff/pending`` at 4,536 cycles against
+4,300.
+
 Release 1.4
 -----------
 

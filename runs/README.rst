@@ -249,6 +249,51 @@ without fill.
      - 0
      - 818,210
      - ``grade_130.rst``
+   * - 130 MHz grade, release 1.5
+     - sign-off
+     - +0.238
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 828,843
+     - ``grade_130.rst``
+   * - low-power trial 1
+     - final
+     - +0.600
+     - 0
+     - +0.101
+     - 0
+     -
+     - 779,795
+     - ``low_power.rst``
+   * - low-power trial 2
+     - final
+     - +0.832
+     - 0
+     - +0.094
+     - 0
+     -
+     - 766,528
+     - ``low_power.rst``
+   * - low-power trial 3
+     - final
+     - +0.260
+     - 0
+     - +0.098
+     - 0
+     -
+     - not kept
+     - ``low_power.rst``
+   * - low-power layout
+     - sign-off
+     - +0.979
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 790,244
+     - ``low_power.rst``
 
 The first full run took every unit of the RTL (39,389 cells after
 synthesis, 713,836 um2 of scan-netlist cells, 55.8% utilization, core
@@ -321,3 +366,9 @@ run, in the working build on the sources of commit ``c08cd27``, which
 passed every check but the record, for which the configuration had no row
 yet. Its routed run passed the spare stage at the third attempt
 (``grade_130.rst``). The release 1.4 run is in ``release.rst``.
+
+The low-power runs are at 8.696 ns. Trials 1 to 3 are the flow's own final
+timing on extracted wires, each measured by sign-off's power check alone
+(``low_power.rst``), and their area is the routed cells without fill. The
+low-power layout's row and the grade's release 1.5 row are the release 1.5
+sign-off runs (``release.rst``).

@@ -672,19 +672,20 @@ The grade's own checks (``make g130-checks check-selftest-130``) passed, and
             fail setup_slack_ns: 0.23786, recorded as 0.47187 (within 0.154)
     SIGNOFF FAIL hebe_hre_130 (not signed off): 29 passed; failed: lock, record; not applicable: rebuilt, levels, faults
 
-Lock failed because the work tree of this run predates the low-power
-layout's limits file, which the lock now lists. Record failed because
-``signoff.csv`` still holds release 1.4's setup slack. Both are cleared by
-the change on the main line and a run with ``--record``.
+Lock failed because the work tree of this run predated the low-power
+layout's limits file, which the lock now lists, and record because
+``signoff.csv`` still held release 1.4's setup slack. In the release 1.5
+run on a clean clone (``release.rst``) the same layout, byte for byte,
+ended ``SIGNOFF PASS hebe_hre_130: 30 passed`` with its record written, and
+passed the release bars.
 
 Worst endpoints
 ~~~~~~~~~~~~~~~
 
 ``make worst-paths`` (``flow/worst_paths.mk``) writes
 ``final/worst_paths.txt`` for the final layout in ``BUILD_DIR``, one corner a
-session. For the grade it runs with ``BUILD_DIR=build/g130_spare GRADE=130
-FUNC_SDC=constraints/func_130.sdc``. The unit is the endpoint's top-level
-instance.
+session, and ``make g130-final`` runs it on the grade. The unit is the
+endpoint's top-level instance.
 
 .. list-table::
    :header-rows: 1

@@ -184,3 +184,39 @@ over the whole die, so the chip's fill outside the block can make up the
 difference, and the integration notes say so. Metal2 between the cell rows
 is mostly pin access and short wires, and no fill shape of 1 um with its
 spacing fits there.
+
+Extra rules on revision 3, the grade and the low-power layout
+-------------------------------------------------------------
+
+In release 1.5 the drc check ran with the kit's extra rules on revision 3's
+final GDS, on the 130 MHz grade's as laid out again and on the low-power
+layout's, each from the working build, whose final DEFs are byte for byte
+those of the release 1.5 build (``release.rst``). ``make drc-extra-NAME``
+holds the commands: a copy of ``signoff/hebe_hre_NAME.toml`` with
+``extra_rules = true`` and the drc check alone with its own output folder.
+The three ran beside other work, the maximum rule set on one core each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Layout
+     - Verdict
+     - Maximum rule set
+     - Time
+   * - Revision 3
+     - PASS, 3 of 3 items
+     - 0 errors
+     - 7,587 s
+   * - 130 MHz grade, release 1.5
+     - PASS, 3 of 3 items
+     - 0 errors
+     - 7,493 s
+   * - Low-power layout
+     - PASS, 3 of 3 items
+     - 0 errors
+     - 7,397 s
+
+No violation needed a fix. The SRAMs are black boxes, not checked inside,
+and density was not checked, as the command notes. The spare layout's GDS
+was not run with the extra rules.

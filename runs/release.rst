@@ -514,3 +514,92 @@ rule fails, as in every release. Metal2 reads 33.48% (33.36% on revision
 3's GDS), Activ 35.16%, GatPoly 17.88%, Metal1 39.31%, Metal3 35.68%,
 Metal4 43.87%, Metal5 35.80%, TopMetal1 35.50% and TopMetal2 35.82%. The
 kit's extra DRC rules were not run on the grade.
+
+Release 1.5 runs
+================
+
+Release 1.5 adds the low-power layout (``low_power.rst``) and lays the
+130 MHz grade out again with the reset stage of this release
+(``grade_130.rst``). A clean clone of ``e6154b4``, with an empty build
+folder and an empty home folder, ran ``make signoff
+SIGNOFF_ARGS=--record``, which rebuilt release 1.1, revision 2, the spare
+layout, revision 3, the grade and the low-power layout from the sources to
+GDS and ran the six sign-off configurations three at a time on five cores
+each. It took 102.5 minutes (6,149 s), the first 15 beside a CI run and
+all of it beside two drc runs with the extra rules:
+
+::
+
+    SIGNOFF PASS hebe_hre: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_spare: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_130: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_rev3: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS hebe_hre_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: 0 of 6 configurations failed
+
+The low-power layout's goals are the workload's throughput, the outline and
+power (``power_mw 55.699 (at most 62.4)``). The record that the run wrote
+differs from the committed one by the low-power layout's 15 new rows and
+five renewed rows of the grade (setup slack 0.472 to 0.238 ns, hold 0.102
+to 0.096 ns, power 78.87 to 78.70 mW, cell area and wire length), so the
+four released configurations kept their figures. The final DEFs of the
+grade, the low-power layout and revision 3 are byte for byte those of the
+working build. Commit ``f024e50`` adds the rows and changes no build input
+(only ``runs/``).
+The clone was brought to it, and on the same build ``signoff run -j 5
+--release`` ran on the low-power layout and on the grade side by side,
+beside ``make handoff``. They took 22.5 and 24.1 minutes:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 413 s
+    PASS  power        4 of 4 items passed, 760 s
+    PASS  mutants      2 of 2 items passed, 1344 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hebe_hre_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+    SIGNOFF PASS hebe_hre_130: 31 passed; not applicable: rebuilt, levels, faults
+
+The frozen check found no change of ports, pins, pin order or outline in
+either layout against revision 3's final DEF, and sign-off's equivalence
+check proved each final netlist against its synthesis. At the release bars
+the low-power layout's mutants count its locked bench alone: 26 of 30 in
+the general draw (86.7%, two more proved equivalent) and 17 of 20 in the
+control draw (85%), and its coverage reads 99.3% of lines and 99.0% of
+branches.
+
+``make handoff`` then built and read back the views of release 1.1,
+revision 2, the spare layout, revision 3, the grade and the low-power
+layout from the same build, in 31.2 minutes beside the two release runs.
+The released views gave the slacks of release 1.3. The grade's and the
+low-power layout's view sessions gave:
+
+::
+
+    130 MHz grade, at 7.692 ns
+    slack slow_1p08V_125C setup +0.238 ns hold +0.292 ns
+    slack typ_1p20V_25C setup +1.687 ns hold +0.157 ns
+    slack fast_1p32V_m40C setup +2.205 ns hold +0.090 ns
+    20 signal nets routed to the block, 0 router violations
+    sign-off run of hebe_hre_130: PASS
+
+    low-power layout, at 8.696 ns
+    slack slow_1p08V_125C setup +0.978 ns hold +0.305 ns
+    slack typ_1p20V_25C setup +2.498 ns hold +0.171 ns
+    slack fast_1p32V_m40C setup +3.073 ns hold +0.096 ns
+    20 signal nets routed to the block, 0 router violations
+    sign-off run of hebe_hre_lp: PASS
+
+The grade's fast hold in its views reads 6 ps below sign-off's, as in
+release 1.4, and the low-power layout's equals it.
+``build/lp_spare/handoff/spare_cells.csv`` lists the low-power layout's
+665 spare and tie cells. Its hand-off SDC of the func mode has clk at
+8.696 ns, and its budgets count from its clock arrivals (3.134 ns late at
+the slow corner, 1.140 ns early at the fast corner, against revision 3's
+1.803 and 0.702 ns), as the integration notes say.
+
+The release commit ``f024e50`` is the one whose ``make handoff`` ran in
+this build. Later commits change the documents and the run records only.

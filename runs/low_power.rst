@@ -1,0 +1,391 @@
+Low-power layout
+================
+
+The low-power layout is revision 3's function laid out afresh at 115 MHz on
+revision 3's outline, pins and pin order (``make lp-final``,
+``flow/lp.mk``), with the workload's power at most 62.4 mW against
+revision 3's 69.35 mW. It runs the 130 MHz grade's stages at the released
+8.696 ns in ``build/lp`` and the spare stage and finish in
+``build/lp_spare``. Two RTL patches follow revision 3's:
+
+- ``eco/clock_gates.patch``: 47 register clock gates behind the clock gate
+  wrapper, with ``scan_en`` on every test enable, over 1,409 flops that load
+  one entry at a time. The gated registers drop their feedback logic and
+  keep their resets. Each entry of the packer's word queue, the mark FIFO,
+  the output skid and the scoreboard queue is a register of its own in a
+  generate block, read through a net array, so that no variable is written
+  from two always blocks.
+- ``eco/hash_idle.patch``: the hash ports' REN and WEN held low in idle
+  cycles.
+
+The layout's own additions are in ``flow/lp_gates.tcl``, which the stage
+sessions source through ``flow/grade.tcl``: the planned insertion below a
+gate as a negative latency on its clock pin before the tree, the tree's
+cells and cluster span, and a buffer for any gated net that the tree
+builder leaves bare. The where-the-power-goes section of the block
+specification (Low-power layout) was written from revision 3's sign-off
+power alone, before any gated layout was measured. Power below is
+sign-off's power check (``signoff run signoff/hebe_hre_lp.toml --only
+power``) on each trial's final layout, the workload at the typical corner.
+Timing is the flow's final timing on extracted wires, the worst over the
+slow and fast corners, except where it names sign-off.
+
+Patches and benches
+-------------------
+
+The gated groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 10 10 24
+
+   * - Module
+     - Registers
+     - Flops
+     - Gates
+     - Enable
+   * - ``hre_packer``
+     - word queue, ``g_queue_bank[b].g_queue_row[r].word``
+     - 672
+     - 21
+     - the entry's write select
+   * - ``hre_out_fifo``
+     - mark FIFO, ``g_mark[i].address``
+     - 144
+     - 16
+     - ``mark_valid`` at the entry
+   * - ``hre_out_fifo``
+     - output skid, ``g_skid[i].word``
+     - 99
+     - 3
+     - ``skid_push`` at the entry
+   * - ``hre_scoreboard``
+     - queue entries, ``first_*`` and ``second_*``
+     - 112
+     - 2
+     - the entry's load
+   * - ``hre_cdc_registers``
+     - ``write_response``, ``refresh_response`` (clk)
+     - 210
+     - 2
+     - the captures
+   * - ``hre_cdc_registers``
+     - ``snapshot`` (pclk)
+     - 105
+     - 1
+     - write done or fresh refresh done
+   * - ``hre_cdc_handshake``
+     - write link ``request_hold`` (pclk)
+     - 35
+     - 1
+     - ``launch``
+   * - ``hre_apb_regs``
+     - ``apb_prdata`` (pclk)
+     - 32
+     - 1
+     - the read answer
+
+Left on their feedback logic: the refresh link's 2-bit ``request_hold``
+and ``irq_enable`` (4 bits), under 8 flops; and groups outside the plan's
+list that load rarely (``n_pos``, ``start_pos``, ``append_n``, the write
+link's ``request_data``, the scoreboard's ``cur_data``). The verifiers'
+read enables are unchanged: they reach ``B_MEN`` of the history copies with
+1.452 ns to spare at the slow corner in the trial 2 layout below (hist0,
+the worst), a 13-bit subtraction and an 11-bit compare in front of them
+would take about that, and the target was met without them.
+
+The released bench passed its twelve runs on the patched RTL, unchanged
+(``signoff run ... --only lock,design,bench``: 16 of 16 items, workload
+2,000 bytes per 1,000 cycles and 4,536 rebuild cycles, as revision 3), and
+the rebuild, keep and APB benches passed 7, 11 and 6 runs under the
+coverage check (98.9% of lines, 98.5% of branches). Synthesis of the
+patched RTL gave 36,478 cells (1,667,056 um2) against revision 3's 39,982
+(1,695,535 um2), with 50 clock gates and the same 6,610 register names. No
+gated flop reads its own Q.
+
+The first form of the patch wrote each of those four groups as one array
+from one always block per entry. The simulator warned that each array had
+several drivers, synthesis made each a memory cell with several write
+ports, and sign-off's whole run on trial 1 below failed on it twice: its
+RTL reading stopped on the memory cells (``read_slang: these cells are in no
+Liberty file and no [[macro]]: $mem_v2``), and the mutant check could try no
+survivor for equivalence and read 83.3% (25 of 30, at least 85). With one
+register for each entry the arrays are gone, the lint shows no multiple
+driver in the RTL, and the mutant check alone passed: 86.7% (26 of 30, two
+more proved equivalent: the skid entry 2 select with ``skid_write[0]``
+stuck at 0, and the refresh link's acknowledge synchronizer without reset)
+and 90% on the control draw (18 of 20). Two of the survivors differ at an
+output by proof and are misses of the benches: the clock inverted at one
+packer queue entry's gate (the entry then loads half a cycle early), and
+``refresh_send`` stuck at 1, a survivor since release 1.1
+(``doc/verification.rst``). The first has no test yet and is listed there.
+Trials 1 to 3 ran on the first form, which gives the same netlist cells and
+gates.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 10 10 10 12 12
+
+   * - Layout
+     - Power (mW)
+     - Clock (mW)
+     - Flops (mW)
+     - SRAMs (mW)
+     - Logic (mW)
+     - Setup, hold (ns)
+     - Hold buffers
+   * - Revision 3, release 1.4 sign-off
+     - 69.354
+     - 9.875
+     - 27.141
+     - 26.701
+     - 5.638
+     - +1.225, +0.107 (sign-off)
+     - 1.46%
+   * - Trial 1: gates and hash enables
+     - 56.095
+     - 8.034
+     - 21.978
+     - 20.529
+     - 5.553
+     - +0.600, +0.101
+     - 1.13%
+   * - Trial 2: trial 1 and the tree build
+     - 54.736
+     - 7.176
+     - 21.984
+     - 20.526
+     - 5.049
+     - +0.832, +0.094
+     - 0.33%
+   * - Trial 3: trial 1 and downsizing
+     - 56.012
+     - 8.054
+     - 21.959
+     - 20.528
+     - 5.470
+     - +0.260, +0.098
+     - 1.09%
+
+Trial 1 holds both patches. By unit against revision 3, every figure from
+``flow/power_breakdown.py`` on the two power checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Revision 3 (mW)
+     - Trial 1 (mW)
+     - Change (mW)
+   * - Hash SRAMs, hash0 to hash3
+     - 10.937
+     - 4.772
+     - -6.165
+   * - Packer word queue flops
+     - 2.568
+     - 0.322
+     - -2.246
+   * - Mark FIFO flops
+     - 0.713
+     - 0.044
+     - -0.669
+   * - Output skid flops
+     - 0.492
+     - 0.068
+     - -0.424
+   * - Scoreboard queue flops
+     - 0.556
+     - 0.004
+     - -0.552
+   * - ``write_response``, ``refresh_response``
+     - 1.023
+     - 0.056
+     - -0.967
+   * - ``snapshot`` (pclk)
+     - 0.222
+     - 0.046
+     - -0.176
+   * - ``u_out_cg`` domain, flops and clock cells
+     - 7.328
+     - 2.770
+     - -4.558
+   * - Clock tree and clock gates
+     - 9.875
+     - 8.034
+     - -1.841
+
+The hash enables saved 6.17 mW where the specification expected 0.23 mW
+from the idle-edge energies it read in the SRAM Liberty. The four banks now
+read 0.55 to 2.50 mW each. We have not traced the difference inside the
+SRAM's power tables, and the saving is the check's reading on the same
+workload. The gated groups' flops fell by 5.03 mW, and the output domain's clock
+cells from 2.13 to 0.90 mW. Both measures were kept.
+
+Trial 2 builds the tree from trial 1's power by cell size. There, 226
+``sg13g2_buf_8`` drove 1.2 sinks each and 46 ``sg13g2_buf_16`` 2 sinks
+(1.95 mW), and the leaves drove 3.1 sinks on average. With
+``sg13g2_buf_2`` and ``sg13g2_buf_4`` alone and clusters up to 100 um
+across (60 um in the release), the clock cells fell from 2,325 to 1,668
+and their power from 8.03 to 7.18 mW. Skew fell as well, and hold repair
+needed 341 buffers where trial 1 needed 1,157. Sign-off's clocks, slack
+and electrical checks passed on the trial's layout (16, 39 and 19 items).
+Kept.
+
+Trial 3 ran repair's power recovery (``repair_timing -recover_power 100``)
+after the ECO stage's repairs. It resized 1,203 cells (1,155 down), rerouted
+2,602 nets and took 0.083 mW off trial 1, against 0.34 ns of setup slack.
+Logic is nearly all at drive 1 already, as the specification found. Not
+kept.
+
+Final layout
+------------
+
+The released layout takes both patches in their final form, trial 2's
+tree, the reset stage of this release (``grade_130.rst``, Reset tree nets
+and crosstalk) and four rows at each spare cluster (below). Figures are
+from ``make lp-final`` and sign-off's power check on its final layout in
+the working build of ``e6154b4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Revision 3
+     - Low-power layout
+   * - Power on the workload, typical corner
+     - 69.354 mW
+     - 55.699 mW
+   * - Clock network, flops, SRAMs, logic (mW)
+     - 9.875, 27.141, 26.701, 5.638
+     - 8.089, 22.114, 20.527, 4.969
+   * - Setup, slow corner, func and shift
+     - +1.225 ns, +5.570 ns (sign-off)
+     - +0.978 ns, +5.753 ns
+   * - Hold, fast corner
+     - +0.107 ns (sign-off)
+     - +0.096 ns
+   * - Cells in the routed netlist (function, spare)
+     - 50,220 (49,555, 665)
+     - 47,107 (46,442, 665)
+   * - Scan netlist on the fixed outline
+     - 55.09%
+     - 52.95%
+   * - Hold buffers
+     - 1.46% (1,563)
+     - 1.06% (1,124)
+   * - Routed cells outside the SRAMs
+     - 61.12%
+     - 59.89%
+   * - Clock cells (buffers and gates)
+     - 1,241
+     - 2,121
+
+Power fell by 13.66 mW (19.7%), 6.70 mW under the 62.4 mW goal. The
+clock network reads more than in trial 2 (8.09 against 7.18 mW): its
+buffers are the same kinds, but the reset trees of ``sg13g2_buf_16`` and
+the larger spare rooms moved the placement, and 453 more clock cells stand
+below the register gates, where they run only while a gate is open.
+
+In the release 1.5 run on a clean clone of ``e6154b4`` (``release.rst``)
+the layout, byte for byte this one, ended ``SIGNOFF PASS hebe_hre_lp: 30
+passed`` in ``make signoff`` and 31 at the release bars, with
+``power_mw 55.699 (at most 62.4)`` among its goals, setup +0.979 ns and hold
++0.096 ns, and sign-off's equivalence of the final netlist passed. Its
+clock reaches the port registers later than revision 3's (3.134 ns against
+1.803 ns at the slow corner), since the tree of ``sg13g2_buf_2`` and
+``buf_4`` takes more levels. The port budgets count from that arrival, and
+the integration notes say what a top must allow for.
+
+Clock gates
+~~~~~~~~~~~
+
+``flow/checks/gate_trees.tcl`` reports each of the 47 gates below the
+coarse ones: its registers, the buffers and levels below it, the insertion
+below the gate, the skew among its registers and the setup slack of its
+enable. It fails on a gated net over 8 loads, on registers hung on a gate's
+own output and on an enable that misses, and it failed on a copy of the
+clock stage's DEF with one leaf buffer's registers moved onto its gate's
+net (``make check-selftest-lp``):
+
+::
+
+    FAIL: u_control.u_apb_regs.u_read_data_gate.u_icg clocks registers with no buffer between
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Reading
+     - Stitched, ideal clocks
+     - After the tree
+     - Final, extracted
+   * - Worst enable slack
+     - +0.456 ns
+     - +0.778 ns
+     - +1.220 ns
+   * - Gate with the worst enable
+     - ``u_scoreboard.u_second_entry_gate``
+     - the same
+     - the same
+
+Before the tree each gate's clock pin takes the planned insertion below it
+as a negative latency, 0.25 ns for each level of eight (one level up to 8
+registers, two up to 64, three above), so the stitched figure is the
+stricter one. The tree builder put a tree below every gate, 2 to 4 levels
+deep with an insertion of 0.27 to 0.67 ns, so no gated net was left bare
+and the clock stage's buffers below bare gates were not needed (``0
+buffers below bare clock gates`` in the clock stage's log). No group was
+left ungated for its enable.
+
+Reset trees and crosstalk
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset stage builds the same trees as in the grade: the core tree 5
+levels of 1, 4, 25, 193 and 27 ``sg13g2_buf_16``, 4 to 5 in series,
+1.562 ns of insertion and 0.802 ns of skew on the final extracted wires;
+the APB tree 3 levels of 1, 2 and 9, 0.605 ns and 0.013 ns. The router's
+crosstalk warning (``RSZ-9971``) names one tree net at the ECO and
+electrical stages, ``reset_core_L4_1_net`` at 0.69 of the supply, a leaf
+split off a long one. That net stays over the level at which repair acts
+on an ordinary net, as one grade net does. It is open.
+
+Spare stage
+~~~~~~~~~~~
+
+With two rows kept at each cluster centre, as in the grade, the tie routing
+of release 1.3's spare stage stopped with 17 markers between the ties of
+``spare_south_channel_3``, whose cells had spread over 28 um of rows, and
+with 4 after the router was called three more times. The low-power layout
+keeps four rows at each centre and Metal2 clear above them until the spare
+stage (``flow/lp_gates.tcl``, ``flow/grade_ports.tcl``,
+``flow/spare_room.tcl``). The 665 cells then went in with no released cell
+moved, and the ties routed with no marker on Metal1 and Metal2 alone
+(3,301.6 um, 18.9 um a net, 1,155 tie inputs each on a branch of its own).
+
+Worst endpoints
+~~~~~~~~~~~~~~~
+
+``make worst-paths`` on the final layout, functional mode:
+
+::
+
+    worst max slow  1 +0.978 u_rebuild      u_rebuild.u_unpack.fill[6]$_DFF_PP0_/D
+    worst max slow  2 +1.014 u_rebuild      u_rebuild.u_unpack.window[65]$_DFF_PP0_/D
+    worst max slow  3 +1.072 u_rebuild      u_rebuild.u_fifo.rdbk_tready$_DFF_PP0_/D
+    worst max slow  4 +1.077 u_rebuild      u_rebuild.u_unpack.window[66]$_DFF_PP0_/D
+    worst max slow  5 +1.077 u_rebuild      u_rebuild.u_unpack.window[69]$_DFF_PP0_/D
+    worst max slow  6 +1.084 u_rebuild      u_rebuild.u_unpack.window[63]$_DFF_PP0_/D
+    worst max slow  7 +1.101 u_verify       u_verify.c7_start0_run$_DFF_P_/D
+    worst max slow  8 +1.107 u_rebuild      u_rebuild.u_unpack.fill[5]$_DFF_PP0_/D
+    worst max slow  9 +1.114 u_rebuild      u_rebuild.u_unpack.window[82]$_DFF_PP0_/D
+    worst max slow 10 +1.115 u_rebuild      u_rebuild.u_unpack.window[81]$_DFF_PP0_/D
+    worst min fast  1 +0.096 u_rebuild      u_rebuild.u_out.words[2][0]$_DFFE_PP_/SCD
+    worst min fast  2 +0.098 u_packer       u_packer.g_queue_bank[1].g_queue_row[3].word[7]$_DFF_P_/SCD
+    worst min fast  3 +0.099 port           comp_tdata[27]
+    worst min fast  4 +0.103 u_packer       u_packer.g_queue_bank[2].g_queue_row[5].word[30]$_DFF_P_/SCD
+    worst min fast  5 +0.104 u_packer       u_packer.g_queue_bank[2].g_queue_row[4].word[18]$_DFF_P_/SCD
