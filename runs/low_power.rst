@@ -119,8 +119,8 @@ output by proof and are misses of the benches: the clock inverted at one
 packer queue entry's gate (the entry then loads half a cycle early), and
 ``refresh_send`` stuck at 1, a survivor since release 1.1
 (``doc/verification.rst``). The first has no test yet and is listed there.
-Trials 1 to 3 ran on the first form, which gives the same netlist cells and
-gates.
+Trials 1 to 3 ran on the first form, whose synthesis had the same 36,478
+cells and 50 gates.
 
 Trials
 ------
