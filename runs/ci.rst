@@ -96,6 +96,9 @@ The low-power layout's checks read 52.95% starting utilization, the centre
 column at 56.3% and the south channel at 55.4%, eight chains, both reset
 trees passing and every gate's enable met at placement (+0.456 ns with the
 planned latencies).
+On a clean clone of ``d9f1e2b``, which carries the release 1.5 records and
+changes no build input since ``e6154b4``, it ended ``ci: 18 passed, 0
+failed`` in 10 min 55 s (655 s) alone.
 
 Timing
 ------
