@@ -355,9 +355,9 @@ stage. Every other stage and the released builds are unchanged.
 Reading the estimate
 ~~~~~~~~~~~~~~~~~~~~
 
-No command reports the estimate for each net. The warning of repair
-(``RSZ-9971``) gives a count and the worst net alone, and prints a given text
-only once in a session. We read it one net at a time on a copy of the
+No command reports the estimate for each net. Repair's crosstalk warning
+gives a count and the worst net alone, and prints a given text only once in
+a session (``tools/log_excerpts.rst``). We read it one net at a time on a copy of the
 database: every tree net held, the warning names the worst net, that net's
 loads are taken off in a trial, and the next repair names the next one,
 until nothing is named. The lowest figure ever named was 0.62 of the supply.

@@ -349,7 +349,7 @@ The reset stage builds the same trees as in the grade: the core tree 5
 levels of 1, 4, 25, 193 and 27 ``sg13g2_buf_16``, 4 to 5 in series,
 1.562 ns of insertion and 0.802 ns of skew on the final extracted wires;
 the APB tree 3 levels of 1, 2 and 9, 0.605 ns and 0.013 ns. The router's
-crosstalk warning (``RSZ-9971``) names one tree net at the ECO and
+crosstalk warning names one tree net at the ECO and
 electrical stages, ``reset_core_L4_1_net`` at 0.69 of the supply, a leaf
 split off a long one. That net stays over the level at which repair acts
 on an ordinary net, as one grade net does. It is open.
