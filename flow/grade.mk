@@ -57,7 +57,10 @@ g130-checks: g130-place
 # reset pin moved onto a leaf of the core tree, and with three leaf buffers
 # chained behind a fourth
 G130_SELFTEST := $(BUILD_DIR)/selftest_130
-check-selftest: check-selftest-130
+check-selftest: check-selftest-130 check-selftest-crosstalk-130
+.PHONY: check-selftest-crosstalk-130
+check-selftest-crosstalk-130: g130-final
+	$(G130_SPARE_MAKE) -o $(G130_SPARE)/eco/$(TOP).odb check-selftest-crosstalk
 check-selftest-130: private GRADE_SDC := $(G130_SDC)
 check-selftest-130: g130-place
 	rm -rf $(G130_SELFTEST)
@@ -106,7 +109,7 @@ $(G130_SPARE)/eco/$(TOP).odb: $(G130_SPARE)/eco/inputs.sha
 
 # FINISH, TIMING AND OWN CHECKS
 g130-final: $(G130_SPARE)/eco/$(TOP).odb
-	$(G130_SPARE_MAKE) -o $(G130_SPARE)/eco/$(TOP).odb final checks-routed reset-tree worst-paths picture \
+	$(G130_SPARE_MAKE) -o $(G130_SPARE)/eco/$(TOP).odb final checks-routed reset-tree reset-crosstalk worst-paths picture \
 		$(G130_SPARE)/final/spare_clusters.png $(G130_SPARE)/final/spare_cells.csv \
 		$(G130_SPARE)/final/port_paths_slow.txt $(G130_SPARE)/final/port_paths_fast.txt
 
@@ -141,7 +144,7 @@ $(call STAGE_DB,ports): $(BUILD_DIR)/ports/inputs.sha
 $(call STAGE_DB,scan): private GRADE_INPUT_DB := $(call STAGE_DB,ports)
 
 # RESET TREES
-$(eval $(call stamp,resets,$(FLOW_COMMON) flow/reset_tree.tcl $(call STAGE_DB,place)))
+$(eval $(call stamp,resets,$(FLOW_COMMON) flow/reset_tree.tcl flow/reset_nets.tcl tools/crosstalk.tcl $(call STAGE_DB,place)))
 $(call STAGE_DB,resets): $(BUILD_DIR)/resets/inputs.sha
 	$(call layout,flow/reset_tree.tcl,$(@D)/reset_tree.log)
 
@@ -149,7 +152,7 @@ $(call STAGE_DB,stitch): private GRADE_INPUT_DB := $(call STAGE_DB,resets)
 
 # LIMITS ON THE ECO STAGE'S EXTRACTED WIRES
 $(eval $(call parasitics,eco))
-$(eval $(call stamp,electrical,$(FLOW_COMMON) flow/corners.tcl flow/grade_electrical.tcl $(call STAGE_DB,eco) \
+$(eval $(call stamp,electrical,$(FLOW_COMMON) flow/corners.tcl flow/grade_electrical.tcl flow/reset_nets.tcl tools/crosstalk.tcl $(call STAGE_DB,eco) \
 	$(BUILD_DIR)/eco/parasitics/slow.spef))
 $(call STAGE_DB,electrical): private LAYOUT_THREADS := 8
 $(call STAGE_DB,electrical): $(BUILD_DIR)/electrical/inputs.sha
@@ -174,5 +177,34 @@ $(BUILD_DIR)/checks/reset_tree.log: $(BUILD_DIR)/final/parasitics/slow.spef flow
 	mkdir -p $(@D)
 	CHECK_DEF=$(FINAL).def CHECK_SYNTH=$(GRADE_SYNTH) CHECK_SPEF_DIR=$(BUILD_DIR)/final/parasitics \
 		$(call layout,flow/checks/reset_tree.tcl,$@)
+
+# CROSSTALK ON THE RESET TREE NETS
+# Each tree net of the final layout read alone by repair's crosstalk
+# estimate on the extracted wires (flow/checks/reset_crosstalk.tcl)
+.PHONY: reset-crosstalk
+reset-crosstalk: $(BUILD_DIR)/checks/reset_crosstalk.log
+
+$(BUILD_DIR)/checks/reset_crosstalk.log: $(BUILD_DIR)/final/parasitics/slow.spef flow/checks/reset_crosstalk.tcl \
+		flow/reset_nets.tcl tools/crosstalk.tcl
+	mkdir -p $(@D)
+	CHECK_DB=$(FINAL).odb CHECK_SPEF_DIR=$(BUILD_DIR)/final/parasitics \
+		$(call layout,flow/checks/reset_crosstalk.tcl,$@.tmp)
+	mv $@.tmp $@
+
+# The crosstalk check on a copy of the final layout whose longest tree net
+# has the weakest buffer as its driver
+.PHONY: check-selftest-crosstalk
+check-selftest-crosstalk: $(BUILD_DIR)/checks/reset_crosstalk.log flow/checks/weak_tree.tcl
+	rm -rf $(BUILD_DIR)/selftest_crosstalk
+	mkdir -p $(BUILD_DIR)/selftest_crosstalk
+	CHECK_DB=$(FINAL).odb WEAK_DB=$(BUILD_DIR)/selftest_crosstalk/weak.odb \
+		$(call layout,flow/checks/weak_tree.tcl,$(BUILD_DIR)/selftest_crosstalk/weak.log)
+	sed -n 's/^weakened: \([^,]*\),.*/\1/p' $(BUILD_DIR)/selftest_crosstalk/weak.log > $(BUILD_DIR)/selftest_crosstalk/net.txt
+	test -s $(BUILD_DIR)/selftest_crosstalk/net.txt
+	! ( CHECK_DB=$(BUILD_DIR)/selftest_crosstalk/weak.odb CHECK_SPEF_DIR=$(BUILD_DIR)/final/parasitics \
+		$(call layout,flow/checks/reset_crosstalk.tcl,$(BUILD_DIR)/selftest_crosstalk/check.log) )
+	grep -q "^FAIL: $$(cat $(BUILD_DIR)/selftest_crosstalk/net.txt) is over the crosstalk repair level" \
+		$(BUILD_DIR)/selftest_crosstalk/check.log
+	@echo "the crosstalk check failed on its bad copy"
 endif
 endif

@@ -16,50 +16,104 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-        [lmap iterm [$inst getITerms] { expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]} }]]
+# Every cell's master, place and the nets on its pins
+proc snapshot {} {
+    global block
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+            [lmap iterm [$inst getITerms] { expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]} }]]
+    }
+    return $cells
 }
 
+# Nets touched since a snapshot: every net of a cell that is new, moved or
+# resized, every net of a removed cell, and both nets of a pin that moved
+# to another net
+proc touched_since {before} {
+    global block
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master location nets_before
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+                set nets [lmap iterm [$inst getITerms] { expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]} }]
+                foreach was $nets_before now $nets {
+                    if {$was eq $now} continue
+                    foreach net_name [list $was $now] {
+                        if {$net_name ne "" && [$block findNet $net_name] ne "NULL"} {
+                            dict set touched $net_name 1
+                        }
+                    }
+                }
+                continue
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    dict for {name entry} $before {
+        if {[$block findInst $name] ne "NULL"} continue
+        foreach net_name [lindex $entry 2] {
+            if {$net_name ne "" && [$block findNet $net_name] ne "NULL"} {
+                dict set touched $net_name 1
+            }
+        }
+    }
+    dict keys $touched
+}
+
+# The touched nets lose their wires and are routed again.
+proc route_touched {touched drc_report} {
+    global block
+    foreach name $touched {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    if {[llength $touched] > 0} {
+        detailed_route -output_drc $drc_report -verbose 1
+    }
+}
+
+# RESET TREE NETS AND CROSSTALK
+# Timing repair moves registers after the reset stage, so a tree net can
+# reach this stage long for its loads. The tree nets are read on the
+# extracted wires, and one that repair would act on against crosstalk is cut
+# (flow/reset_nets.tcl). Each round of cuts is legalized, routed and
+# extracted in this session before the next reading; the repair below then
+# takes that extraction.
+source flow/reset_nets.tcl
+set reset_rule reset_tree
+set extraction_rules $platform/rcx_patterns.rules
+set moved_tree_cells [cut_over_nets "electrical stage" {
+    set ::cut_before [snapshot]
+    global_route -start_incremental
+} {
+    detailed_placement
+    lock_tree_cells
+    set touched [touched_since $::cut_before]
+    puts "[llength $touched] nets touched by the cuts"
+    route_touched $touched $build/electrical/drc_reset.rpt
+    extract_in_session $extraction_rules
+}]
+
+# REPAIR
+set placed_before [snapshot]
 global_route -start_incremental
 repair_design -cap_margin 15 -slew_margin 15
 detailed_placement
 check_placement
-
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed_before $name]} {
-        lassign [dict get $placed_before $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
-dict for {name before} $placed_before {
-    if {[$block findInst $name] ne "NULL"} continue
-    foreach net_name [lindex $before 2] {
-        if {$net_name ne "" && [$block findNet $net_name] ne "NULL"} {
-            dict set touched $net_name 1
-        }
-    }
-}
-puts "[dict size $touched] nets touched by the repair"
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
-if {[dict size $touched] > 0} {
-    detailed_route -output_drc $build/electrical/drc.rpt -verbose 1
-}
+set touched [touched_since $placed_before]
+puts "[llength $touched] nets touched by the repair"
+route_touched $touched $build/electrical/drc.rpt
 check_antennas
 check_wiring
 

@@ -58,7 +58,10 @@ lp-checks: lp-place
 # The clock gate report on a copy of the clock stage's DEF whose first gate
 # has the registers of one of its buffers on its own net
 LP_SELFTEST := $(BUILD_DIR)/selftest_lp
-check-selftest: check-selftest-lp
+check-selftest: check-selftest-lp check-selftest-crosstalk-lp
+.PHONY: check-selftest-crosstalk-lp
+check-selftest-crosstalk-lp: lp-final
+	$(LP_SPARE_MAKE) -o $(LP_SPARE)/eco/$(TOP).odb check-selftest-crosstalk
 check-selftest-lp: private GRADE_SDC := constraints/func.sdc
 check-selftest-lp: private GRADE_GATES := flow/lp_gates.tcl
 check-selftest-lp: lp-rtl
@@ -101,7 +104,7 @@ $(LP_SPARE)/eco/$(TOP).odb: $(LP_SPARE)/eco/inputs.sha
 # FINISH, TIMING AND OWN CHECKS
 lp-final: $(LP_SPARE)/eco/$(TOP).odb
 	$(LP_MAKE) gate-trees
-	$(LP_SPARE_MAKE) -o $(LP_SPARE)/eco/$(TOP).odb final checks-routed reset-tree gate-trees worst-paths picture \
+	$(LP_SPARE_MAKE) -o $(LP_SPARE)/eco/$(TOP).odb final checks-routed reset-tree reset-crosstalk gate-trees worst-paths picture \
 		$(LP_SPARE)/final/spare_clusters.png $(LP_SPARE)/final/spare_cells.csv \
 		$(LP_SPARE)/final/port_paths_slow.txt $(LP_SPARE)/final/port_paths_fast.txt
 

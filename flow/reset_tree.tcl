@@ -5,70 +5,14 @@ set dbu [$block getDbUnitsPerMicron]
 
 # RESET MUXES
 # Global placement may have buffered the nets of the ports and synchronizers,
-# so the mux inputs are followed back through buffers.
-set reset_trees {
-    core {synchronizer u_core_rst.stage2 port rst_n}
-    apb {synchronizer u_apb_rst.stage2 port presetn}
-}
-set select_port test_mode
-set mux_pattern sg13g2_mux2_*
-
-# Buffers and inverters by their Liberty function
-proc master_is {master property} {
-    global master_properties
-    set key [$master getName],$property
-    if {![info exists master_properties($key)]} {
-        set cells [get_lib_cells -quiet [$master getName]]
-        set master_properties($key) [expr {[llength $cells] > 0 && [get_property $cells $property]}]
-    }
-    return $master_properties($key)
-}
-
-# Net ahead of any buffers
-proc root_net {net} {
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![master_is [[$driver getInst] getMaster] is_buffer]} {
-            return $net
-        }
-        set net [[[$driver getInst] getFirstInput] getNet]
-    }
-}
-
-proc root_port {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        return ""
-    }
-    set bterms [[root_net $net] getBTerms]
-    expr {[llength $bterms] == 1 ? [[lindex $bterms 0] getName] : ""}
-}
-
-# Muxes by their connections
-set muxes [dict create]
-foreach inst [$block getInsts] {
-    if {![string match $mux_pattern [[$inst getMaster] getName]]} continue
-    if {[root_port [$inst findITerm S]] ne $select_port} continue
-    set data [$inst findITerm A0]
-    if {[$data getNet] eq "NULL"} continue
-    foreach {tree ends} $reset_trees {
-        if {[[root_net [$data getNet]] getName] eq [dict get $ends synchronizer]
-                && [root_port [$inst findITerm A1]] eq [dict get $ends port]} {
-            dict lappend muxes $tree $inst
-        }
-    }
-}
-foreach {tree ends} $reset_trees {
-    if {![dict exists $muxes $tree] || [llength [dict get $muxes $tree]] != 1} {
-        error "no single $tree reset mux from [dict get $ends synchronizer] and [dict get $ends port]"
-    }
-}
+# so the mux inputs are followed back through buffers (flow/reset_nets.tcl).
+source flow/reset_nets.tcl
+set muxes [reset_muxes]
 
 # LOADS
 # The loads are every sink behind the mux output and the buffers that global
 # placement put there. Those buffers are removed. Spare cells are no loads,
 # and any behind a removed buffer goes back on the mux output.
-set spare_pattern spare_*
 
 proc collect_sinks {net} {
     global spare_pattern old_buffers old_nets spares
@@ -182,90 +126,6 @@ proc leaf_count {counts level index} {
     return $total
 }
 
-# REGIONS
-# Points {x y item} are cut across the wider side of their box, each part in
-# proportion to the leaves under it. Rounding down keeps every part within
-# the loads its leaves can take.
-proc total {values} {
-    tcl::mathop::+ 0 {*}$values
-}
-
-proc bisect {points weights} {
-    if {[llength $weights] == 1} {
-        return [list $points]
-    }
-    set half [expr {[llength $weights] / 2}]
-    set xs [lmap point $points { lindex $point 0 }]
-    set ys [lmap point $points { lindex $point 1 }]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -real -index [expr {$wide >= $high ? 0 : 1}] $points]
-    set cut [expr {[llength $points] * [total [lrange $weights 0 $half-1]] / [total $weights]}]
-    concat [bisect [lrange $sorted 0 $cut-1] [lrange $weights 0 $half-1]] \
-        [bisect [lrange $sorted $cut end] [lrange $weights $half end]]
-}
-
-proc box_centre {points} {
-    set xs [lmap point $points { lindex $point 0 }]
-    set ys [lmap point $points { lindex $point 1 }]
-    list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
-        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-}
-
-proc pin_centre {iterm} {
-    global dbu
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
-# PLACEMENT POINTS
-# A buffer goes inside the core and off the macro blockages. Where its point
-# falls on a blockage, it takes the nearest free spot beside one of the
-# blockages' sides, since the halos of facing macros touch.
-set core [$block getCoreArea]
-set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
-
-proc free_spot {left bottom width height} {
-    global core blockages
-    if {$left < [$core xMin] || $bottom < [$core yMin]
-            || $left + $width > [$core xMax] || $bottom + $height > [$core yMax]} {
-        return 0
-    }
-    foreach box $blockages {
-        if {$left < [$box xMax] && $left + $width > [$box xMin]
-                && $bottom < [$box yMax] && $bottom + $height > [$box yMin]} {
-            return 0
-        }
-    }
-    return 1
-}
-
-proc legal_origin {master x y} {
-    global dbu core blockages
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set left [expr {min(max(round($x * $dbu - $width / 2.0), [$core xMin]), [$core xMax] - $width)}]
-    set bottom [expr {min(max(round($y * $dbu - $height / 2.0), [$core yMin]), [$core yMax] - $height)}]
-    set candidates [list [list $left $bottom]]
-    foreach box $blockages {
-        lappend candidates [list [expr {[$box xMin] - $width}] $bottom] [list [$box xMax] $bottom] \
-            [list $left [expr {[$box yMin] - $height}]] [list $left [$box yMax]]
-    }
-    set best ""
-    foreach candidate $candidates {
-        lassign $candidate x1 y1
-        if {![free_spot $x1 $y1 $width $height]} continue
-        set distance [expr {abs($x1 - $left) + abs($y1 - $bottom)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $x1 $y1]
-        }
-    }
-    if {$best eq ""} {
-        error "no free spot near ($x, $y)"
-    }
-    lrange $best 1 2
-}
-
 # TREES
 # Each buffer stands at the middle of the box of what it drives.
 proc make_buffer {tree level number input_net} {
@@ -279,19 +139,6 @@ proc make_buffer {tree level number input_net} {
     dict lappend tree_buffers $tree [list $level $inst]
     dict lappend tree_nets $tree $output
     return $inst
-}
-
-proc place_at {inst point} {
-    lassign [legal_origin [$inst getMaster] {*}$point] left bottom
-    $inst setLocation $left $bottom
-    $inst setPlacementStatus PLACED
-}
-
-proc box_span {points} {
-    set xs [lmap point $points { lindex $point 0 }]
-    set ys [lmap point $points { lindex $point 1 }]
-    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
 proc parts {points} {
@@ -382,7 +229,7 @@ foreach tree [dict keys $reset_trees] {
 
 # No buffer with a single tree buffer as its load
 proc sinks {net} {
-    lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+    input_sinks $net
 }
 
 dict for {tree entries} $tree_buffers {
@@ -520,12 +367,17 @@ puts "reset trees: [llength $held_nets] nets on rule $reset_rule, [llength $held
 # moved tree buffers out of the full channels between macros to the far side
 # of a macro, up to 600 um of wire from their loads. The design is legalized
 # here instead, where no tree buffer moved more than 20 um, and the tree
-# buffers are locked for the later stages.
+# buffers are locked for the later stages. So are the muxes: in release
+# 1.5's low-power layout a later stage moved the APB mux 388 um from its
+# root buffer, and repair would have acted on that net against crosstalk.
 detailed_placement
 dict for {tree entries} $tree_buffers {
     foreach entry $entries {
         [lindex $entry 1] setPlacementStatus LOCKED
     }
+}
+dict for {tree mux} $muxes {
+    $mux setPlacementStatus LOCKED
 }
 
 # REPORTS
