@@ -859,12 +859,21 @@ survivors:
    * - ``hre_clock_gate.v:9``: the clock inverted at pin CLK of
        ``u_packer.g_queue_bank[2].g_queue_row[6].u_entry_gate.u_icg``
      - all
-     - Survives, and the prover finds an output that differs in the first
-       frame. The entry then loads at the falling edge, half a cycle early,
-       with the data of the same cycle, and the queue reads an entry only
-       in a later cycle. No bench checks the edge at which a gated entry
-       loads, and the wrapper's assertion, which would see an edge with
-       both enables low, is dropped in Yosys's reading. It has no test yet.
+     - Survives the locked bench, and the prover finds an output that
+       differs in the first frame. The entry then loads at the falling
+       edge, half a cycle early, with the data of the same cycle, and the
+       queue reads an entry only in a later cycle. No locked bench checks
+       the edge at which a gated entry loads, and the wrapper's assertion,
+       which would see an edge with both enables low, is dropped in Yosys's
+       reading. The packer's unit test on the gated packer now takes each
+       of the 21 entries 1 ns after every rising edge and compares it 1 ns
+       after the next falling edge (``tests/unit/pack_lp``, ``make
+       lp-unit-edges``, in CI). It passes on the gated packer, every entry
+       loading a new word, and fails on a copy whose bank 2, row 6 gate
+       takes the inverted clock (``make check-selftest-entry-edges``,
+       ``FAIL entry bank 2 row 6 changed after a falling edge``). Sign-off's
+       mutant check runs the locked bench alone, so its count still holds
+       this survivor.
    * - ``hre_scoreboard.v:227``: bit 0 of ``cur_valid ? cur_mask : 4'b0000``
        inverted in ``landing_mask``
      - all

@@ -58,7 +58,33 @@ lp-checks: lp-place
 # The clock gate report on a copy of the clock stage's DEF whose first gate
 # has the registers of one of its buffers on its own net
 LP_SELFTEST := $(BUILD_DIR)/selftest_lp
-check-selftest: check-selftest-lp check-selftest-crosstalk-lp
+check-selftest: check-selftest-lp check-selftest-crosstalk-lp check-selftest-entry-edges
+
+# ENTRY EDGES
+# The packer's unit test on the gated packer, with a check that each word
+# queue entry loads only at a rising edge of clk (tests/unit/pack_lp). A
+# gate whose clock is inverted loads its entry half a cycle early, which no
+# port shows, and survived the low-power layout's mutant draw. The check
+# must fail on a copy in which the gate of bank 2, row 6 takes the inverted
+# clock.
+.PHONY: lp-unit-edges check-selftest-entry-edges
+lp-unit-edges: lp-rtl
+	mkdir -p $(LP)/unit_edges
+	LP_RTL=$(LP_SOURCES)/rtl BUILD_DIR=$(LP)/unit_edges tests/unit/pack_lp/run.sh > $(LP)/unit_edges/test.log 2>&1 \
+		|| { tail -n 20 $(LP)/unit_edges/test.log; exit 1; }
+	grep '^PASS entry edges' $(LP)/unit_edges/test.log
+
+check-selftest-entry-edges: lp-rtl
+	rm -rf $(LP_SELFTEST)/edges
+	mkdir -p $(LP_SELFTEST)/edges
+	awk '/hre_clock_gate u_entry_gate \(/ { print; getline; \
+		if (!sub(/\(clk\)/, "((entry_bank == 2 \\&\\& entry_row == 6) ? ~clk : clk)")) exit 1; print; next } { print }' \
+		$(LP_SOURCES)/rtl/hre_packer.v > $(LP_SELFTEST)/edges/hre_packer.v
+	! cmp -s $(LP_SOURCES)/rtl/hre_packer.v $(LP_SELFTEST)/edges/hre_packer.v
+	! ( LP_RTL=$(LP_SOURCES)/rtl PACKER=$(LP_SELFTEST)/edges/hre_packer.v BUILD_DIR=$(LP_SELFTEST)/edges/unit \
+		tests/unit/pack_lp/run.sh > $(LP_SELFTEST)/edges/test.log 2>&1 )
+	grep -q '^FAIL entry bank 2 row 6 changed after a falling edge' $(LP_SELFTEST)/edges/test.log
+	@echo "the entry edge check failed on its bad copy"
 .PHONY: check-selftest-crosstalk-lp
 check-selftest-crosstalk-lp: lp-final
 	$(LP_SPARE_MAKE) -o $(LP_SPARE)/eco/$(TOP).odb check-selftest-crosstalk
