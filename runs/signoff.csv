@@ -16,19 +16,19 @@ hebe_hre,timed_endpoints,30678
 hebe_hre,wire_length_um,2.55546e+06
 hebe_hre_130,bench_encode_bytes_per_kcycle,2000
 hebe_hre_130,bench_rebuild_cycles_16k,4536
-hebe_hre_130,cell_area_um2,828843
+hebe_hre_130,cell_area_um2,832835
 hebe_hre_130,core_area_um2,2.37805e+06
 hebe_hre_130,die_area_um2,2.51518e+06
 hebe_hre_130,excepted_endpoints,3414
 hebe_hre_130,exceptions,16
-hebe_hre_130,hold_slack_ns,0.095504
+hebe_hre_130,hold_slack_ns,0.100332
 hebe_hre_130,max_delays_ns,39.4
 hebe_hre_130,period_ns,7.692
-hebe_hre_130,power_mw,78.7009
-hebe_hre_130,setup_slack_ns,0.237861
+hebe_hre_130,power_mw,78.841
+hebe_hre_130,setup_slack_ns,0.377913
 hebe_hre_130,synth_cells,40706
 hebe_hre_130,timed_endpoints,30714
-hebe_hre_130,wire_length_um,2.65147e+06
+hebe_hre_130,wire_length_um,2.67694e+06
 hebe_hre_eco,bench_encode_bytes_per_kcycle,2000
 hebe_hre_eco,bench_rebuild_cycles_16k,4536
 hebe_hre_eco,cell_area_um2,798655
@@ -46,19 +46,19 @@ hebe_hre_eco,timed_endpoints,30714
 hebe_hre_eco,wire_length_um,2.55932e+06
 hebe_hre_lp,bench_encode_bytes_per_kcycle,2000
 hebe_hre_lp,bench_rebuild_cycles_16k,4536
-hebe_hre_lp,cell_area_um2,790244
+hebe_hre_lp,cell_area_um2,787000
 hebe_hre_lp,core_area_um2,2.37805e+06
 hebe_hre_lp,die_area_um2,2.51518e+06
 hebe_hre_lp,excepted_endpoints,3414
 hebe_hre_lp,exceptions,16
-hebe_hre_lp,hold_slack_ns,0.096362
+hebe_hre_lp,hold_slack_ns,0.094501
 hebe_hre_lp,max_delays_ns,32
 hebe_hre_lp,period_ns,8.696
-hebe_hre_lp,power_mw,55.699
-hebe_hre_lp,setup_slack_ns,0.979288
+hebe_hre_lp,power_mw,55.0777
+hebe_hre_lp,setup_slack_ns,0.840274
 hebe_hre_lp,synth_cells,36468
 hebe_hre_lp,timed_endpoints,30816
-hebe_hre_lp,wire_length_um,2.55148e+06
+hebe_hre_lp,wire_length_um,2.55642e+06
 hebe_hre_rev3,bench_encode_bytes_per_kcycle,2000
 hebe_hre_rev3,bench_rebuild_cycles_16k,4536
 hebe_hre_rev3,cell_area_um2,806339
