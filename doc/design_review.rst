@@ -679,7 +679,11 @@ shared reset stage and the gating checks before the tree.
        its record rows and views renewed with the reason, and release
        1.4's grade stays buildable from its commit.
      - the grade's sign-off and the router's crosstalk estimate on every
-       tree net before and after, ``runs/grade_130.rst``
+       tree net before and after, ``runs/grade_130.rst``; the crosstalk
+       check on both fresh layouts' final databases (``make
+       reset-crosstalk``, 0 of 256 and 0 of 264 tree nets over the level
+       in the second recording of release 1.5) and its failure on a bad
+       copy (``make check-selftest-crosstalk-130``)
    * - P5
      - Gating checks read at placement cannot show the insertion delay
        below a gate, since clocks are ideal until the tree is built and

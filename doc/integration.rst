@@ -579,26 +579,30 @@ These differ:
      - 7.4 ns, below the clk period
    * - Late clk arrival at the port registers, slow corner
      - 1.983 ns
-     - 1.781 ns, so the hand-off SDC's host input budget reads
-       ``-max 5.681``
+     - 1.766 ns, so the hand-off SDC's host input budget reads
+       ``-max 5.665``
    * - Early clk arrival, fast corner
      - 0.752 ns
-     - 0.700 ns (``-min 0.700`` on host inputs)
+     - 0.684 ns (``-min 0.684`` on host inputs)
    * - SRAM clock pins ahead of the registers, slow and fast
      - 1.03 to 1.25 ns, 0.33 to 0.48 ns
      - 0.91 to 1.06 ns, 0.32 to 0.43 ns
    * - Worst stream port path, slow corner
      - ``comp_tready`` +1.258 ns at 8.696 ns
-     - ``rdbk_tvalid`` +0.684 ns, ``comp_tready`` +0.828 ns
+     - ``rdbk_tvalid`` +0.637 ns, ``comp_tready`` +0.919 ns
    * - Timing models
      - timed at 8.696 ns
-     - timed at 7.692 ns, the block's slack at the slow corner +0.471 ns
+     - timed at 7.692 ns, the block's slack at the slow corner +0.377 ns
    * - Power, workload at the typical corner
      - 69.4 mW
-     - 78.9 mW (sign-off estimate from the workload, 69.4 mW in revision 3)
+     - 78.8 mW (sign-off estimate from the workload, 69.4 mW in revision 3)
    * - Reset trees
      - repair's buffering, up to 21 buffers in series
      - planned trees of 3 (core) and 2 (APB) levels
+
+The grade's figures are those of the second recording of release 1.5
+(``runs/release.rst``), but for the SRAM clock pins, which are release
+1.4's.
 
 The port budgets are the same in ns in both grades, so the formatter's side
 of every port is unchanged, and the block's side has 1.004 ns less for the
@@ -609,6 +613,9 @@ spare and tie cells, in the same 35 clusters as revision 3's.
 
 Low-power layout
 ----------------
+
+Figures are from the views of the second recording of release 1.5
+(``runs/release.rst``).
 
 The low-power layout (release 1.5) is revision 3's function laid out
 afresh at 115 MHz with register clock gates, for a new mask set. Its views
@@ -636,7 +643,7 @@ These differ:
      - Low-power layout
    * - Power, workload at the typical corner
      - 69.4 mW (SRAMs 26.7 mW, clock network 9.9 mW)
-     - 55.7 mW (SRAMs 20.5 mW, clock network 8.1 mW)
+     - 55.1 mW (SRAMs 20.5 mW, clock network 7.5 mW)
    * - Clock gates
      - the three coarse gates
      - the three coarse gates and 47 register gates
@@ -656,21 +663,21 @@ These differ:
    * - Late clk arrival at the port registers, slow corner
      - 1.803 ns, so the hand-off SDC's host input budget reads
        ``-max 5.703``
-     - 3.134 ns (``-max 7.034``)
+     - 3.249 ns (``-max 7.149``)
    * - Early clk arrival, fast corner
      - 0.702 ns (``-min 0.702`` on host inputs)
-     - 1.140 ns (``-min 1.140``)
+     - 1.163 ns (``-min 1.163``)
    * - pclk arrival, late and early
      - 0.639 ns, 0.250 ns
-     - 1.359 ns, 0.485 ns
+     - 1.213 ns, 0.437 ns
    * - Timing model
      - timed at 8.696 ns, the block's slack at the slow corner +1.225 ns,
        hold at the fast corner +0.105 ns
-     - timed at 8.696 ns, the block's slack at the slow corner +0.978 ns,
-       hold at the fast corner +0.096 ns
+     - timed at 8.696 ns, the block's slack at the slow corner +0.894 ns,
+       hold at the fast corner +0.087 ns
 
 The tree of ``sg13g2_buf_2`` and ``buf_4`` takes more levels across the
-die, so the clocks reach the port registers about 1.3 ns later at the slow
+die, so the clocks reach the port registers about 1.4 ns later at the slow
 corner than in revision 3. The port budgets count from that arrival, as
 in every layout, so a top that balances its tree to the block's arrival,
 as the timing models give it, sees the same budgets, and one that does not

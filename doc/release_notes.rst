@@ -9,7 +9,10 @@ recorded in ``runs/release.rst``.
 Release 1.5
 -----------
 
-Release 1.5 rests on commit f024e50 and adds the low-power layout:
+Release 1.5 rests on commit ``cf892f0``, its second recording (below). It
+was first recorded on ``f024e50``, whose layouts left reset tree nets over
+the level at which repair acts against crosstalk. The release adds the
+low-power layout:
 revision 3's function laid out afresh at 115 MHz on revision 3's outline,
 pins and pin order, for a new mask set (block specification, Low-power
 layout; ``runs/low_power.rst``). Two RTL patches follow revision 3's.
@@ -31,8 +34,10 @@ The reset stage that the grade and the low-power layout share now builds
 its trees of ``sg13g2_buf_16`` held at size, on nets at double width and
 spacing, with long leaves split and a port buffer ahead of the APB reset
 mux. The router's crosstalk warning named 18 tree nets of release 1.4's
-grade at stitching and names none now, and one net in each layout stays
-over the level at which repair acts on an ordinary net. The 130 MHz grade
+grade at stitching and names none now. In the first recording tree nets
+stayed over the level at which repair acts on an ordinary net (1 in the
+grade, 4 in the low-power layout, read net by net); the second recording
+brings every one under it. The 130 MHz grade
 is laid out again with this stage (``runs/grade_130.rst``), and release
 1.4's grade stays buildable from its commit.
 
@@ -61,6 +66,43 @@ handoff``, which built all six sets of views from that build
 passed, 0 failed`` in 15 min 5 s beside the release run (``runs/ci.rst``).
 The rebuild time stays open in ``signoff/pending`` at 4,536 cycles against
 4,300.
+
+Second recording
+~~~~~~~~~~~~~~~~
+
+A check of its own reads every reset tree net of a final layout alone by
+repair's crosstalk count on the extracted wires (``make reset-crosstalk``,
+``flow/checks/reset_crosstalk.tcl``). On the layouts of ``f024e50`` it found
+one tree net of the grade and four of the low-power layout over the level,
+one of them the APB mux output, which stitching had moved 330 um from its
+root buffer. Timing repair moves registers after the reset stage, so the
+electrical stage now reads the tree nets on the ECO stage's extracted wires
+and moves a far load to a nearer driver of its tree and depth (or adds a
+second buffer on the driver's input) in rounds, each routed and extracted
+in the session, until none is over the level, and the reset stage locks
+both muxes. The grade closed in three rounds and the low-power layout in
+four, each by moving loads alone, with no buffer added and no load deeper
+in the tree. The check reads 0 of 256 and 0 of 264 tree nets over the level
+on the final layouts, and fails on a copy whose longest tree net has the
+weakest driver (``make check-selftest-crosstalk-130``, ``-lp``). The runs
+are in ``runs/grade_130.rst`` ("Every tree net under the level").
+
+The gated packer also has an entry edge test (``tests/unit/pack_lp``, in
+CI) that catches the register gate with its clock inverted, a survivor of
+the low-power layout's mutant draw that no port shows.
+
+A clean clone of ``33eee1f`` ran ``make signoff SIGNOFF_ARGS=--record``
+(103.8 minutes), which rebuilt all six configurations and ended SIGNOFF
+PASS on each. The released records of release 1.1, revision 2, the spare
+layout and revision 3 were unchanged, and the grade's and the low-power
+layout's rows were renewed: setup +0.378 and +0.840 ns, hold +0.100 and
++0.094 ns, power 78.84 and 55.08 mW (goal at most 62.4 mW). Brought to
+``cf892f0``, which adds those rows and changes no build input, the same
+build ran ``signoff run --release`` on the low-power layout and on the
+grade (SIGNOFF PASS, 31 checks each, ports, pins, pin order and outline
+unchanged against revision 3) and ``make handoff``, which built all six
+sets of views (``runs/release.rst``). The kit's extra DRC rules
+ran clean on both changed layouts' final GDS (``runs/layout_checks.rst``).
 
 Release 1.4
 -----------

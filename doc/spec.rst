@@ -1366,6 +1366,17 @@ and skew at the slow corner, and fails above 5 in series or on a load
 whose register has no reset in the synthesis netlist. Recovery and removal
 are in sign-off's timing.
 
+A glitch on a tree net would clear registers in mid-dataset. From release
+1.5 every tree buffer is ``sg13g2_buf_16`` held at size, the tree nets are
+routed at twice the width and spacing, and the muxes and tree buffers are
+locked in place. Since timing repair still moves the registers, the
+electrical stage reads each tree net with repair's own crosstalk count on
+extracted wires and moves a far load to a nearer driver of its tree and
+depth (or adds a second buffer beside its driver) until no tree net is
+over the level at which repair acts on an ordinary net. The crosstalk
+check reads every tree net of the final layout so and fails on any over
+that level.
+
 Spare cells and power
 ~~~~~~~~~~~~~~~~~~~~~
 

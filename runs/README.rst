@@ -258,6 +258,15 @@ without fill.
      - 0
      - 828,843
      - ``grade_130.rst``
+   * - 130 MHz grade, release 1.5, second recording
+     - sign-off
+     - +0.378
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 832,835
+     - ``grade_130.rst``
    * - low-power trial 1
      - final
      - +0.600
@@ -293,6 +302,15 @@ without fill.
      - 0
      - 0
      - 790,244
+     - ``low_power.rst``
+   * - low-power layout, second recording
+     - sign-off
+     - +0.840
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 787,000
      - ``low_power.rst``
 
 The first full run took every unit of the RTL (39,389 cells after
@@ -371,4 +389,6 @@ The low-power runs are at 8.696 ns. Trials 1 to 3 are the flow's own final
 timing on extracted wires, each measured by sign-off's power check alone
 (``low_power.rst``), and their area is the routed cells without fill. The
 low-power layout's row and the grade's release 1.5 row are the release 1.5
-sign-off runs (``release.rst``).
+sign-off runs (``release.rst``). The rows of the second recording are the sign-off runs of
+``make signoff`` on a clean clone of ``33eee1f``, after the electrical
+stage brought every reset tree net under the crosstalk level.

@@ -100,6 +100,14 @@ On a clean clone of ``d9f1e2b``, which carries the release 1.5 records and
 changes no build input since ``e6154b4``, it ended ``ci: 18 passed, 0
 failed`` in 10 min 55 s (655 s) alone.
 
+On a clean clone of ``33eee1f``, which reads the reset tree nets in the
+electrical stage and locks the reset muxes, it ended ``ci: 18 passed, 0
+failed`` in 16 min 18 s (978 s) beside the release run of the second
+recording of release 1.5. The low-power layout's reset stage (``lp-place``)
+took 42 s. ``dfbdd6f`` adds two steps to the second lane, the gated
+packer's entry edge test and its failure on a bad copy; the run on the
+release commit is below.
+
 Timing
 ------
 

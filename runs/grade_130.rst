@@ -557,12 +557,13 @@ repaired. The longest is 429 um, and their coupling share is up to 0.577
 (median 0.156). The price is the long chains of small buffers, mostly
 ``sg13g2_buf_1`` (204) and ``buf_2`` (75).
 
-One grade net is still over the level. ``reset_core_L3_193`` is a leaf of
-seven loads in three far parts, so its own net runs 1,214 um to three part
-buffers. A part limit of 200 um cleared it in one trial but left two other
-part nets over the level, whose loads lay on both sides of a macro. Its
-coupling on the extracted wires is 0.00 fF, and the warning does not name
-it.
+One grade net was still over the level in the first recording of release
+1.5. ``reset_core_L3_193`` is a leaf of seven loads in three far parts, so
+its own net runs 1,214 um to three part buffers. A part limit of 200 um
+cleared it in one trial but left two other part nets over the level, whose
+loads lay on both sides of a macro. Its coupling on the extracted wires is
+0.00 fF, and the warning does not name it. The section "Every tree net
+under the level" below changes the flow so that no tree net is over it.
 
 Buffer sizes
 ~~~~~~~~~~~~
@@ -764,3 +765,251 @@ endpoint's top-level instance.
      - +0.103 ns
      - ``u_hash``
      - ``u_hash.u_bank1.read_check[4]$_DFF_P_/D``
+
+Every tree net under the level (release 1.5, second recording)
+--------------------------------------------------------------
+
+The first recording of release 1.5 (``f024e50``) left tree nets over the
+level at which repair acts on an ordinary net. A check of its own now reads
+every tree net of a final layout alone (``make reset-crosstalk``,
+``flow/checks/reset_crosstalk.tcl``): with every tree net held, one net is
+freed in a trial, slew and load repair runs on the extracted wires, and the
+trial is taken back. The net is over the level when repair's count of nets
+ahead of set or reset pins that neighbours could flip rises above the count
+with every tree net held. It reads each net with one repair, about 80 s for
+a layout. On the layouts of ``f024e50`` it gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Layout (``f024e50``)
+     - Tree nets
+     - Over the level
+   * - 130 MHz grade
+     - 256
+     - 1: ``reset_core_L3_193_net`` (three part buffers, 1,214 um)
+   * - Low-power layout
+     - 264
+     - 4: ``reset_core_L3_85_net`` (two part buffers, 1,092 um),
+       ``reset_core_L4_1_net`` (three flops, 1,088 um),
+       ``reset_core_L4_4_net`` (four flops, 852 um) and the APB mux output
+       ``_25953_`` (``sg13g2_mux2_1`` to its root buffer, 388 um)
+
+The low-power layout's run record of that recording named one net, since
+repair's warning names only the worst held net.
+
+Cause
+~~~~~
+
+- Timing repair moves registers after the reset stage. ``reset_core_L4_1``
+  drove three flops within 300 um when the stage built it; on the final
+  layout they stood 1,088 um of wire apart (``u_hash.u_bank3.last_valid``,
+  ``u_hash.u_bank3.use_last``, ``u_rebuild.u_out.head_wait[1][4]``).
+- Stitching moved the low-power layout's APB mux from (24.96, 771.12) to
+  (56.64, 472.50) while its root buffer stayed locked beside the old place.
+- Leaves whose loads fall in far parts drive part buffers far apart
+  (``reset_core_L3_193``, ``reset_core_L3_85``).
+
+The count does not follow a rule of length, loads or macros that we could
+use in its place. On the low-power layout of ``f024e50``,
+``reset_core_L2_12_net`` (eight ``buf_16`` loads, 2,335 um) read under the
+level and ``reset_core_L3_85_net`` (two, 1,092 um) over it, while
+``reset_core_L3_192_net`` (three, 1,083 um) read under; neither
+``reset_core_L3_85_net`` nor ``reset_core_L4_1_net`` runs over a macro.
+Read with wires estimated from placement, the same database put none of the
+four nets over. The flow therefore reads the count itself, on extracted
+wires.
+
+Fix
+~~~
+
+- The reset stage locks both reset muxes with the tree buffers.
+- The electrical stage (``flow/grade_electrical.tcl``) reads every tree net
+  on the ECO stage's extracted wires (``flow/reset_nets.tcl``; the stage
+  frees a group of nets at once and halves it while its count rises, so a
+  clean reading takes one repair). A net over the level is changed in the
+  first of these ways that applies: a mux output net gets its root buffer
+  beside the mux, and a buffer with one load stands beside it; the load
+  farthest from the others moves to a net of the same tree and depth whose
+  driver stands nearer to it, which adds no load upstream and no buffer in
+  series; a second buffer of the driver's size on the driver's input takes
+  the loads on one side; where the input net is full, the far load moves to
+  the nearest driver of its depth with room. A net that was ever over the
+  level takes no load. Each round is legalized, routed and extracted in the
+  session before the next reading, up to six rounds, and the stage fails if
+  nets are still over. Its repair then runs on that extraction.
+- The check above runs on each final layout (``make g130-final``, ``make
+  lp-final``) and fails on any net over the level. ``make
+  check-selftest-crosstalk-130`` and ``check-selftest-crosstalk-lp`` give
+  the longest tree net's driver the weakest buffer in a copy of the final
+  database and expect the check to name that net.
+
+Two trials did not serve. Cutting every net over the level by a second
+buffer lengthened the input net each time: on the grade, after four rounds
+the root net (seven loads, 2,378 um) and then the core mux output were
+over. Reading and cutting at the reset stage, on wires estimated from
+placement, took about four minutes a reading and, as above, does not
+foretell the final layout. In one layout a far load moved to a driver of
+the other tree; the move now keeps to the load's own tree, and the
+reset-tree check would have failed such a layout against the synthesis
+netlist.
+
+Rounds
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Layout
+     - Reading
+     - Nets over the level and the change
+   * - Grade
+     - 1
+     - ``reset_core_L1_2_net`` (six loads, 2,072 um): ``reset_core_L2_7``
+       moved to ``reset_core_L1_1_net`` (538 um from its driver, 553 from
+       its own); ``reset_core_L3_78_net`` (seven, 1,121 um):
+       ``u_hash.u_clear.clr_busy`` moved to ``reset_core_L3_73_net`` (34
+       um, 181)
+   * - Grade
+     - 2
+     - ``reset_core_L3_193_net`` (three, 1,131 um): ``reset_core_L4_19`` to
+       ``reset_core_L3_191_net`` (469 um, 415: no nearer driver had room and the
+       input net was full)
+   * - Grade
+     - 3
+     - ``reset_core_L3_191_net`` (three, 1,423 um): ``reset_core_L4_19`` to
+       ``reset_core_L3_176_net`` (650 um, 469)
+   * - Grade
+     - 4
+     - none
+   * - Low-power
+     - 1
+     - ``reset_core_L3_85_net`` (two, 1,092 um): ``reset_core_L4_1`` to
+       ``reset_core_L3_80_net`` (35 um, 188); ``reset_core_L3_192_net``
+       (three, 1,120 um): ``reset_core_L4_23`` to ``reset_core_L3_187_net``
+       (72 um, 464); ``reset_core_L4_1_net`` (three, 1,157 um):
+       ``u_hash.u_bank3.use_last`` to ``reset_core_L4_8_net`` (71 um, 185)
+   * - Low-power
+     - 2
+     - ``reset_core_L3_187_net`` (eight, 1,235 um):
+       ``u_packer.queue_count[4]`` to ``reset_core_L3_182_net`` (45 um,
+       204); ``reset_core_L4_4_net`` (four, 746 um):
+       ``u_rebuild.u_out.head_wait[2][4]`` to ``reset_core_L4_3_net`` (41
+       um, 167)
+   * - Low-power
+     - 3
+     - ``reset_core_L3_187_net`` (seven, 1,113 um): ``reset_core_L4_23`` to
+       ``reset_core_L3_189_net`` (128 um, 72)
+   * - Low-power
+     - 4
+     - ``reset_core_L3_187_net`` (six, 1,063 um):
+       ``u_packer.u_out_fifo.stored[4]`` to ``reset_core_L3_183_net`` (69
+       um, 187)
+   * - Low-power
+     - 5
+     - none
+
+No buffer was added and no load gained a buffer in series. The moves used
+the spare load of some leaves: 2 of the grade's 193 leaf nets and 4 of the
+low-power layout's now carry 8 loads, the fanout limit; every other leaf
+keeps at least one spare load.
+
+On the final layouts the check read ``reset tree nets: 256 read, 0 over``
+(grade) and ``264 read, 0 over`` (low-power layout), and the reset-tree
+check passed on both:
+
+::
+
+    core reset: mux _42168_, 1347 loads, 1347 in synthesis, 5 levels of 1/4/25/193/19 buffers, 4 to 5 in series
+    core reset: insertion delay 1.117 ns, skew 0.357 ns at the slow corner, extracted wires
+    apb reset: mux _63476_, 59 loads, 59 in synthesis, 3 levels of 1/2/9 buffers, 3 to 3 in series
+    apb reset: insertion delay 0.506 ns, skew 0.020 ns at the slow corner, extracted wires
+
+    core reset: mux _38282_, 1347 loads, 1347 in synthesis, 5 levels of 1/4/25/193/27 buffers, 4 to 5 in series
+    core reset: insertion delay 1.506 ns, skew 0.760 ns at the slow corner, extracted wires
+    apb reset: mux _55749_, 59 loads, 59 in synthesis, 3 levels of 1/2/9 buffers, 3 to 3 in series
+    apb reset: insertion delay 0.512 ns, skew 0.015 ns at the slow corner, extracted wires
+
+Worst endpoints of the second recording
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make worst-paths`` on the grade's final layout, functional mode (the
+tables above are the first recording's):
+
+::
+
+    worst max slow  1 +0.377 u_verify       u_verify.c7_start1$_DFF_P_/D
+    worst max slow  2 +0.637 u_rebuild      u_rebuild.u_fifo.rdbk_tready$_DFF_PP0_/D
+    worst max slow  3 +0.643 u_rebuild      u_rebuild.u_unpack.window[81]$_DFF_PP0_/D
+    worst max slow  4 +0.647 u_rebuild      u_rebuild.u_unpack.window[95]$_DFF_PP0_/D
+    worst max slow  5 +0.650 u_rebuild      u_rebuild.u_unpack.window[86]$_DFF_PP0_/D
+    worst max slow  6 +0.661 u_rebuild      u_rebuild.u_unpack.window[53]$_DFF_PP0_/D
+    worst max slow  7 +0.669 hist3          hist3.u_macro/A_MEN
+    worst max slow  8 +0.670 u_rebuild      u_rebuild.u_unpack.window[51]$_DFF_PP0_/D
+    worst max slow  9 +0.670 u_rebuild      u_rebuild.u_unpack.window[54]$_DFF_PP0_/D
+    worst max slow 10 +0.674 u_rebuild      u_rebuild.u_unpack.window[72]$_DFF_PP0_/D
+    worst min fast  1 +0.098 u_align        u_align.beat_data[26]$_DFFE_PP_/D
+    worst min fast  2 +0.101 u_rebuild      u_rebuild.u_fifo.rdbk_stage_a_din[31]$_DFFE_PP_/D
+    worst min fast  3 +0.103 u_rebuild      u_rebuild.u_fifo.rdbk_stage_a_din[29]$_DFFE_PP_/D
+    worst min fast  4 +0.103 u_align        u_align.p0_pos[9]$_DFFE_PP0P_/SCD
+    worst min fast  5 +0.105 u_rebuild      u_rebuild.u_fifo.rdbk_stage_a_din[0]$_DFFE_PP_/D
+
+Figures that moved in the second recording
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade ended ``SIGNOFF PASS hebe_hre_130: 30 passed`` in ``make
+signoff`` on a clean clone of ``33eee1f`` and 31 at the release bars on
+``cf892f0`` (``release.rst``). Sign-off figures are from that run; recovery and removal of the trees are the worst from
+each synchronizer's clock pin on the final layout's extracted wires, one
+corner a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - First recording (``e6154b4``)
+     - Second recording (``33eee1f``)
+   * - Setup, slow, func; shift
+     - +0.238 ns; +5.784 ns
+     - +0.378 ns; +5.611 ns
+   * - Hold, fast
+     - +0.096 ns
+     - +0.100 ns
+   * - Core recovery, slow and fast
+     - +5.325 ns, +6.472 ns
+     - +5.411 ns, +6.518 ns
+   * - Core removal, slow and fast
+     - +1.151 ns, +0.443 ns
+     - +1.170 ns, +0.445 ns
+   * - APB recovery, slow and fast
+     - +18.392 ns, +19.134 ns
+     - +18.376 ns, +19.140 ns
+   * - APB removal, slow and fast
+     - +1.064 ns, +0.438 ns
+     - +1.092 ns, +0.443 ns
+   * - Core insertion delay, skew (final, extracted)
+     - 1.232 ns, 0.509 ns
+     - 1.117 ns, 0.357 ns
+   * - APB insertion delay, skew (final, extracted)
+     - 0.530 ns, 0.034 ns
+     - 0.506 ns, 0.020 ns
+   * - Power (sign-off)
+     - 78.70 mW, 11.44 mW of it clock
+     - 78.84 mW, 11.31 mW of it clock
+   * - Cell area (sign-off)
+     - 828,843 um2
+     - 832,835 um2
+   * - Hold buffers
+     - 1,256 cells, 1.15%
+     - 1,770 cells, 1.65%
+   * - Routed utilization without fill
+     - 62.85%
+     - 63.15%
+
+The reset stage's lock on the muxes changed where stitching legalized the
+cells around them, so the whole layout is a new draw from there on; the
+worst setup endpoint stays ``u_verify.c7_start1``. The hold buffers rose by
+514 cells on that draw; they stay far under the 8% limit.

@@ -220,3 +220,30 @@ The three ran beside other work, the maximum rule set on one core each:
 No violation needed a fix. The SRAMs are black boxes, not checked inside,
 and density was not checked, as the command notes. The spare layout's GDS
 was not run with the extra rules.
+
+The second recording of release 1.5 changed the grade's and the low-power
+layout's layouts, so ``make drc-extra-lp`` and the commands of ``make
+drc-extra-130`` ran again on their final GDS in the working build, whose
+final DEFs are byte for byte those of the second recording's release build
+(the GDS files differ only in their header's date). Each ran the deck in
+six parts at four jobs, beside other work:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Layout, second recording
+     - Verdict
+     - Maximum rule set
+     - Time
+   * - 130 MHz grade
+     - PASS, 3 of 3 items
+     - 0 errors in each of the six parts
+     - 2,645 s
+   * - Low-power layout
+     - PASS, 3 of 3 items
+     - 0 errors in each of the six parts
+     - 2,584 s
+
+The deck ran 862 rules on each, and ``gds/wires`` and ``gds/cells`` found
+the GDS equal to the database.

@@ -301,6 +301,18 @@ clock reaches the port registers later than revision 3's (3.134 ns against
 ``buf_4`` takes more levels. The port budgets count from that arrival, and
 the integration notes say what a top must allow for.
 
+In the second recording of release 1.5, on a clean clone of ``33eee1f``,
+the layout with its reset tree nets under the crosstalk level (section
+"Reset trees and crosstalk" below) ended ``SIGNOFF PASS hebe_hre_lp: 30
+passed`` in ``make signoff`` and 31 at the release bars, with ``power_mw
+55.078 (at most 62.4)``, setup +0.840 ns and hold +0.094 ns. Power by kind:
+SRAMs 20.53 mW, clock network 7.46 mW. The clock reaches the port
+registers 3.249 ns late at the slow corner in its views. The gating slack
+after the tree is +0.898 ns (``u_scoreboard.u_second_entry_gate``), hold
+buffers 765 cells (0.72%), routed utilization 59.64%. The moved placement
+is a new draw of the same flow; the worst setup endpoint moved to
+``u_rebuild.u_fifo.rdbk_tready``.
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -352,7 +364,19 @@ the APB tree 3 levels of 1, 2 and 9, 0.605 ns and 0.013 ns. The router's
 crosstalk warning names one tree net at the ECO and
 electrical stages, ``reset_core_L4_1_net`` at 0.69 of the supply, a leaf
 split off a long one. That net stays over the level at which repair acts
-on an ordinary net, as one grade net does. It is open.
+on an ordinary net, as one grade net does.
+
+That was the first recording of release 1.5. Read net by net with the
+crosstalk check of the second recording, the same layout had four tree
+nets over the level, the APB mux output among them, since stitching had
+moved the mux 330 um from its root buffer. In the second recording the
+reset stage locks the muxes, the electrical stage moves far loads to nearer
+drivers of their tree and depth in four rounds (seven moves, no buffer
+added), and the check reads 0 of 264 tree nets over the level on the final
+layout. The core tree has 1.506 ns of insertion and 0.760 ns of skew, the
+APB tree 0.512 ns and 0.015 ns (``grade_130.rst``, "Every tree net under
+the level", which gives the cause, the fix and the rounds of both fresh
+layouts).
 
 Spare stage
 ~~~~~~~~~~~
@@ -370,22 +394,24 @@ moved, and the ties routed with no marker on Metal1 and Metal2 alone
 Worst endpoints
 ~~~~~~~~~~~~~~~
 
-``make worst-paths`` on the final layout, functional mode:
+``make worst-paths`` on the final layout of the second recording of
+release 1.5, functional mode (the first recording's worst setup endpoint
+was ``u_rebuild.u_unpack.fill[6]`` at +0.978 ns, its worst hold +0.096 ns):
 
 ::
 
-    worst max slow  1 +0.978 u_rebuild      u_rebuild.u_unpack.fill[6]$_DFF_PP0_/D
-    worst max slow  2 +1.014 u_rebuild      u_rebuild.u_unpack.window[65]$_DFF_PP0_/D
-    worst max slow  3 +1.072 u_rebuild      u_rebuild.u_fifo.rdbk_tready$_DFF_PP0_/D
-    worst max slow  4 +1.077 u_rebuild      u_rebuild.u_unpack.window[66]$_DFF_PP0_/D
-    worst max slow  5 +1.077 u_rebuild      u_rebuild.u_unpack.window[69]$_DFF_PP0_/D
-    worst max slow  6 +1.084 u_rebuild      u_rebuild.u_unpack.window[63]$_DFF_PP0_/D
-    worst max slow  7 +1.101 u_verify       u_verify.c7_start0_run$_DFF_P_/D
-    worst max slow  8 +1.107 u_rebuild      u_rebuild.u_unpack.fill[5]$_DFF_PP0_/D
-    worst max slow  9 +1.114 u_rebuild      u_rebuild.u_unpack.window[82]$_DFF_PP0_/D
-    worst max slow 10 +1.115 u_rebuild      u_rebuild.u_unpack.window[81]$_DFF_PP0_/D
-    worst min fast  1 +0.096 u_rebuild      u_rebuild.u_out.words[2][0]$_DFFE_PP_/SCD
-    worst min fast  2 +0.098 u_packer       u_packer.g_queue_bank[1].g_queue_row[3].word[7]$_DFF_P_/SCD
-    worst min fast  3 +0.099 port           comp_tdata[27]
-    worst min fast  4 +0.103 u_packer       u_packer.g_queue_bank[2].g_queue_row[5].word[30]$_DFF_P_/SCD
-    worst min fast  5 +0.104 u_packer       u_packer.g_queue_bank[2].g_queue_row[4].word[18]$_DFF_P_/SCD
+    worst max slow  1 +0.847 u_rebuild      u_rebuild.u_fifo.rdbk_tready$_DFF_PP0_/D
+    worst max slow  2 +0.877 hist0          hist0.u_macro/B_ADDR[5]
+    worst max slow  3 +0.898 u_scoreboard   u_scoreboard.u_second_entry_gate.u_icg/GATE
+    worst max slow  4 +0.923 hist3          hist3.u_macro/A_MEN
+    worst max slow  5 +0.931 hist3          hist3.u_macro/A_WEN
+    worst max slow  6 +0.933 u_rebuild      u_rebuild.u_unpack.position[26]$_DFFE_PP0P_/D
+    worst max slow  7 +0.939 u_rebuild      u_rebuild.u_expand.source[5]$_DFFE_PP0P_/D
+    worst max slow  8 +0.942 u_packer       u_packer.credit_ok$_DFF_PP1_/D
+    worst max slow  9 +0.946 u_scoreboard   u_scoreboard.u_first_entry_gate.u_icg/GATE
+    worst max slow 10 +0.958 hist3          hist3.u_macro/A_DIN[29]
+    worst min fast  1 +0.094 u_control      u_control.u_cdc_registers.u_write_link.request_hold[8]$_DFF_P_/D
+    worst min fast  2 +0.095 u_packer       u_packer.g_queue_bank[2].g_queue_row[5].word[25]$_DFF_P_/SCD
+    worst min fast  3 +0.095 u_control      u_control.u_cdc_registers.u_write_link.request_hold[4]$_DFF_P_/D
+    worst min fast  4 +0.096 u_control      u_control.u_cdc_registers.u_write_link.request_hold[9]$_DFF_P_/D
+    worst min fast  5 +0.096 u_packer       u_packer.g_queue_bank[0].g_queue_row[4].word[7]$_DFF_P_/SCD

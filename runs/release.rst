@@ -603,3 +603,91 @@ the slow corner, 1.140 ns early at the fast corner, against revision 3's
 
 The release commit ``f024e50`` is the one whose ``make handoff`` ran in
 this build. Later commits change the documents and the run records only.
+
+Release 1.5, second recording
+=============================
+
+The first recording left reset tree nets over the level at which repair
+acts against crosstalk (one in the grade, four in the low-power layout, by
+the crosstalk check of ``33eee1f``). Commit ``33eee1f`` locks the reset
+muxes, reads and changes the tree nets in the electrical stage and checks
+every tree net of each final layout (``grade_130.rst``, "Every tree net
+under the level"). It changes the build of the grade and the low-power
+layout only.
+
+A clean clone of ``33eee1f``, with an empty build folder and an empty home
+folder, ran ``make signoff SIGNOFF_ARGS=--record`` in 103.8 minutes (6,226
+s), the first 16 beside a CI run:
+
+::
+
+    SIGNOFF PASS hebe_hre: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_spare: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_130: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_rev3: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: 0 of 6 configurations failed
+
+The record that it wrote differs from the committed one in ten rows, five
+of the grade (setup 0.238 to 0.378 ns, hold 0.096 to 0.100 ns, power 78.70
+to 78.84 mW, cell area, wire length) and five of the low-power layout
+(setup 0.979 to 0.840 ns, hold 0.096 to 0.094 ns, power 55.699 to 55.078
+mW, cell area, wire length); the rows of release 1.1, revision 2, the spare
+layout and revision 3 are unchanged. The final DEFs of the grade, the
+low-power layout and revision 3 are byte for byte those of the working
+build, and in that build the crosstalk check read 0 of 256 and 0 of 264
+tree nets over the level. Commit ``cf892f0`` adds the rows and changes no
+build input. The clone was brought to it, and on the same build ``signoff
+run -j 5 --release`` ran on the low-power layout and on the grade, each
+with its own output folder, side by side and beside ``make handoff``. They
+took 30.1 and 29.0 minutes:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 424 s
+    PASS  power        4 of 4 items passed, 1103 s
+    PASS  mutants      2 of 2 items passed, 1797 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hebe_hre_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+    SIGNOFF PASS hebe_hre_130: 31 passed; not applicable: rebuilt, levels, faults
+
+The frozen check found no change of ports, pins, pin order or outline in
+either layout against revision 3's final DEF. At the release bars the
+low-power layout's mutants count 26 of 30 in the general draw (86.7%, two
+more proved equivalent) and 17 of 20 in the control draw (85%), the grade's
+27 of 30 (90%) and 17 of 20 (85%), with the survivors of the first
+recording; coverage by the locked bench alone reads 98.9% of lines and
+98.5% of branches in each.
+
+``make handoff`` built and read back the views of all six configurations
+from the same build in 38.1 minutes (2,287 s) beside the two release runs.
+The released views gave the slacks of release 1.3. The grade's and the
+low-power layout's view sessions gave:
+
+::
+
+    130 MHz grade, at 7.692 ns
+    slack slow_1p08V_125C setup +0.377 ns hold +0.289 ns
+    slack typ_1p20V_25C setup +1.836 ns hold +0.154 ns
+    slack fast_1p32V_m40C setup +2.305 ns hold +0.087 ns
+    20 signal nets routed to the block, 0 router violations
+    sign-off run of hebe_hre_130: PASS
+
+    low-power layout, at 8.696 ns
+    slack slow_1p08V_125C setup +0.894 ns hold +0.264 ns
+    slack typ_1p20V_25C setup +2.470 ns hold +0.154 ns
+    slack fast_1p32V_m40C setup +3.062 ns hold +0.087 ns
+    20 signal nets routed to the block, 0 router violations
+    sign-off run of hebe_hre_lp: PASS
+
+The views' fast hold reads 13 ps (grade) and 7 ps (low-power layout) below
+sign-off's, and the low-power layout's slow setup 54 ps above it; a top
+should keep that margin on hold. The hand-off SDCs count the budgets from
+the clock arrivals, 1.766 ns (grade) and 3.249 ns (low-power layout) late
+at the slow corner (integration notes).
+
+The release commit ``cf892f0`` is the one whose ``make handoff`` ran in
+this build. Later commits change the documents and the run records only.
