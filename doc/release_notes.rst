@@ -102,7 +102,9 @@ build ran ``signoff run --release`` on the low-power layout and on the
 grade (SIGNOFF PASS, 31 checks each, ports, pins, pin order and outline
 unchanged against revision 3) and ``make handoff``, which built all six
 sets of views (``runs/release.rst``). The kit's extra DRC rules
-ran clean on both changed layouts' final GDS (``runs/layout_checks.rst``).
+ran clean on both changed layouts' final GDS (``runs/layout_checks.rst``). CI on a clean clone of
+``b2bc5c1`` ended ``ci: 20 passed, 0 failed`` in 12 min 1 s
+(``runs/ci.rst``).
 
 Release 1.4
 -----------

@@ -105,8 +105,10 @@ electrical stage and locks the reset muxes, it ended ``ci: 18 passed, 0
 failed`` in 16 min 18 s (978 s) beside the release run of the second
 recording of release 1.5. The low-power layout's reset stage (``lp-place``)
 took 42 s. ``dfbdd6f`` adds two steps to the second lane, the gated
-packer's entry edge test and its failure on a bad copy; the run on the
-release commit is below.
+packer's entry edge test and its failure on a bad copy. On a clean clone of
+``b2bc5c1``, which carries the second recording's records and changes no
+build input since ``cf892f0``, CI ended ``ci: 20 passed, 0 failed`` in 12
+min 1 s (721 s) alone; the two new steps took 10 s and 8 s.
 
 Timing
 ------
