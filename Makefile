@@ -36,7 +36,6 @@ $(wordlist 2,$(words $(GOALS)),$(GOALS)): $(firstword $(GOALS)) ;
 else
 
 include tools/tools.mk
-include tools/grade.mk
 -include model/murphi/model.mk
 
 .PHONY: all setup synth units floorplan place equiv early checks check-selftest signoff-design mutants ci clean FORCE
@@ -54,10 +53,14 @@ $(BUILD_DIR)/$(1)/inputs.sha: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# The speed grade's builds add their own SDC and session files here.
+# LEVELS
+# A layout level after release 1.1 has a settings file of its own, which
+# every stage script reads through flow/settings.tcl.
 FUNC_SDC ?= constraints/func.sdc
+LEVEL_SETTINGS ?=
+LEVEL_COMMON := $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS) $(FUNC_SDC) flow/clock_gates.tcl)
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl constraints/func.sdc $(BUILD_DIR)/setup/dont_use.txt tools/tools.mk \
-	$(GRADE_COMMON)
+	$(LEVEL_COMMON)
 STAGE_DB = $(BUILD_DIR)/$(1)/$(TOP).odb
 
 # SETUP

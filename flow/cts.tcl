@@ -29,15 +29,13 @@ foreach inst [$block getInsts] {
 puts "[llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
 # REGISTER TREE
-# Liberty's fanout limit of 8 binds the clock nets too.
-set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_max_skew 0.15
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -max_skew $cts_max_skew \
     -buf_list $cts_buffers
+if {$register_gates} {
+    buffer_bare_gates
+}
 
 # SRAM BRANCH
 # The macros' clock pins are clocked about 1 ns ahead of the registers, which

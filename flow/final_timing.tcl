@@ -4,7 +4,7 @@ set tree_built 1
 set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
 set session_corners [list $corner]
-set session_sdc constraints/$mode.sdc
+set session_sdc [expr {$mode eq "func" ? $func_sdc : "constraints/$mode.sdc"}]
 source flow/corners.tcl
 
 # TIMING ON EXTRACTED WIRES

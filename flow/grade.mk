@@ -10,7 +10,7 @@ G130_SPARE := $(BUILD_DIR)/g130_spare
 G130_SOURCES := $(G130)/src
 G130_RTL_FILES := $(patsubst rtl/%,$(G130_SOURCES)/rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 G130_SDC := constraints/func_130.sdc
-G130_SETTINGS := REVISION=130 GRADE=130 RTL_FILES="$(G130_RTL_FILES)" FUNC_SDC=$(G130_SDC) FIXED_OUTLINE=1
+G130_SETTINGS := REVISION=130 LEVEL_SETTINGS=flow/level_130.tcl RTL_FILES="$(G130_RTL_FILES)" FUNC_SDC=$(G130_SDC) FIXED_OUTLINE=1
 G130_MAKE = $(MAKE) --no-print-directory $(G130_SETTINGS) BUILD_DIR=$(G130) SCAN_FROM=ports STITCH_FROM=resets
 G130_SPARE_MAKE = $(MAKE) --no-print-directory $(subst REVISION=130,REVISION=130-spare,$(G130_SETTINGS)) BUILD_DIR=$(G130_SPARE) \
 	GRADE_SYNTH=$(G130)/synth/$(TOP).v
@@ -61,7 +61,7 @@ check-selftest: check-selftest-130 check-selftest-crosstalk-130
 .PHONY: check-selftest-crosstalk-130
 check-selftest-crosstalk-130: g130-final
 	$(G130_SPARE_MAKE) -o $(G130_SPARE)/eco/$(TOP).odb check-selftest-crosstalk
-check-selftest-130: private GRADE_SDC := $(G130_SDC)
+check-selftest-130: private LEVEL_SETTINGS := flow/level_130.tcl
 check-selftest-130: g130-place
 	rm -rf $(G130_SELFTEST)
 	mkdir -p $(G130_SELFTEST)
@@ -71,12 +71,12 @@ check-selftest-130: g130-place
 	awk -v pin="$$(cat $(G130_SELFTEST)/tied.pin)" -v leaf=reset_core_L3_1_net '/^NETS /{n=1} /^END NETS/{n=0} n { k = index($$0, pin); if (k) $$0 = substr($$0, 1, k - 1) substr($$0, k + length(pin) + 1); if ($$1 == "-" && $$2 == leaf) sub(/ \( /, " " pin " ( ") } {print}' \
 		$(G130)/resets/$(TOP).def > $(G130_SELFTEST)/tied.def
 	! ( CHECK_DEF=$(G130_SELFTEST)/tied.def CHECK_SYNTH=$(G130)/synth/$(TOP).v BUILD_DIR=$(G130) \
-		$(call grade_layout,flow/checks/reset_tree.tcl,$(G130_SELFTEST)/reset_tied.log) )
+		$(call layout,flow/checks/reset_tree.tcl,$(G130_SELFTEST)/reset_tied.log) )
 	grep -q '^FAIL: .*/RESET_B takes the core reset, but is on ' $(G130_SELFTEST)/reset_tied.log
 	awk -v moves="reset_core_L3_2:reset_core_L3_1_net reset_core_L3_3:reset_core_L3_2_net reset_core_L3_4:reset_core_L3_3_net" 'BEGIN { n = split(moves, m, " "); for (i = 1; i <= n; i++) { split(m[i], f, ":"); pin[i] = "( " f[1] " A )"; onto[f[2]] = pin[i] } } /^NETS /{nets=1} /^END NETS/{nets=0} nets { for (i = 1; i <= n; i++) { k = index($$0, pin[i]); if (k) $$0 = substr($$0, 1, k - 1) substr($$0, k + length(pin[i]) + 1) } if ($$1 == "-" && ($$2 in onto)) sub(/ \( /, " " onto[$$2] " ( ") } {print}' \
 		$(G130)/resets/$(TOP).def > $(G130_SELFTEST)/series.def
 	! ( CHECK_DEF=$(G130_SELFTEST)/series.def CHECK_SYNTH=$(G130)/synth/$(TOP).v BUILD_DIR=$(G130) \
-		$(call grade_layout,flow/checks/reset_tree.tcl,$(G130_SELFTEST)/reset_series.log) )
+		$(call layout,flow/checks/reset_tree.tcl,$(G130_SELFTEST)/reset_series.log) )
 	grep -q '^FAIL: core reset reaches .* buffers in series, over 5' $(G130_SELFTEST)/reset_series.log
 	@echo "the reset-tree check failed on its bad inputs"
 
@@ -93,19 +93,19 @@ $(G130)/electrical/$(TOP).odb: $(G130_SOURCES)/patched FORCE
 # the room kept for the clusters since the floorplan is freed
 g130-spare: $(G130_SPARE)/eco/$(TOP).odb
 
-$(eval $(call stamp,g130_spare/eco,$(FLOW_COMMON) flow/grade.tcl tools/grade.mk $(G130_SDC) flow/corners.tcl \
+$(eval $(call stamp,g130_spare/eco,$(FLOW_COMMON) flow/level_130.tcl $(G130_SDC) flow/corners.tcl \
 	flow/spare_grid.tcl flow/spare_room.tcl $(SPARE_STAGE) $(G130)/electrical/$(TOP).odb))
 $(G130_SPARE)/eco/$(TOP).odb: private LAYOUT_THREADS := 8
-$(G130_SPARE)/eco/$(TOP).odb: private GRADE_SDC := $(G130_SDC)
+$(G130_SPARE)/eco/$(TOP).odb: private LEVEL_SETTINGS := flow/level_130.tcl
 $(G130_SPARE)/eco/$(TOP).odb: $(G130_SPARE)/eco/inputs.sha
 	$(G130_SPARE_MAKE) setup
-	ROOM_DB=$(G130)/electrical/$(TOP).odb ROOM_OUT=$(@D)/room.odb $(call grade_layout,flow/spare_room.tcl,$(@D)/spare_room.log)
-	BUILD_DIR=$(G130_SPARE) RELEASE_DB=$(@D)/room.odb $(call grade_layout,flow/spare_cells.tcl,$(@D)/spare_cells.log)
+	ROOM_DB=$(G130)/electrical/$(TOP).odb ROOM_OUT=$(@D)/room.odb $(call layout,flow/spare_room.tcl,$(@D)/spare_room.log)
+	BUILD_DIR=$(G130_SPARE) RELEASE_DB=$(@D)/room.odb $(call layout,flow/spare_cells.tcl,$(@D)/spare_cells.log)
 	HELD_DEF=$(@D)/spare_placed.def HELD_NETS=$(@D)/spare_nets.txt HELD_LAYERS=Metal1-Metal2 \
-		HELD_OUT=$(@D)/tie_routed.def $(call grade_layout,flow/held_route.tcl,$(@D)/held_route.log)
+		HELD_OUT=$(@D)/tie_routed.def $(call layout,flow/held_route.tcl,$(@D)/held_route.log)
 	python3 flow/splice_def.py $(@D)/spare_placed.def $(@D)/tie_routed.def $(@D)/spare_nets.txt \
 		$(@D)/spare_spliced.def > $(@D)/splice.log 2>&1
-	BUILD_DIR=$(G130_SPARE) SPLICED_DEF=$(@D)/spare_spliced.def $(call grade_layout,flow/spare_check.tcl,$(@D)/spare_check.log)
+	BUILD_DIR=$(G130_SPARE) SPLICED_DEF=$(@D)/spare_spliced.def $(call layout,flow/spare_check.tcl,$(@D)/spare_check.log)
 
 # FINISH, TIMING AND OWN CHECKS
 g130-final: $(G130_SPARE)/eco/$(TOP).odb
@@ -141,14 +141,10 @@ $(eval $(call stamp,ports,$(FLOW_COMMON) flow/grade_ports.tcl flow/pins_rev3.tcl
 $(call STAGE_DB,ports): $(BUILD_DIR)/ports/inputs.sha
 	$(call layout,flow/grade_ports.tcl,$(@D)/ports.log)
 
-$(call STAGE_DB,scan): private GRADE_INPUT_DB := $(call STAGE_DB,ports)
-
 # RESET TREES
 $(eval $(call stamp,resets,$(FLOW_COMMON) flow/reset_tree.tcl flow/reset_nets.tcl tools/crosstalk.tcl $(call STAGE_DB,place)))
 $(call STAGE_DB,resets): $(BUILD_DIR)/resets/inputs.sha
 	$(call layout,flow/reset_tree.tcl,$(@D)/reset_tree.log)
-
-$(call STAGE_DB,stitch): private GRADE_INPUT_DB := $(call STAGE_DB,resets)
 
 # LIMITS ON THE ECO STAGE'S EXTRACTED WIRES
 $(eval $(call parasitics,eco))

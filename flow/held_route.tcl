@@ -90,6 +90,11 @@ global_route -critical_nets_percentage 0 -allow_congestion
 set report [file rootname $::env(HELD_OUT)].drc.rpt
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -no_timing -output_drc $report -verbose 1
+for {set call 2} {$call <= $held_route_calls && [drt::detailed_route_num_drvs] > 0} {incr call} {
+    puts "detailed route, call $call: [drt::detailed_route_num_drvs] markers left"
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -no_timing -output_drc $report -verbose 1
+}
 
 # CHECKS
 set violations [drt::detailed_route_num_drvs]

@@ -9,7 +9,7 @@ LP_SPARE := $(BUILD_DIR)/lp_spare
 LP_SOURCES := $(LP)/src
 LP_RTL_FILES := $(patsubst rtl/%,$(LP_SOURCES)/rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 LP_PATCHES := eco/rtl.patch eco/apb_error.patch eco/clock_gates.patch eco/hash_idle.patch
-LP_SETTINGS := REVISION=lp GRADE=lp RTL_FILES="$(LP_RTL_FILES)" FUNC_SDC=constraints/func.sdc GRADE_GATES=flow/lp_gates.tcl FIXED_OUTLINE=1
+LP_SETTINGS := REVISION=lp LEVEL_SETTINGS=flow/level_lp.tcl RTL_FILES="$(LP_RTL_FILES)" FUNC_SDC=constraints/func.sdc FIXED_OUTLINE=1
 LP_MAKE = $(MAKE) --no-print-directory $(LP_SETTINGS) BUILD_DIR=$(LP) SCAN_FROM=ports STITCH_FROM=resets
 LP_SPARE_MAKE = $(MAKE) --no-print-directory $(subst REVISION=lp,REVISION=lp-spare,$(LP_SETTINGS)) BUILD_DIR=$(LP_SPARE) \
 	GRADE_SYNTH=$(LP)/synth/$(TOP).v
@@ -88,16 +88,15 @@ check-selftest-entry-edges: lp-rtl
 .PHONY: check-selftest-crosstalk-lp
 check-selftest-crosstalk-lp: lp-final
 	$(LP_SPARE_MAKE) -o $(LP_SPARE)/eco/$(TOP).odb check-selftest-crosstalk
-check-selftest-lp: private GRADE_SDC := constraints/func.sdc
-check-selftest-lp: private GRADE_GATES := flow/lp_gates.tcl
+check-selftest-lp: private LEVEL_SETTINGS := flow/level_lp.tcl
 check-selftest-lp: lp-rtl
 	$(LP_MAKE) $(LP)/cts/$(TOP).odb
 	rm -rf $(LP_SELFTEST)
 	mkdir -p $(LP_SELFTEST)
 	CHECK_DEF=$(LP)/cts/$(TOP).def BARE_DEF=$(LP_SELFTEST)/bare.def BUILD_DIR=$(LP) \
-		$(call grade_layout,flow/checks/bare_gate.tcl,$(LP_SELFTEST)/bare_gate.log)
+		$(call layout,flow/checks/bare_gate.tcl,$(LP_SELFTEST)/bare_gate.log)
 	! ( CHECK_DEF=$(LP_SELFTEST)/bare.def BUILD_DIR=$(LP) \
-		$(call grade_layout,flow/checks/gate_trees.tcl,$(LP_SELFTEST)/gate_trees.log) )
+		$(call layout,flow/checks/gate_trees.tcl,$(LP_SELFTEST)/gate_trees.log) )
 	grep -q '^FAIL: .* clocks registers with no buffer between' $(LP_SELFTEST)/gate_trees.log
 	@echo "the clock gate report failed on its bad input"
 
@@ -112,20 +111,19 @@ $(LP)/electrical/$(TOP).odb: $(LP_SOURCES)/patched FORCE
 # fill, once the room kept for the clusters is freed
 lp-spare: $(LP_SPARE)/eco/$(TOP).odb
 
-$(eval $(call stamp,lp_spare/eco,$(FLOW_COMMON) flow/grade.tcl tools/grade.mk flow/lp_gates.tcl flow/corners.tcl \
+$(eval $(call stamp,lp_spare/eco,$(FLOW_COMMON) flow/level_lp.tcl flow/clock_gates.tcl flow/corners.tcl \
 	flow/spare_grid.tcl flow/spare_room.tcl $(SPARE_STAGE) $(LP)/electrical/$(TOP).odb))
 $(LP_SPARE)/eco/$(TOP).odb: private LAYOUT_THREADS := 8
-$(LP_SPARE)/eco/$(TOP).odb: private GRADE_SDC := constraints/func.sdc
-$(LP_SPARE)/eco/$(TOP).odb: private GRADE_GATES := flow/lp_gates.tcl
+$(LP_SPARE)/eco/$(TOP).odb: private LEVEL_SETTINGS := flow/level_lp.tcl
 $(LP_SPARE)/eco/$(TOP).odb: $(LP_SPARE)/eco/inputs.sha
 	$(LP_SPARE_MAKE) setup
-	ROOM_DB=$(LP)/electrical/$(TOP).odb ROOM_OUT=$(@D)/room.odb $(call grade_layout,flow/spare_room.tcl,$(@D)/spare_room.log)
-	BUILD_DIR=$(LP_SPARE) RELEASE_DB=$(@D)/room.odb $(call grade_layout,flow/spare_cells.tcl,$(@D)/spare_cells.log)
+	ROOM_DB=$(LP)/electrical/$(TOP).odb ROOM_OUT=$(@D)/room.odb $(call layout,flow/spare_room.tcl,$(@D)/spare_room.log)
+	BUILD_DIR=$(LP_SPARE) RELEASE_DB=$(@D)/room.odb $(call layout,flow/spare_cells.tcl,$(@D)/spare_cells.log)
 	HELD_DEF=$(@D)/spare_placed.def HELD_NETS=$(@D)/spare_nets.txt HELD_LAYERS=Metal1-Metal2 \
-		HELD_OUT=$(@D)/tie_routed.def $(call grade_layout,flow/held_route.tcl,$(@D)/held_route.log)
+		HELD_OUT=$(@D)/tie_routed.def $(call layout,flow/held_route.tcl,$(@D)/held_route.log)
 	python3 flow/splice_def.py $(@D)/spare_placed.def $(@D)/tie_routed.def $(@D)/spare_nets.txt \
 		$(@D)/spare_spliced.def > $(@D)/splice.log 2>&1
-	BUILD_DIR=$(LP_SPARE) SPLICED_DEF=$(@D)/spare_spliced.def $(call grade_layout,flow/spare_check.tcl,$(@D)/spare_check.log)
+	BUILD_DIR=$(LP_SPARE) SPLICED_DEF=$(@D)/spare_spliced.def $(call layout,flow/spare_check.tcl,$(@D)/spare_check.log)
 
 # FINISH, TIMING AND OWN CHECKS
 lp-final: $(LP_SPARE)/eco/$(TOP).odb

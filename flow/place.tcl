@@ -1,6 +1,9 @@
 source flow/settings.tcl
 set input_db $build/pdn/$top.odb
 source flow/setup.tcl
+if {$register_gates} {
+    set_gate_latencies
+}
 
 # GLOBAL PLACEMENT
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment

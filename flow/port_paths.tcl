@@ -3,7 +3,7 @@ set input_db $build/final/$top.odb
 set tree_built 1
 set corner $::env(TIMING_CORNER)
 set session_corners [list $corner]
-set session_sdc constraints/func.sdc
+set session_sdc $func_sdc
 source flow/corners.tcl
 read_extracted_parasitics $build/final/parasitics $session_corners $session_sdc
 source flow/sram_clock_offset.tcl

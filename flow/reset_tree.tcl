@@ -1,6 +1,9 @@
 source flow/settings.tcl
 set input_db $build/place/$top.odb
 source flow/setup.tcl
+if {$register_gates} {
+    set_gate_latencies
+}
 set dbu [$block getDbUnitsPerMicron]
 
 # RESET MUXES

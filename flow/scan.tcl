@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set input_db $build/floorplan/$top.odb
+set input_db $build/$scan_from/$top.odb
 source flow/setup.tcl
 source flow/scan_cells.tcl
 

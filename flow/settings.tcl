@@ -88,3 +88,30 @@ set eco_hold_margin 0.03
 # HOLD REPAIR
 set hold_buffer_pattern hold*
 set hold_buffer_share_max 0.08
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the clock nets too.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# STAGE ORDER
+# A level may put a stage of its own ahead of scan or stitching.
+set scan_from floorplan
+set stitch_from place
+
+# REGISTER CLOCK GATES
+# A level with register clock gates times their enables with the planned
+# insertion below each gate until the tree stands, and buffers the gated nets
+# that the tree builder leaves bare.
+set register_gates 0
+
+# HELD ROUTING
+set held_route_calls 1
+
+# LEVEL
+# A layout level other than release 1.1's sets its own values over these.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}

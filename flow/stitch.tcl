@@ -1,6 +1,9 @@
 source flow/settings.tcl
-set input_db $build/place/$top.odb
+set input_db $build/$stitch_from/$top.odb
 source flow/setup.tcl
+if {$register_gates} {
+    set_gate_latencies
+}
 source flow/scan_cells.tcl
 
 # CLOCK DOMAINS

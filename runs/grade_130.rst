@@ -3,10 +3,10 @@
 
 The grade is revision 3's RTL laid out afresh with a 7.692 ns core clock on
 revision 3's outline, pins and pin order (``make g130-final``,
-``flow/grade.mk``). Every stage script of the release runs unchanged in a
-session of the grade (``flow/grade.tcl``), which reads
-``constraints/func_130.sdc`` where a script names the released SDC. The
-grade adds four stages of its own:
+``flow/grade.mk``). Every stage script of the release runs with the
+grade's settings (``flow/level_130.tcl``), which name
+``constraints/func_130.sdc`` as the functional SDC. The grade adds four
+stages of its own:
 
 .. list-table::
    :header-rows: 1

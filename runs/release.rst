@@ -691,3 +691,52 @@ at the slow corner (integration notes).
 
 The release commit ``cf892f0`` is the one whose ``make handoff`` ran in
 this build. Later commits change the documents and the run records only.
+
+Final DEFs of the second recording
+----------------------------------
+
+The final DEFs of the six configurations, as ``make signoff`` built them
+from ``33eee1f`` in the second recording of release 1.5 (SHA-256):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Configuration and DEF
+     - SHA-256
+   * - release 1.1, ``build/final/hebe_hre.def``
+     - ``800930c2a9f5a41e0f5f749292a4604422a354b87650b31048b11dae5e81fc0a``
+   * - revision 2, ``build/rev2/final/hebe_hre.def``
+     - ``0bf7d3621ee1a15ed592810d6676d67243a6937bbf126b0445a928d5d5bbb5df``
+   * - spare layout, ``build/spare/final/hebe_hre.def``
+     - ``b0bb247c12c8e43dcf1a30d6bac9ecfdb2ddac6c26b51a607f2a85e4ee4ef994``
+   * - revision 3, ``build/rev3/final/hebe_hre.def``
+     - ``4cf1a80221ac68c72b7b100f72e27223c69535398e8c237abff6a8692110bc32``
+   * - 130 MHz grade, ``build/g130_spare/final/hebe_hre.def``
+     - ``f4eb46b7701af0a0fc03635d6ffa2c207c9108d1a5e94304d349be0fd3b05835``
+   * - low-power layout, ``build/lp_spare/final/hebe_hre.def``
+     - ``beb0fc1c7bcc9f4c3bb2dfb6182dbeaf91eddb0b9855e94484d2e15e0e890acf``
+
+Level settings in place of renamed commands
+-------------------------------------------
+
+The grade's and the low-power layout's sessions had changed tool commands
+by renaming them: a session file replaced ``read_sdc``, ``read_db`` and
+``detailed_route``, and the gate hooks replaced ``read_sdc`` and
+``clock_tree_synthesis`` and rewrote the latter's options by position. Each
+level now has a settings file (``flow/level_130.tcl``,
+``flow/level_lp.tcl``) that ``flow/settings.tcl`` reads after the release's
+values: the functional SDC, the stage that scan and stitching start from,
+the tree's cells and cluster span, whether the level has register clock
+gates, the spare room and the number of held routing calls. The stage
+scripts read these settings and call the gate steps of
+``flow/clock_gates.tcl`` as plain steps (gate latencies in placement, the
+reset stage and stitching, buffers below bare gates after the tree). No
+command is renamed.
+
+The grade and the low-power layout were built again with the new scripts
+from their synthesis (``make g130-final``, ``make lp-final``, floorplan to
+final layout). Both final DEFs came out byte for byte as in the table above.
+The four earlier configurations run none of the changed settings, and their
+stage scripts run the same commands with the same values; their DEFs are
+compared in the next recording.

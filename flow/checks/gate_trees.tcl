@@ -31,7 +31,7 @@ if {[catch {source flow/checks/read_layout.tcl} message]} {
 }
 
 # Before the tree the clocks are ideal, and the gates' clock pins take the
-# latencies that placement used (flow/lp_gates.tcl).
+# latencies that placement used (flow/clock_gates.tcl).
 set ideal [expr {[info exists ::env(CHECK_IDEAL)] && $::env(CHECK_IDEAL)}]
 
 set coarse_gates {u_enc_cg.u_icg u_out_cg.u_icg u_dec_cg.u_icg}

@@ -5,7 +5,7 @@
 # trial, slew and load repair runs, and the trial is taken back. The check
 # fails on any tree net that repair would act on, and on anything it cannot
 # read. Inputs: CHECK_DB (the routed database) and CHECK_SPEF_DIR (its
-# extracted wires, one SPEF a corner), in a grade's session (flow/grade.tcl).
+# extracted wires, one SPEF a corner), in a session of the level (LEVEL_SETTINGS).
 proc give_up {text} {
     puts "FAIL: $text"
     exit 1
