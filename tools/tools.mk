@@ -11,9 +11,10 @@ reference = $(SYNTH_TOOL) ref --top $(1) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_
 # LAYOUT
 LAYOUT_TOOL := laypnr
 
-# layout SCRIPT LOG; the stages after stitching run on more threads
+# layout SCRIPT LOG; the stages after stitching run on more threads. A
+# level's settings file, if any, goes to the session in LEVEL_SETTINGS.
 LAYOUT_THREADS ?= 4
-layout = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
+layout = $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS=$(LEVEL_SETTINGS) )$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
 
 # EQUIVALENCE
 EQUIV_TOOL := eqcheck
