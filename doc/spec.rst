@@ -2234,13 +2234,48 @@ clock pins in the cycles without a load, led by ``snapshot`` on the APB side
 ``append_n`` and ``start_pos`` of the core control (0.156 mW each). We count
 none of them.
 
-Holding REN and WEN of the hash SRAMs low while MEN is low saves 0.230 mW.
+Holding REN and WEN of the hash SRAMs low while MEN is low saves about
+0.23 mW (estimate). All four hash banks are RM_IHPSG13_2P_256x32_c2_bm_bist.
+In the typical Liberty of that macro in the IHP SG13G2 kit (typ_1p20V_25C),
+the energy of an access sits on the rising edge of A_CLK and B_CLK, in one
+entry for each state of the port's MEN, WEN and REN. A read
+(``MEN & !WEN & REN``) costs 26.006 pJ and a write (``MEN & WEN & !REN``)
+33.450 pJ. With MEN low an edge costs 0.3024 pJ with REN high
+(``!MEN & !WEN & REN``), 0.5036 pJ with WEN high (``!MEN & WEN & !REN``)
+and nothing with all three low.
+
 Port A of each hash bank keeps REN high and port B keeps WEN high whether
-the bank is accessed or not, while MEN is low in 41% (``hash0``) to 74%
-(``hash2``) of the cycles. Each such edge then costs nothing instead of 0.30
-or 0.50 pJ, which gives 0.038 to 0.068 mW a bank, under the 0.37 mW that the
-four banks would give with MEN low in all cycles. The history copies and the
+the bank is accessed or not. MEN is low only while the clear sequencer is
+idle. Every clock edge with MEN low therefore falls in one of the two idle
+entries above, and the patch moves it to the entry that costs nothing. The
+reads and writes stay in their own entries. In the workload's activity from
+the sign-off power run of revision 3 in the second recording of release
+1.5, MEN is low at 41% (``hash0``) to 74% (``hash2``) of the edges, with
+the same share on both ports. At 115 MHz this gives 0.038 to 0.068 mW a
+bank and 0.229 mW for the four, under the 0.37 mW they would give with MEN
+low in all cycles. REN of port A and WEN of port B now toggle with MEN,
+which costs 0.001 mW in their input entries. The history copies and the
 output FIFO would give another 0.091 mW, which we do not count.
+
+Sign-off's power check in the second recording of release 1.5 reads a
+saving of 6.17 mW on the same workload, with the hash banks at 10.937 mW in
+revision 3 and 4.773 mW in the low-power layout. It reads a copy of the
+same Liberty, whose power entries are those of the kit. Only 0.23 mW of the
+saving is the idle-edge energy above. The other 5.94 mW comes from the way
+the check weighs the state entries. It takes the chance of an entry as the
+product of the duties of MEN, WEN and REN, as if the three pins were
+independent. In revision 3 REN of port A and WEN of port B are nearly
+constant, and the product comes close to the true share of edges. In the
+low-power layout both follow MEN. The check then counts a read of
+``hash0`` at 35% of the edges where the bank reads at 59%, and a write at
+the square of MEN's duty. Weighing the clock-pin entries in this way gives
+the check's figure for every bank to within 1 uW.
+
+The patch removes no read or write. On the same Liberty the four banks take
+about 10.7 mW in the low-power layout (estimate), and the check's figure
+for that layout is about 5.96 mW low on their account. The 0.23 mW itself
+rests on the idle-edge energies of the abstract SRAM model, not on a
+measurement of the macro.
 
 A leaner leaf level of the clock tree saves 0.444 mW. Once the named groups
 are gated, 824 leaf buffers' worth of the tree drive the 5,373 flops left.

@@ -18,11 +18,11 @@ revision 3's 69.35 mW. It runs the 130 MHz grade's stages at the released
 - ``eco/hash_idle.patch``: the hash ports' REN and WEN held low in idle
   cycles.
 
-The layout's own additions are in ``flow/lp_gates.tcl``, which the stage
-sessions source through ``flow/grade.tcl``: the planned insertion below a
-gate as a negative latency on its clock pin before the tree, the tree's
-cells and cluster span, and a buffer for any gated net that the tree
-builder leaves bare. The where-the-power-goes section of the block
+The layout's own additions are in ``flow/level_lp.tcl`` (the tree's cells
+and cluster span, the spare room) and ``flow/clock_gates.tcl``, whose steps
+the stage scripts call: the planned insertion below a gate as a negative
+latency on its clock pin before the tree, and a buffer for any gated net
+that the tree builder leaves bare. The where-the-power-goes section of the block
 specification (Low-power layout) was written from revision 3's sign-off
 power alone, before any gated layout was measured. Power below is
 sign-off's power check (``signoff run signoff/hebe_hre_lp.toml --only
@@ -218,12 +218,18 @@ Trial 1 holds both patches. By unit against revision 3, every figure from
      - 8.034
      - -1.841
 
-The hash enables saved 6.17 mW where the specification expected 0.23 mW
-from the idle-edge energies it read in the SRAM Liberty. The four banks now
-read 0.55 to 2.50 mW each. We have not traced the difference inside the
-SRAM's power tables, and the saving is the check's reading on the same
-workload. The gated groups' flops fell by 5.03 mW, and the output domain's clock
-cells from 2.13 to 0.90 mW. Both measures were kept.
+The hash enables saved 6.17 mW in the check where the specification
+expected 0.23 mW. The four banks now read 0.55 to 2.50 mW each. The SRAM
+Liberty charges the reads and writes on the clock pins, in one entry for
+each state of MEN, WEN and REN, and the check weighs each entry by the
+product of the three pins' duties. After the patch REN of port A and WEN
+of port B follow MEN, so the check counts far fewer reads and writes than
+the banks make, although the patch removes none. About 0.23 mW of the
+saving is the idle-edge energy, and the other 5.94 mW is this weighting.
+The banks would take about 10.7 mW on the same tables. The specification,
+Low-power layout, gives the entries and the arithmetic. The gated groups'
+flops fell by 5.03 mW, and the output domain's clock cells from 2.13 to
+0.90 mW. Both measures were kept.
 
 Trial 2 builds the tree from trial 1's power by cell size. There, 226
 ``sg13g2_buf_8`` drove 1.2 sinks each and 46 ``sg13g2_buf_16`` 2 sinks
@@ -386,7 +392,7 @@ of release 1.3's spare stage stopped with 17 markers between the ties of
 ``spare_south_channel_3``, whose cells had spread over 28 um of rows, and
 with 4 after the router was called three more times. The low-power layout
 keeps four rows at each centre and Metal2 clear above them until the spare
-stage (``flow/lp_gates.tcl``, ``flow/grade_ports.tcl``,
+stage (``flow/level_lp.tcl``, ``flow/grade_ports.tcl``,
 ``flow/spare_room.tcl``). The 665 cells then went in with no released cell
 moved, and the ties routed with no marker on Metal1 and Metal2 alone
 (3,301.6 um, 18.9 um a net, 1,155 tie inputs each on a branch of its own).
