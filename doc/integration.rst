@@ -371,22 +371,52 @@ against the clock ports, from the arrival at that register at the corner
 where each side of the check matters:
 
 - a setup budget (``-max``) moves by the late arrival at the slow corner,
-  1.983 ns on clk and 0.674 ns on pclk, added on inputs and taken off
-  outputs;
+  added on inputs and taken off outputs;
 - a hold budget (``-min``) moves by the early arrival at the fast corner,
-  0.752 ns on clk and 0.263 ns on pclk, in the same way.
+  in the same way.
 
-The host input budget of 3.9 ns thus reads ``-max 5.883`` and ``-min 0.752``
-against ``clk``, and the compressed output budget of 4.3 ns reads
-``-max 2.317`` and ``-min -0.752``. With these, the port paths time within
-1 ps of the committed SDCs in setup at the slow corner and in hold at the
-fast corner, in both modes. At the other corner of each check the arrival
-differs, and the SDCs misstate the budget by the difference. Timed with them
-at the slow corner, input hold reads 1.04 ns short and output hold 0.55 ns
-long, and at the fast corner input setup reads 1.15 ns short and output
-setup as much long. Those checks are to be taken from the timing models,
-whose arcs hold the tree of each corner. The numbers follow the layout, and
-``make handoff`` writes them afresh.
+The arrivals follow the layout, and ``make handoff`` takes them afresh from
+each layout's final extraction with the committed SDCs. Two builds of the
+115 MHz block give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Layout and build
+     - clk late, slow
+     - pclk late, slow
+     - clk early, fast
+     - pclk early, fast
+   * - Revision 3, final layout of release 1.3, unchanged in the release
+       1.5 build
+     - 1.803 ns
+     - 0.639 ns
+     - 0.702 ns
+     - 0.250 ns
+   * - Release 1.0, closing layout, in the run record Hand-off build
+       (commit ``09ef2dd``)
+     - 1.983 ns
+     - 0.674 ns
+     - 0.752 ns
+     - 0.263 ns
+
+Release 1.1's RTL, changed for the rebuild rate, went through the whole
+flow again, so its clock tree is new. Revision 2, the spare layout and
+revision 3 are ECOs on that layout, and their clk arrivals read release
+1.1's, 1.803 ns late and 0.702 ns early. The 1.983 ns of release 1.0 is in
+no layout of the current mask set.
+
+With revision 3's arrivals the host input budget of 3.9 ns reads ``-max
+5.703`` and ``-min 0.702`` against ``clk``, and the compressed output budget
+of 4.3 ns reads ``-max 2.497`` and ``-min -0.702``. In the Hand-off build
+the port paths timed within 1 ps of the committed SDCs in setup at the slow
+corner and in hold at the fast corner, in both modes. At the other corner
+of each check the arrival differs, and the SDCs misstate the budget by the
+difference. Timed with them at the slow corner, input hold read 1.04 ns
+short and output hold 0.55 ns long, and at the fast corner input setup read
+1.15 ns short and output setup as much long. Those checks are to be taken
+from the timing models, whose arcs hold the tree of each corner.
 
 Resets
 ------
@@ -439,7 +469,8 @@ hold the two by case analysis, so they are not timed: the top sets them
 before the clocks run in each mode. In shift every port, the scan ports
 included, has a budget of 10 ns, a quarter of the period, from the mean
 clock arrival, and the hand-off shift SDC gives it against the clock ports
-as above (``scan_in`` ``-max 11.983``, ``-min 0.752`` against ``clk``).
+as above (``scan_in`` ``-max 11.803``, ``-min 0.702`` against ``clk`` in
+revision 3's views).
 The resets are bounded at 20 ns from their pins in shift.
 
 Layout
@@ -578,11 +609,11 @@ These differ:
      - 8.0 ns
      - 7.4 ns, below the clk period
    * - Late clk arrival at the port registers, slow corner
-     - 1.983 ns
+     - 1.803 ns (``-max 5.703`` on host inputs)
      - 1.766 ns, so the hand-off SDC's host input budget reads
        ``-max 5.665``
    * - Early clk arrival, fast corner
-     - 0.752 ns
+     - 0.702 ns (``-min 0.702`` on host inputs)
      - 0.684 ns (``-min 0.684`` on host inputs)
    * - SRAM clock pins ahead of the registers, slow and fast
      - 1.03 to 1.25 ns, 0.33 to 0.48 ns
@@ -602,7 +633,8 @@ These differ:
 
 The grade's figures are those of the second recording of release 1.5
 (``runs/release.rst``), but for the SRAM clock pins, which are release
-1.4's.
+1.4's. Revision 3's clock arrivals are those of its final layout, as in
+Port budgets.
 
 The port budgets are the same in ns in both grades, so the formatter's side
 of every port is unchanged, and the block's side has 1.004 ns less for the
@@ -615,7 +647,9 @@ Low-power layout
 ----------------
 
 Figures are from the views of the second recording of release 1.5
-(``runs/release.rst``).
+(``runs/release.rst``). Revision 3's clock arrivals are those of its final
+layout, as in Port budgets, and the same measure as the low-power
+layout's.
 
 The low-power layout (release 1.5) is revision 3's function laid out
 afresh at 115 MHz with register clock gates, for a new mask set. Its views

@@ -1,0 +1,147 @@
+Hebe-HRE build targets
+======================
+
+The block is built with make, from a clean checkout to GDS, hand-off views
+and sign-off. Each layout has targets of its own and builds in folders of
+its own under ``build/``.
+
+Stages and locks
+----------------
+
+Each stage is rebuilt only when the hashes of its inputs change, and the
+stamps that hold them live in the build folder. Each make call therefore
+takes a lock on its build folder (``build/.make.lock``) for its whole run,
+and a second call in the same folder waits for the first. Calls in
+different build folders (``BUILD_DIR=...``) run side by side.
+
+Continuous integration
+----------------------
+
+The test command is ``make ci``, which ``.ci/run`` calls on a clean clone.
+It prints one line for each step, then a count of passed and failed steps.
+The steps run in two lanes side by side, each in build folders of its own:
+
+- The sign-off command's lock, design, bench, coverage and mutant checks,
+  the flow through global placement and scan stitching, the equivalence
+  proof of that netlist against the RTL, the early sign-off run on the
+  placed design, the project's floorplan, scan and cell checks, and the
+  lock, design and bench checks of the configurations of revision 2, the
+  spare layout and revision 3.
+- For the 130 MHz grade and the low-power layout, the flow through
+  stitching in ``build/g130`` and ``build/lp``, the equivalence proofs, the
+  early sign-off run, the floorplan, scan, cell and reset-tree checks (and
+  the low-power layout's clock gate report), their lock, design and bench
+  checks, and the gated packer's entry edge test with its failure on a bad
+  copy.
+
+The crosstalk check of the reset tree nets needs a final layout, so it runs
+in ``make g130-final`` and ``make lp-final`` (and so in ``make signoff``),
+not in CI.
+
+Release layout
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make place``
+     - Synthesis through scan stitching, a database and DEF per stage.
+   * - ``make final``
+     - Clock tree, routing, extraction, the ECO stage, fill, the GDS and the
+       flow's last timing, one mode and corner a session.
+   * - ``make drc-extra``
+     - The drc check alone with the kit's extra rules, on the final GDS.
+
+ECO layouts
+-----------
+
+Revision 2 is built on release 1.1's routed database, the spare layout on
+revision 2's, and revision 3 as a metal-only ECO on the spare layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make eco-final``, ``make signoff-eco``, ``make eco-handoff``
+     - Revision 2 in ``build/rev2``, from the patched RTL through the ECO on
+       release 1.1's routed database, its finish, checks and pictures; its
+       sign-off run; its views in ``build/rev2/handoff`` with the reports of
+       ``build/signoff/hebe_hre_eco``.
+   * - ``make spare-final``, ``make signoff-spare``, ``make spare-handoff``
+     - The spare layout in ``build/spare``, with the spare list; its
+       sign-off run; its views with ``spare_cells.csv``.
+   * - ``make rev3-final``, ``make signoff-rev3``, ``make rev3-handoff``
+     - Revision 3 in ``build/rev3``, from the patched RTL through the
+       metal-only ECO on the spare layout; its sign-off run; its views.
+
+Fresh layouts
+-------------
+
+The 130 MHz grade and the low-power layout are built through stitching in
+one folder and from the clock tree to the finish in a second, where the
+spare stage runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make g130-place``, ``make g130-final``, ``make signoff-130``,
+       ``make g130-handoff``
+     - The 130 MHz grade, through stitching in ``build/g130`` and from the
+       clock tree to the finish in ``build/g130_spare``; its sign-off run;
+       its views with ``spare_cells.csv``.
+   * - ``make lp-place``, ``make lp-final``, ``make signoff-lp``,
+       ``make lp-handoff``
+     - The low-power layout, through stitching in ``build/lp`` and from the
+       clock tree to the finish in ``build/lp_spare``, with the clock gate
+       report and the worst endpoints; its sign-off run; its views.
+
+Sign-off and hand-off
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make signoff``
+     - Everything from a clean checkout to GDS for release 1.1, revision 2,
+       the spare layout, revision 3, the 130 MHz grade and the low-power
+       layout, the project's own checks, release 1.1's hand-off views and
+       the six whole sign-off runs, three at a time
+       (``SIGNOFF_ARGS=--record`` writes ``runs/signoff.csv``).
+   * - ``make handoff``
+     - The hand-off views in ``build/handoff``: GDS, LEF, a Liberty model
+       and SPEF per corner, the routed netlist and a stand-alone SDC of each
+       mode, each read back, the test top, the cell-list script and its
+       list, and the reports of the sign-off run in ``SIGNOFF_RUN`` (default
+       ``build/signoff/hebe_hre``). Then the views of the five later
+       layouts, as their own hand-off targets build them.
+   * - ``make drc-extra-NAME``
+     - The drc check alone with the kit's extra rules, on the final GDS of
+       ``signoff/hebe_hre_NAME.toml``.
+
+Whole sign-off runs leave the kit's extra DRC rules out, so the
+``drc-extra`` targets run them in a drc check of their own.
+
+Models and self-tests
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make model``
+     - The Murphi models (needs the Debian package rumur; not part of CI).
+   * - ``make check-selftest``
+     - Each own check run once on a bad input, which it must fail.
