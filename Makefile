@@ -198,15 +198,15 @@ mutants:
 # lane, and every step runs even after one fails; the last line counts them.
 # The mutant run holds the lock, design, bench and coverage checks as well,
 # and revision 2, the spare layout and revision 3 get their lock, design and
-# bench checks. The 130 MHz grade and the low-power layout are built through
-# stitching in their own folders, proved, checked early and by the own
-# checks, and get their lock, design and bench checks; the low-power
-# layout's gated packer also gets its entry edge test and that test's failure
-# on a bad copy. No two lanes build in
-# one folder. Each step's output is in build/ci/STEP.log, and the tail of a
-# failed step is printed.
+# bench checks. The 130 MHz grade, the low-power layout and the compact
+# layout are built through stitching in their own folders, proved, checked
+# early and by the own checks, and get their lock, design and bench checks;
+# the low-power layout's gated packer also gets its entry edge test and that
+# test's failure on a bad copy. No two lanes build in one folder. Each step's
+# output is in build/ci/STEP.log, and the tail of a failed step is printed.
 CI_LANES := mutants,place,equiv,early,checks,signoff-eco-design,signoff-spare-design,signoff-rev3-design \
-	g130-place,g130-equiv,g130-early,g130-checks,signoff-130-design,lp-place,lp-equiv,lp-early,lp-checks,signoff-lp-design,lp-unit-edges,check-selftest-entry-edges
+	g130-place,g130-equiv,g130-early,g130-checks,signoff-130-design,lp-place,lp-equiv,lp-early,lp-checks,signoff-lp-design,lp-unit-edges,check-selftest-entry-edges \
+	compact-place,compact-equiv,compact-early,compact-checks,signoff-compact-design
 CI_LOGS := $(BUILD_DIR)/ci
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
@@ -240,5 +240,6 @@ include flow/spare.mk
 include flow/rev3.mk
 include flow/grade.mk
 include flow/lp.mk
+include flow/compact.mk
 include flow/worst_paths.mk
 endif

@@ -101,17 +101,18 @@ check-selftest-routed: $(FINAL).gds
 
 # SIGN-OFF
 # Rebuilds every level from the sources, runs the own checks and then the
-# sign-off command on the six configurations: release 1.1, revision 2 (its
+# sign-off command on the seven configurations: release 1.1, revision 2 (its
 # functional ECO), the spare layout, revision 3 (the metal-only ECO), the
-# 130 MHz grade and the low-power layout. The runs go three at a time, on
-# five cores each, with their output in build/signoff_NAME.log. The
-# command's verdict is OPEN while signoff/pending lists misses. SIGNOFF_ARGS
-# passes options such as --record to the command.
+# 130 MHz grade, the low-power layout and the compact layout. The runs go
+# three at a time, on five cores each, with their output in
+# build/signoff_NAME.log. The command's verdict is OPEN while
+# signoff/pending lists misses. SIGNOFF_ARGS passes options such as
+# --record to the command.
 SIGNOFF_ARGS ?=
-SIGNOFF_PAIRS := $(TOP),$(TOP)_spare,$(TOP)_130 $(TOP)_eco,$(TOP)_rev3,$(TOP)_lp
+SIGNOFF_PAIRS := $(TOP),$(TOP)_spare,$(TOP)_130 $(TOP)_eco,$(TOP)_rev3,$(TOP)_lp $(TOP)_compact
 signoff: $(FINAL).gds $(FINAL_TIMING) checks checks-routed
 	$(MAKE) --no-print-directory eco-final eco-equiv spare-final rev3-final rev3-equiv g130-final g130-equiv \
-		lp-final lp-equiv
+		lp-final lp-equiv compact-final compact-equiv
 	@failed=0; \
 	for pair in $(SIGNOFF_PAIRS); do \
 		jobs=""; \
@@ -126,7 +127,7 @@ signoff: $(FINAL).gds $(FINAL_TIMING) checks checks-routed
 			tail -n 40 $(BUILD_DIR)/signoff_$$name.log; \
 		done; \
 	done; \
-	echo "signoff: $$failed of 6 configurations failed"; \
+	echo "signoff: $$failed of 7 configurations failed"; \
 	test $$failed -eq 0
 
 signoff-quick: $(FINAL).gds

@@ -32,7 +32,7 @@ puts "[llength $sram_clock_pins] SRAM clock pins taken off the tree"
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -max_skew $cts_max_skew \
-    -buf_list $cts_buffers
+    -buf_list $cts_buffers {*}$cts_trunk_options
 if {$register_gates} {
     buffer_bare_gates
 }

@@ -132,12 +132,13 @@ signoff-130-design: g130-rtl
 g130-pins: $(REV3)/final/$(TOP).odb
 	python3 flow/pins_from_def.py $(REV3)/final/$(TOP).def "revision 3's final DEF" > flow/pins_rev3.tcl
 
-else ifneq ($(filter 130 lp,$(REVISION)),)
+else ifneq ($(filter 130 lp compact,$(REVISION)),)
 
-# The low-power layout's first build folder takes the grade's stages too.
+# The low-power and compact layouts' first build folders take the grade's
+# stages too.
 
 # PORTS STAGE
-$(eval $(call stamp,ports,$(FLOW_COMMON) flow/grade_ports.tcl flow/pins_rev3.tcl flow/spare_grid.tcl $(call STAGE_DB,floorplan)))
+$(eval $(call stamp,ports,$(FLOW_COMMON) flow/grade_ports.tcl flow/pins_rev3.tcl flow/pins_compact.tcl flow/spare_grid.tcl $(call STAGE_DB,floorplan)))
 $(call STAGE_DB,ports): $(BUILD_DIR)/ports/inputs.sha
 	$(call layout,flow/grade_ports.tcl,$(@D)/ports.log)
 
@@ -159,11 +160,11 @@ endif
 # RESET-TREE CHECK
 # On the stitched layout with estimated wires, and on the final layout with
 # its extracted wires
-ifneq ($(filter 130 130-spare lp lp-spare,$(REVISION)),)
+ifneq ($(filter 130 130-spare lp lp-spare compact compact-spare,$(REVISION)),)
 .PHONY: reset-tree
 reset-tree: $(BUILD_DIR)/checks/reset_tree.log
 
-ifneq ($(filter 130 lp,$(REVISION)),)
+ifneq ($(filter 130 lp compact,$(REVISION)),)
 $(BUILD_DIR)/checks/reset_tree.log: $(call STAGE_DB,stitch) flow/checks/reset_tree.tcl
 	mkdir -p $(@D)
 	CHECK_DEF=$(BUILD_DIR)/stitch/$(TOP).def CHECK_SYNTH=$(BUILD_DIR)/synth/$(TOP).v \

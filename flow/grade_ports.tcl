@@ -2,8 +2,8 @@ source flow/settings.tcl
 set input_db $build/floorplan/$top.odb
 source flow/setup.tcl
 
-# REVISION 3'S PINS
-source flow/pins_rev3.tcl
+# PINS
+source $pin_file
 
 # PORT FRONT LOGIC
 # The logic between a stream port and its first or last register is kept in

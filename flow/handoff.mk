@@ -10,7 +10,7 @@ HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v
 # The sign-off run that the release rests on
 SIGNOFF_RUN ?= build/signoff/$(TOP)
 
-handoff: handoff-views $(HANDOFF)/cells/dont_use.txt $(HANDOFF)/signoff/report.json
+handoff: handoff-views $(HANDOFF)/power_pins.csv $(HANDOFF)/cells/dont_use.txt $(HANDOFF)/signoff/report.json
 handoff-views: $(HANDOFF)/check/pass
 
 signoff: handoff-views
@@ -34,6 +34,10 @@ $(HANDOFF)/cells/dont_use.txt: flow/dont_use.tcl $(BUILD_DIR)/setup/dont_use.txt
 $(eval $(call stamp,handoff/lef,flow/settings.tcl flow/handoff_lef.tcl $(call STAGE_DB,final) tools/tools.mk))
 $(HANDOFF)/$(TOP).lef: $(HANDOFF)/lef/inputs.sha
 	$(call layout,flow/handoff_lef.tcl,$(HANDOFF)/lef/lef.log)
+
+# Supply pins of the abstract, a shape a row
+$(HANDOFF)/power_pins.csv: $(HANDOFF)/$(TOP).lef flow/power_pins.py
+	python3 flow/power_pins.py $< $@ > $(HANDOFF)/lef/power_pins.log
 
 # PARASITICS AND TIMING MODEL BY CORNER
 # The SPEF views are the final stage's extraction, which is sign-off's. The

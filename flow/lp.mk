@@ -152,9 +152,9 @@ endif
 # Each gate's registers, tree and enable slack: at placement with ideal
 # clocks and the planned latencies, after the clock tree, and on the final
 # layout with its extracted wires
-ifneq ($(filter lp lp-spare,$(REVISION)),)
+ifneq ($(filter lp lp-spare compact compact-spare,$(REVISION)),)
 .PHONY: gate-trees
-ifeq ($(REVISION),lp)
+ifneq ($(filter lp compact,$(REVISION)),)
 gate-trees: $(BUILD_DIR)/checks/gate_trees_stitch.log $(BUILD_DIR)/checks/gate_trees_cts.log
 
 $(BUILD_DIR)/checks/gate_trees_stitch.log: $(call STAGE_DB,stitch) flow/checks/gate_trees.tcl

@@ -51,6 +51,9 @@ set pin_layer_vertical Metal2
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
+# Revision 3's pins, which a level on its outline places in the ports stage
+set pin_file flow/pins_rev3.tcl
+
 # ROUTING
 set signal_layers Metal2-Metal5
 set top_routing_layer Metal5
@@ -95,6 +98,21 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.15
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# A level may name the cells of the trunk and of the leaves apart, each an
+# option of the tree builder: root, trunk and cluster buffers.
+set cts_trunk_options {}
+
+# SPARE PLAN
+# The extents of the three port areas of the spare plan (block
+# specification, Spare cells) in um, and any region whose parts are fixed in
+# place of round(size / pitch) on each axis
+set spare_boxes {
+    apb_control {20 520 242 559}
+    north_ports {723 1141 1190 1323}
+    south_ports {706 1158 26 242}
+}
+set spare_parts {}
 
 # STAGE ORDER
 # A level may put a stage of its own ahead of scan or stitching.

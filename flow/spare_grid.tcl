@@ -31,9 +31,9 @@ set north_bottom [expr {min([edge [lindex $west_column 0] yMin], [edge [lindex $
 set dense_pitch 150.0
 set base_pitch 250.0
 set regions [list \
-    apb_control {20 520 242 559} $dense_pitch \
-    north_ports {723 1141 1190 1323} $dense_pitch \
-    south_ports {706 1158 26 242} $dense_pitch \
+    apb_control [dict get $spare_boxes apb_control] $dense_pitch \
+    north_ports [dict get $spare_boxes north_ports] $dense_pitch \
+    south_ports [dict get $spare_boxes south_ports] $dense_pitch \
     south_channel [list 520 $core_east $fifo_top $column_bottom] $base_pitch \
     centre [list $west_edge $east_edge $column_bottom $north_bottom] $base_pitch]
 foreach {pair upper lower} {north 0 1 south 2 3} {
@@ -59,6 +59,9 @@ foreach {region box pitch} $regions {
     lassign $box x0 x1 y0 y1
     set columns [expr {max(1, round(($x1 - $x0) / $pitch))}]
     set rows [expr {max(1, round(($y1 - $y0) / $pitch))}]
+    if {[dict exists $spare_parts $region]} {
+        lassign [dict get $spare_parts $region] columns rows
+    }
     set number 0
     for {set i 0} {$i < $columns} {incr i} {
         for {set j 0} {$j < $rows} {incr j} {

@@ -17,8 +17,8 @@ if {$cell_area == 0 || $sram_area == 0} {
 set measured [expr {$cell_area / ($core_area - $sram_area)}]
 puts [format "utilization %.2f%% (cells %.0f um2, core %.0f um2, SRAM %.0f um2), target %.0f%%" \
     [expr {100 * $measured}] $cell_area $core_area $sram_area [expr {100 * $utilization}]]
-# A layout on revision 3's fixed outline must stay at or under the target,
-# since its netlist is its own and the die is not sized from it.
+# A layout whose outline is fixed apart from its netlist (revision 3's, or
+# the compact layout's under its die bar) must stay at or under the target.
 if {[info exists ::env(CHECK_FIXED_OUTLINE)] && $::env(CHECK_FIXED_OUTLINE)} {
     if {$measured > $utilization} {
         puts "FAIL: utilization is over its target on the fixed outline"
