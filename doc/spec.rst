@@ -2372,3 +2372,112 @@ margin drops to 0.07 mW. Both margins are smaller than the uncertainty of
 the estimates, so we take the set as closing only narrowly before any layout
 work. The smaller leaf buffers (0.39 mW more) and the further register
 groups stay in reserve.
+
+Compact layout
+--------------
+
+The compact layout is the low-power layout's function and synthesis on an
+outline of its own, for a chip floorplan that takes a smaller block. The
+RTL, the patches, the synthesis and the ``ID`` are the low-power layout's,
+and the synthesized netlist is the same file. The stages are the low-power
+layout's at 8.696 ns. Revision 3's ports stay on revision 3's edges in
+revision 3's order. The outline, the pin positions, the power grid and the
+clock trunk are new.
+
+Outline
+~~~~~~~
+
+The ten SRAMs take 1,071,433 um2 and the low-power scan netlist 691,818
+um2 of cells. At 56% the core needs at least 691,818 / 0.56 + 1,071,433 =
+2,306,822 um2. The macro columns fix the width: each column is one macro
+wide (702.83 um), and any width lost comes out of the centre column, which
+at 1.4:1 would lose 27 um of its 418 um and read over its 60% region
+budget. The core is therefore 1.45:1, and it is drawn on the site grid
+(0.48 um sites, 3.78 um rows):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Low-power layout
+     - Compact layout
+   * - Die
+     - 1,863.84 x 1,349.46 um, 2,515,178 um2
+     - 1,868.16 x 1,307.88 um, 2,443,329 um2
+   * - Core (ring margin 20.16 and 22.68 um)
+     - 1,823.52 x 1,304.10 um, 1.40:1
+     - 1,827.84 x 1,262.52 um, 1.45:1
+   * - Centre column, clear of the macros
+     - 417.9 um
+     - 422.2 um
+   * - Starting utilization, scan netlist
+     - 52.95%
+     - 55.96%
+   * - Pair channels, gap between the pairs
+     - 100 um, 20 um
+     - 92 um, 10 um
+   * - South channel (minimum 190 um)
+     - 316.5 um
+     - 300.9 um
+
+The die is 2.9% smaller than revision 3's and under the 2,450,000 um2 bar.
+A core one row lower would read 56.19%, over the target.
+
+The core is 41.58 um lower, and the height comes out of the channels. In
+the low-power layout's region report (stitched placement) the centre
+column read 56.0% of 320,866 um2, the south region 55.4% of 676,508 um2
+and the four pair channels 39.7% to 43.0% of 70,283 um2 each. The gap
+between the pairs holds no rows, since the two macro halos of 10 um cover
+it. Taking all 41.58 um from the south channel would put the south region
+at 62.2% with the low-power layout's cells. The split is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Channel
+     - Height given up
+     - Density before
+     - Density after, same cells
+   * - Pair channels, each
+     - 8 um (100 to 92)
+     - 39.7% to 43.0%
+     - 43.2% to 46.7%
+   * - Gap between the pairs
+     - 10 um (20 to 10)
+     - no rows
+     - no rows
+   * - South channel
+     - 15.58 um (316.45 to 300.87)
+     - 55.4% (south region)
+     - 57.6%
+   * - Centre column (shorter by 26 um of channels)
+     - none of its width
+     - 56.0%
+     - 57.4%
+
+The lower west pair channel keeps 92 um, since the 84 APB pins need 70.6
+um at two Metal3 tracks, with the 10 um halo above and below them.
+
+Pins
+~~~~
+
+Each pin keeps revision 3's edge, layer, shape and place in the order, and
+moves with the part of the floorplan that it faces
+(``flow/pins_compact.py``): the host pins and the south pins by the centre
+column's shift (+1.92 um, four Metal2 tracks), the APB pins and clocks to
+the middle of the lower west pair channel (-14.70 um, 35 Metal3 tracks),
+and the scan pins with the south channel, whose height they follow by a
+factor of 0.951 on the Metal3 grid. The north and east pins sit on the new
+edges.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+The spare plan of the Spare cells section holds with the port areas moved
+to the new columns and channels: APB and control at x 20 to 520, y 242 to
+543; north port registers at x 723 to 1,145, y 1,148 to 1,281; south port
+registers at x 706 to 1,163, y 26 to 242. The centre column is 605 um high,
+where round(size / pitch) at 250 um gives 2 rows, so it keeps its 2 by 3
+clusters and the plan's 35 clusters and 665 cells stand.
