@@ -695,3 +695,77 @@ shared reset stage and the gating checks before the tree.
        ungated, with the reason.
      - the gating checks at placement and after the clock tree in
        ``runs/low_power.rst``, sign-off's gating slack in ``hebe_hre_lp``
+
+Compact layout review
+---------------------
+
+The plan of release 1.6, the low-power layout's function on an outline of
+its own at 56% starting utilization with a trunk of strong buffers in the
+clock tree, was read against the low-power layout's floorplan, region
+report, pin list, clock tree and the SRAM LEF sizes by working cases
+through it. These held: the SRAM area (1,071,433 um2 from the LEF sizes),
+the 56% core (2,306,822 um2) and the 2.9% saving, the macro stack's height
+at every aspect from 1.35 to 1.45, the pin counts on each edge (host 39,
+south 80, west 84 at two Metal3 tracks in about 71 um, scan 18 on the
+east), and the reach of the clk goal with strong trunk buffers. A risk, not
+a fault: about 55 ``sg13g2_buf_16`` in the trunk would spend the power
+goal's margin, so the trunk is measured in the first trial. The faults
+were in the aspect ratio, the utilization window, the power pins and the
+pclk goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The centre column goes over its 60% region budget at 1.4:1. Its
+       gross width falls from 418 to 391 um, so the low-power layout's
+       56.3% there becomes 60.5%, or 61.9% if the lost height also comes
+       off it. Moving the verifiers and insert pipelines into the channels
+       is already the released floorplan and moves nothing.
+     - medium
+     - The core is 1.45:1 (1,827.84 x 1,262.52 um), the centre column keeps
+       its width, and the specification names the channels that give up
+       the height with their densities from the low-power layout's region
+       report before placement. The aspect ratio stays between 1.40 and
+       1.45.
+     - the specification, Compact layout; the floorplan check's region
+       densities on the placement trial (centre 59.3%, south 58.3%, pair
+       channels 41.2% to 41.9%), ``runs/compact.rst``
+   * - C2
+     - The plan stated a utilization window of 55.8% to 56% under the die
+       bar of 2,450,000 um2. At that die the core reads 55.65% (1.4:1) or
+       55.67% (1.45:1).
+     - low
+     - The window is 55.65% to 56%, and the bar stays. The utilization
+       check holds the layout at or under 56%, and sign-off's outline goal
+       at or under the bar.
+     - the utilization check (55.96%), sign-off's ``die_area_um2`` goal
+       (2,443,329 um2)
+   * - C3
+     - The integration notes were to call the power pins unchanged, but
+       the ring and TopMetal2 stripes are rebuilt on a die whose edges
+       move by 20 to 40 um, so the pins move and their count can change.
+       A top that keeps the low-power layout's straps lands off them.
+     - low
+     - The power pins' positions and count are listed among the
+       differences, and the hand-off lists the supply pins of the LEF
+       (``power_pins.csv``).
+     - ``make handoff``'s LEF and supply pin list, the integration notes,
+       Compact layout
+   * - C4
+     - Only clk's arrival had a goal, though the trunk rule covers each
+       clock pin. A pclk tree left at 1.213 ns would pass, and the top's
+       unshared OCV on the APB paths doubles.
+     - low
+     - Late pclk arrival at its port registers at most 0.8 ns, read by the
+       same script as clk's 2.0 ns.
+     - ``flow/checks/clock_arrival.tcl`` on the final layout (``make
+       compact-final``) and its failure on a bad copy (``make
+       check-selftest-compact``); the pclk goal is missed and listed in
+       ``signoff/pending``

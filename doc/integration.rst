@@ -725,6 +725,94 @@ so the abstract's obstructions and the SPEF views are not revision 3's.
 ``build/lp_spare/handoff/spare_cells.csv`` lists its 665 spare and tie
 cells, in the same 35 clusters as revision 3's.
 
+Compact layout
+--------------
+
+Figures are from the compact layout's views in the working build of this
+release's commits, and the low-power layout's from the views of the second
+recording of release 1.5 (``runs/release.rst``). Arrivals are the hand-off
+SDC's, at the register nearest the mean clock arrival, as in Port budgets.
+
+The compact layout (release 1.6) is the low-power layout's function and
+synthesis laid out on an outline of its own at 56% starting utilization,
+for a chip floorplan that takes a smaller block. Its views are built from
+``build/compact_spare`` and sign off with ``signoff/hebe_hre_compact.toml``.
+The low-power layout on revision 3's outline stays released.
+
+These are the same as in the low-power layout:
+
+- the function at every port, cycle for cycle, the registers, the register
+  map and ``ID`` (0x48524503), and the synthesized netlist;
+- the ports, and the edge and order of every pin, which sign-off's frozen
+  check holds to revision 3's final DEF;
+- the pin layers (Metal2 on the north and south edges, Metal3 on the west
+  and east), pin shapes and pitch, the supply layers (TopMetal1 and
+  TopMetal2), the clocks and their periods, the port budgets, the resets,
+  the scan ports and the cell list;
+- the 47 register clock gates, the coarse gates and the SRAM clock branch.
+
+These differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Low-power layout
+     - Compact layout
+   * - Outline
+     - 1,863.84 x 1,349.46 um, 2,515,178 um2
+     - 1,868.16 x 1,307.88 um, 2,443,329 um2
+   * - Signal pin positions
+     - revision 3's
+     - host and south pins 1.92 um east; APB pins, ``pclk`` and
+       ``presetn`` 14.70 um lower (691.32 to 761.04 um); scan pins and
+       ``test_mode`` scaled into the lower south channel (252.84 to
+       521.64 um); north and east pins on the new edges
+   * - Power pins (``power_pins.csv`` beside the LEF)
+     - TopMetal2 stripes across the die, 19 VDD and 20 VSS, 3.66 to
+       1,860.18 um; TopMetal1 stripes 26 VDD and 26 VSS, 6.18 to 1,343.28
+       um
+     - TopMetal2 stripes at the same heights, 19 VDD and 19 VSS (the top
+       VSS stripe at 1,320.38 um is gone), 3.66 to 1,864.50 um; TopMetal1
+       stripes at the same x, 26 VDD and 26 VSS, 6.18 to 1,301.70 um
+   * - Abstract
+     - its own placement and routing obstructions
+     - its own, on the new outline
+   * - Clock tree
+     - ``sg13g2_buf_2`` and ``buf_4``, 20 levels from the clk pin
+     - a trunk of ``sg13g2_buf_8`` and ``buf_16`` to the gates and
+       cluster roots, ``buf_2`` and ``buf_4`` at the leaves, 11 levels
+   * - Late clk arrival at the port registers, slow corner
+     - 3.249 ns (``-max 7.149`` on host inputs)
+     - 1.838 ns (``-max 5.738``)
+   * - Early clk arrival, fast corner
+     - 1.163 ns
+     - 0.721 ns
+   * - pclk arrival, late and early
+     - 1.213 ns, 0.437 ns
+     - 1.015 ns, 0.397 ns
+   * - Power, workload at the typical corner
+     - 55.1 mW (clock network 7.5 mW)
+     - 56.1 mW (clock network 8.1 mW)
+   * - Timing model
+     - the block's slack at the slow corner +0.894 ns, hold at the fast
+       corner +0.087 ns
+     - the block's slack at the slow corner +1.293 ns, hold at the fast
+       corner +0.085 ns
+
+The clk arrival is back near revision 3's 1.803 ns, so a top balances
+about 1.4 ns less against the block than with the low-power layout. pclk's
+arrival stays about 0.38 ns later than revision 3's 0.639 ns: the register
+gates on the APB side add a gate and a buffer level below it, and the
+goal of 0.8 ns is not met (``signoff/pending``). A top that kept the
+low-power layout's straps must move them to the listed supply pins; the
+TopMetal2 stripes keep their heights and pitch from the bottom edge, so
+straps that follow the pitch land on them. The spare list
+``build/compact_spare/handoff/spare_cells.csv`` names the 665 spare and tie
+cells in the plan's 35 clusters, whose port areas follow the new columns
+and channels.
+
 Cell list
 ---------
 
