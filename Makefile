@@ -194,7 +194,7 @@ mutants:
 	signoff run -j 8 signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # CONTINUOUS INTEGRATION
-# The steps run in two lanes side by side, one step after another within a
+# The steps run in three lanes side by side, one step after another within a
 # lane, and every step runs even after one fails; the last line counts them.
 # The mutant run holds the lock, design, bench and coverage checks as well,
 # and revision 2, the spare layout and revision 3 get their lock, design and
@@ -205,8 +205,8 @@ mutants:
 # test's failure on a bad copy. No two lanes build in one folder. Each step's
 # output is in build/ci/STEP.log, and the tail of a failed step is printed.
 CI_LANES := mutants,place,equiv,early,checks,signoff-eco-design,signoff-spare-design,signoff-rev3-design \
-	g130-place,g130-equiv,g130-early,g130-checks,signoff-130-design,lp-place,lp-equiv,lp-early,lp-checks,signoff-lp-design,lp-unit-edges,check-selftest-entry-edges \
-	compact-place,compact-equiv,compact-early,compact-checks,signoff-compact-design
+	lp-place,lp-equiv,lp-early,lp-checks,signoff-lp-design,lp-unit-edges,check-selftest-entry-edges \
+	g130-place,g130-equiv,g130-early,g130-checks,signoff-130-design,compact-place,compact-equiv,compact-early,compact-checks,signoff-compact-design
 CI_LOGS := $(BUILD_DIR)/ci
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
