@@ -19,7 +19,8 @@ Continuous integration
 
 The test command is ``make ci``, which ``.ci/run`` calls on a clean clone.
 It prints one line for each step, then a count of passed and failed steps.
-The steps run in two lanes side by side, each in build folders of its own:
+The steps run in three lanes side by side, each in build folders of its
+own:
 
 - The sign-off command's lock, design, bench, coverage and mutant checks,
   the flow through global placement and scan stitching, the equivalence
@@ -27,15 +28,17 @@ The steps run in two lanes side by side, each in build folders of its own:
   placed design, the project's floorplan, scan and cell checks, and the
   lock, design and bench checks of the configurations of revision 2, the
   spare layout and revision 3.
-- For the 130 MHz grade and the low-power layout, the flow through
-  stitching in ``build/g130`` and ``build/lp``, the equivalence proofs, the
-  early sign-off run, the floorplan, scan, cell and reset-tree checks (and
-  the low-power layout's clock gate report), their lock, design and bench
-  checks, and the gated packer's entry edge test with its failure on a bad
-  copy.
+- For the low-power layout, the flow through stitching in ``build/lp``,
+  the equivalence proof, the early sign-off run, the floorplan, scan, cell
+  and reset-tree checks and the clock gate report, its lock, design and
+  bench checks, and the gated packer's entry edge test with its failure on
+  a bad copy.
+- The same for the 130 MHz grade in ``build/g130`` and then for the compact
+  layout in ``build/compact``.
 
-The crosstalk check of the reset tree nets needs a final layout, so it runs
-in ``make g130-final`` and ``make lp-final`` (and so in ``make signoff``),
+The crosstalk check of the reset tree nets and the compact layout's clock
+arrival check need a final layout, so they run in ``make g130-final``,
+``make lp-final`` and ``make compact-final`` (and so in ``make signoff``),
 not in CI.
 
 Release layout
@@ -82,9 +85,11 @@ revision 2's, and revision 3 as a metal-only ECO on the spare layout.
 Fresh layouts
 -------------
 
-The 130 MHz grade and the low-power layout are built through stitching in
-one folder and from the clock tree to the finish in a second, where the
-spare stage runs.
+The 130 MHz grade, the low-power layout and the compact layout are built
+through stitching in one folder and from the clock tree to the finish in a
+second, where the spare stage runs. Each level's settings file
+(``flow/level_130.tcl``, ``flow/level_lp.tcl``, ``flow/level_compact.tcl``)
+holds what its stages do differently from release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +107,16 @@ spare stage runs.
      - The low-power layout, through stitching in ``build/lp`` and from the
        clock tree to the finish in ``build/lp_spare``, with the clock gate
        report and the worst endpoints; its sign-off run; its views.
+   * - ``make compact-place``, ``make compact-final``,
+       ``make signoff-compact``, ``make compact-handoff``
+     - The compact layout, through stitching in ``build/compact`` and from
+       the clock tree to the finish in ``build/compact_spare``, with the
+       clock gate report, the clock arrival check and the worst endpoints;
+       its sign-off run; its views with ``spare_cells.csv`` and
+       ``power_pins.csv``.
+   * - ``make compact-pins``
+     - Writes ``flow/pins_compact.tcl`` from revision 3's pins and the two
+       outlines.
 
 Sign-off and hand-off
 ---------------------
@@ -114,16 +129,17 @@ Sign-off and hand-off
      - Result
    * - ``make signoff``
      - Everything from a clean checkout to GDS for release 1.1, revision 2,
-       the spare layout, revision 3, the 130 MHz grade and the low-power
-       layout, the project's own checks, release 1.1's hand-off views and
-       the six whole sign-off runs, three at a time
+       the spare layout, revision 3, the 130 MHz grade, the low-power layout
+       and the compact layout, the project's own checks, release 1.1's
+       hand-off views and the seven whole sign-off runs, three at a time
        (``SIGNOFF_ARGS=--record`` writes ``runs/signoff.csv``).
    * - ``make handoff``
      - The hand-off views in ``build/handoff``: GDS, LEF, a Liberty model
        and SPEF per corner, the routed netlist and a stand-alone SDC of each
-       mode, each read back, the test top, the cell-list script and its
-       list, and the reports of the sign-off run in ``SIGNOFF_RUN`` (default
-       ``build/signoff/hebe_hre``). Then the views of the five later
+       mode, each read back, the test top, the supply pins of the LEF
+       (``power_pins.csv``), the cell-list script and its list, and the
+       reports of the sign-off run in ``SIGNOFF_RUN`` (default
+       ``build/signoff/hebe_hre``). Then the views of the six later
        layouts, as their own hand-off targets build them.
    * - ``make drc-extra-NAME``
      - The drc check alone with the kit's extra rules, on the final GDS of

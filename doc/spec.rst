@@ -2277,6 +2277,18 @@ for that layout is about 5.96 mW low on their account. The 0.23 mW itself
 rests on the idle-edge energies of the abstract SRAM model, not on a
 measurement of the macro.
 
+The same weighting reads every SRAM port low whose REN or WEN follows MEN.
+The history copies and the output FIFO do so in every layout, and their
+clock-pin entries read about 6.84 mW low in revision 3 and in the
+low-power layout alike (estimate, from the Liberty's entries and the
+workload's duties in the same runs). On the joint states of the enables,
+revision 3 would take about 76.2 mW, the low-power layout about 67.9 mW
+and the compact layout about 68.9 mW (estimates). The power goals of both
+layouts were set on the check's reading of revision 3 and of the
+low-power layout, and every layout is judged on that reading, so they
+compare like with like. The absolute figures are the check's and not a
+forecast of the silicon.
+
 A leaner leaf level of the clock tree saves 0.444 mW. Once the named groups
 are gated, 824 leaf buffers' worth of the tree drive the 5,373 flops left.
 At 8 flops each 672 would do, and the 152 buffers taken out read 2.914 uW

@@ -312,6 +312,24 @@ without fill.
      - 0
      - 787,000
      - ``low_power.rst``
+   * - compact layout, placement trial
+     - stitch
+     - +1.039
+     - 0
+     -
+     -
+     -
+     - 745,020
+     - ``compact.rst``
+   * - compact layout, working build
+     - sign-off
+     - +1.297
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 790,300
+     - ``compact.rst``
 
 The first full run took every unit of the RTL (39,389 cells after
 synthesis, 713,836 um2 of scan-netlist cells, 55.8% utilization, core

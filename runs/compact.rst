@@ -310,6 +310,9 @@ Final layout
    * - Spare stage
      - 35 clusters, 665 cells
      - 35 clusters, 665 cells, 0 router violations on the tie nets
+   * - Scan flush and reset-known checks, routed netlist
+     - pass
+     - pass
 
 The stronger trunk brings the clock to the port registers 1.4 ns earlier,
 which gives the input ports that much more of their budgets: the worst
