@@ -167,7 +167,7 @@ from 3.21 to 2.10 ns, and one of ``buf_16`` alone to 1.94 ns for 289
 ``buf_8`` or ``buf_16`` by the wire each drives, and reached 1.96 ns with
 60 ``buf_16`` and 238 ``buf_8``. A tighter distance between tree cells
 (trials 6 and 8) added levels, and a slower slew aim (trial 5) doubled the
-skew. Copies of the clock gates (``-clone_clock_gates`` on trial 7) changed
+skew. Letting the tree builder copy the clock gates on trial 7 changed
 nothing. Trial 7's cells are the layout's.
 
 The final layout's tree, by sign-off's power on the workload at the typical
