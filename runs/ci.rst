@@ -110,6 +110,26 @@ packer's entry edge test and its failure on a bad copy. On a clean clone of
 build input since ``cf892f0``, CI ended ``ci: 20 passed, 0 failed`` in 12
 min 1 s (721 s) alone; the two new steps took 10 s and 8 s.
 
+Release 1.6 added five steps for the compact layout in ``build/compact``:
+its synthesis through stitching (``compact-place``), the proofs
+(``compact-equiv``), the early run (``compact-early``), the own checks
+with the reset trees and the clock gate report at placement
+(``compact-checks``), and the lock, design and bench checks of
+``signoff/hebe_hre_compact.toml`` (``signoff-compact-design``). The steps
+now run in three lanes: the release and ECO steps, the low-power layout's,
+and the grade's followed by the compact layout's. On a clean clone of
+``a535549`` with the compact steps in the grade's lane, beside a sign-off
+run and the hand-off of the compact layout, CI ended ``ci: 25 passed, 0
+failed`` in about 28 minutes, the second lane the longest. With three
+lanes, ``.ci/run`` with an empty home folder on a clean clone of
+``e8ea27b``, beside the release 1.6 build's ``make signoff`` and a drc run
+with the extra rules, ended ``ci: 25 passed, 0 failed`` in 13 min 35 s
+(815 s). The longest steps were the mutants (338 s) and the grade's, the
+low-power layout's and the compact layout's own checks (267, 233 and
+204 s). The compact layout's checks read 55.96% starting
+utilization, every region at 60% or less, eight chains and both reset
+trees passing.
+
 Timing
 ------
 
