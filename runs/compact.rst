@@ -58,7 +58,15 @@ specification, Compact layout. The floorplan and the placement trial read:
      - north 113 (8%), readback 127 (10%), compressed 191 (16%)
 
 The floorplan check passed on the placement trial (floorplan and scan
-targets met), with every region at 60% or less. Placement moved cells out
+targets met), with every region at 60% or less. The placement picture
+shows the port front regions (grey boxes at the north and south pins), the
+rooms kept for the 35 spare clusters (dark red) and the power stripes:
+
+.. image:: ../doc/placement_compact.png
+   :width: 600
+   :alt: Compact layout after placement and stitching, with port regions and spare rooms
+
+ Placement moved cells out
 of the south region into the centre column against the estimate of the
 specification (57.6% and 57.4% with the low-power layout's cells), which
 leaves the centre column 0.7 points under its budget. The layout picture
