@@ -247,3 +247,30 @@ six parts at four jobs, beside other work:
 
 The deck ran 862 rules on each, and ``gds/wires`` and ``gds/cells`` found
 the GDS equal to the database.
+
+Extra rules on the compact layout
+---------------------------------
+
+The commands of ``make drc-extra-compact`` (a copy of
+``signoff/hebe_hre_compact.toml`` with ``extra_rules = true`` and the drc
+check alone with its own output folder) ran on the compact layout's final
+GDS in the working build, beside the release 1.6 build and CI. Its final
+DEF (SHA-256 ``013a22f1...``) is compared with the release build's in
+``release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Layout
+     - Verdict
+     - Maximum rule set
+     - Time
+   * - Compact layout
+     - PASS, 3 of 3 items
+     - 0 errors in each of the six parts
+     - 2,314 s
+
+The deck ran 862 rules, and ``gds/wires`` and ``gds/cells`` found the GDS
+equal to the database. The SRAMs are black boxes, and density was not
+checked, as the command notes.
