@@ -881,6 +881,11 @@ survivors:
        have not worked out whether a landing can show it. It has no test
        yet.
 
+The compact layout has the low-power layout's RTL, patches and synthesized
+netlist, and its sign-off run drew the same mutants with the same result
+(26 of 30 and 18 of 20, ``runs/compact.rst``), so both survivors stand for
+it too.
+
 The mutant check simulates Yosys's reading of the RTL. In that reading the
 scoreboard of commit ``f32bcfd`` wrote only byte 0 of each landing word into
 ``hist0`` to ``hist2``, while the RTL in Verilator wrote all four. The cause
