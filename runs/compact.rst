@@ -327,7 +327,9 @@ which gives the input ports that much more of their budgets: the worst
 stream port is ``rdbk_tvalid`` at +1.437 ns (low-power layout +0.847 ns).
 Sign-off passed every check of this run but ``record``, which asks for the
 configuration's row in ``runs/signoff.csv``; the row comes with the
-release's recording.
+release's recording. Its bench, coverage (99.3% of lines, 99.0% of
+branches) and mutant draw (26 of 30 general, 18 of 20 control) match the
+low-power layout's, as the RTL and netlist are the same.
 
 Ten worst setup and five worst hold endpoints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
