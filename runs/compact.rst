@@ -275,6 +275,13 @@ the south-west corner, which the tree builds with one or two repeaters of
 ``buf_16``. The miss stands in ``signoff/pending`` as
 ``clock_arrival_pclk``. Revision 3, with no gates on pclk, read 0.639 ns.
 
+A further trial, outside the release, kept the registers on pclk's own
+net and the APB gates in a region of 370 x 72 um beside the pclk pin, to
+take the trunk's wire out. The gates then lay far from the 208 snapshot
+registers that they clock, the gate's own net grew to 0.055 pF, and pclk's
+latest arrival rose to 1.930 ns on estimated wires, with setup after
+stitching at -0.605 ns. It was not kept.
+
 Final layout
 ------------
 
