@@ -29,6 +29,21 @@ hebe_hre_130,setup_slack_ns,0.377913
 hebe_hre_130,synth_cells,40706
 hebe_hre_130,timed_endpoints,30714
 hebe_hre_130,wire_length_um,2.67694e+06
+hebe_hre_compact,bench_encode_bytes_per_kcycle,2000
+hebe_hre_compact,bench_rebuild_cycles_16k,4536
+hebe_hre_compact,cell_area_um2,790300
+hebe_hre_compact,core_area_um2,2.30768e+06
+hebe_hre_compact,die_area_um2,2.44333e+06
+hebe_hre_compact,excepted_endpoints,3414
+hebe_hre_compact,exceptions,16
+hebe_hre_compact,hold_slack_ns,0.090712
+hebe_hre_compact,max_delays_ns,32
+hebe_hre_compact,period_ns,8.696
+hebe_hre_compact,power_mw,56.0946
+hebe_hre_compact,setup_slack_ns,1.29682
+hebe_hre_compact,synth_cells,36468
+hebe_hre_compact,timed_endpoints,30816
+hebe_hre_compact,wire_length_um,2.46966e+06
 hebe_hre_eco,bench_encode_bytes_per_kcycle,2000
 hebe_hre_eco,bench_rebuild_cycles_16k,4536
 hebe_hre_eco,cell_area_um2,798655
