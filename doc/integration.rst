@@ -728,9 +728,10 @@ cells, in the same 35 clusters as revision 3's.
 Compact layout
 --------------
 
-Figures are from the compact layout's views in the working build of this
-release's commits, and the low-power layout's from the views of the second
-recording of release 1.5 (``runs/release.rst``). Arrivals are the hand-off
+Figures are from the compact layout's views of release 1.6 (``make
+handoff`` on the release build of ``a53f906``), and the low-power layout's
+from the views of the second recording of release 1.5
+(``runs/release.rst``). Arrivals are the hand-off
 SDC's, at the register nearest the mean clock arrival, as in Port budgets.
 
 The compact layout (release 1.6) is the low-power layout's function and

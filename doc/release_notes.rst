@@ -6,6 +6,68 @@ commit, or of an earlier one with the same build inputs, is built from the
 sources to GDS and signed off, and the commands with their output are
 recorded in ``runs/release.rst``.
 
+Release 1.6
+-----------
+
+Release 1.6 rests on commit ``a53f906``. It adds the compact layout: the
+low-power layout's function and synthesis laid out on an outline of its
+own at 56% starting utilization, for a chip floorplan that takes a smaller
+block (block specification, Compact layout; ``runs/compact.rst``). The
+RTL, the patches, the netlist and ``ID`` are the low-power layout's. The
+die is 1,868.16 x 1,307.88 um, 2,443,329 um2, 2.9% under revision 3's, at
+1.45:1 so that the centre column keeps its width; the pair channels, the
+gap between the pairs and the south channel give up the 41.58 um of
+height, and the placement trial read every region at 60% or less (centre
+column 59.3%). Revision 3's pins keep their edges, layers, shapes and
+order and move with the columns and channels they face. The clock tree
+keeps ``sg13g2_buf_2`` and ``buf_4`` at its leaves and builds the trunk
+from each clock pin to the gates and cluster roots of ``sg13g2_buf_8`` and
+``buf_16`` (67 and 238), so clk reaches the port registers at 1.878 ns at
+the slow corner against 3.333 ns in the low-power layout, and the clock
+network takes 0.61 mW more. The workload's power is 56.10 mW against the
+goal of 56.5 mW, and setup at the slow corner is +1.297 ns.
+
+.. image:: layout_compact.png
+   :width: 480
+   :alt: The compact layout's routed layout, hash banks west, history copies east,
+         staging FIFOs on the south edge
+
+pclk reaches its port registers at 1.039 ns against the goal of 0.8 ns
+after three trunk builds, and the miss stands in ``signoff/pending``
+(``clock_arrival_pclk``): the register gates on pclk put a gate and two
+buffer levels between the pin and the APB registers.
+
+The review findings on release 1.5 are fixed. Each level's stage settings
+(functional SDC, the stage that scan and stitching start from, tree cells
+and cluster span, gate steps, held routing calls) are in a settings file of
+its own that the stage scripts read, and no tool command is renamed; the
+released layouts' final DEFs came out byte for byte as in the second
+recording of release 1.5. The hash SRAMs' idle-enable saving is traced to
+the SRAM Liberty's clock-pin entries: 0.23 mW of the 6.17 mW is the
+idle-edge energy, and the rest comes from the power check's weighting of
+the entries by independent pin duties (block specification, Low-power
+layout). The integration notes give revision 3's clock arrival as 1.803 ns
+in both tables, and the README has one targets table, with the make
+targets in the build document.
+
+A clean clone of ``e8ea27b`` ran ``make signoff SIGNOFF_ARGS=--record``
+(149.1 minutes), which rebuilt release 1.1, revision 2, the spare layout,
+revision 3, the 130 MHz grade, the low-power layout and the compact layout
+from the sources to GDS, ended SIGNOFF PASS on all seven configurations and
+wrote the compact layout's rows to ``runs/signoff.csv``, with the released
+rows unchanged. The six released final DEFs are byte for byte those of
+release 1.5's second recording. Brought to ``a53f906``, which adds those
+rows and changes no build input, the same build ran ``signoff run
+--release`` on the compact layout (SIGNOFF PASS, 31 checks; ports and pin
+order unchanged against revision 3; outline and power goals met) and
+``make handoff``, which built all seven sets of views from that build, with
+the supply pins of each abstract listed beside its LEF
+(``runs/release.rst``). The kit's extra DRC rules ran clean on the compact
+layout's GDS. CI on a clean clone of ``e8ea27b`` ended ``ci: 25 passed, 0
+failed`` in 13 min 35 s beside the release build (``runs/ci.rst``). The
+rebuild time stays open in ``signoff/pending`` at 4,536 cycles against
+4,300, with the compact layout's pclk arrival.
+
 Release 1.5
 -----------
 

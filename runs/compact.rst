@@ -15,7 +15,9 @@ low-power layout's (``cmp`` of the two ``synth/hebe_hre.v``).
 
 Figures below are from the working build on the commits of this record
 unless a run names its own. Sign-off is ``signoff run -j 8
-signoff/hebe_hre_compact.toml`` on that build.
+signoff/hebe_hre_compact.toml`` on that build. The release 1.6 build of
+``e8ea27b`` made the same final DEF, byte for byte, and its sign-off run
+read the same figures (``release.rst``).
 
 Outline and floorplan
 ---------------------

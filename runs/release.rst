@@ -737,6 +737,85 @@ command is renamed.
 The grade and the low-power layout were built again with the new scripts
 from their synthesis (``make g130-final``, ``make lp-final``, floorplan to
 final layout). Both final DEFs came out byte for byte as in the table above.
-The four earlier configurations run none of the changed settings, and their
-stage scripts run the same commands with the same values; their DEFs are
-compared in the next recording.
+In the release 1.6 build all six final DEFs came out byte for byte as in
+the table above (next section).
+
+Release 1.6
+===========
+
+Release 1.6 adds the compact layout (``compact.rst``) and moves each
+level's stage settings into a settings file of its own. Commit ``e8ea27b``
+holds every build input of the release.
+
+A clean clone of ``e8ea27b``, with an empty build folder, ran ``make
+signoff SIGNOFF_ARGS=--record`` in 149.1 minutes (8,946 s), beside a CI
+run (14 minutes) and, for its first 28 minutes, a drc run with the kit's
+extra rules on the working build. The seven runs went three, three and one at a
+time:
+
+::
+
+    SIGNOFF PASS hebe_hre: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_spare: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_130: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_rev3: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: 0 of 7 configurations failed
+
+The record that it wrote adds the compact layout's 15 rows, and the rows of
+the six released configurations are unchanged. The final DEFs of the six
+released configurations are byte for byte those of the second recording of
+release 1.5 (table above), and the compact layout's (SHA-256
+``013a22f1d9398b534567f3d858f7dc19254d268d49b456b670ccc4f5f12eddcc``) is
+byte for byte the working build's, on whose GDS the extra DRC rules ran
+clean (``layout_checks.rst``). The compact layout's synthesized netlist is
+byte for byte the low-power layout's (``cmp``), and its clock arrival check
+read clk 1.878 ns and pclk 1.039 ns (open) at the slow corner, as in the
+working build. Commit ``a53f906`` adds the rows and changes no build input.
+The clone was brought to it, and on the same build ``signoff run -j 8
+--release`` ran on the compact layout with its own output folder, beside
+``make handoff``:
+
+::
+
+    PASS  frozen       2 of 2 items passed, 461 s
+    PASS  power        4 of 4 items passed, 618 s
+    PASS  mutants      2 of 2 items passed, 1142 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hebe_hre_compact: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 24.2 minutes (1,449 s). The frozen check found no change of ports
+or pin order against revision 3's final DEF, and the goals held the die at
+2,443,329 um2 (at most 2,450,000), the power at 56.095 mW (at most 56.5)
+and the throughput at 2,000 bytes per 1,000 cycles. At the release bars the
+mutants count 26 of 30 in the general draw (86.7%, two more proved
+equivalent) and 17 of 20 in the control draw (85%), and coverage by the
+locked bench alone reads 98.9% of lines and 98.5% of branches, as in the
+low-power layout.
+
+``make handoff`` built and read back the views of all seven configurations
+from the same build in 43.0 minutes (2,579 s), with the supply pins of each
+LEF in ``power_pins.csv``. The released views gave the slacks of release
+1.5's second recording. The compact layout's view sessions gave:
+
+::
+
+    compact layout, at 8.696 ns
+    slack slow_1p08V_125C setup +1.293 ns hold +0.282 ns
+    slack typ_1p20V_25C setup +2.750 ns hold +0.154 ns
+    slack fast_1p32V_m40C setup +3.228 ns hold +0.085 ns
+    20 signal nets routed to the block, 0 router violations
+    sign-off run of hebe_hre_compact: PASS
+
+The views' fast hold reads 6 ps below sign-off's (+0.091 ns), which a top
+should keep as margin. The hand-off SDC counts the budgets from the clock
+arrivals at the register nearest the mean, 1.838 ns (clk) and 1.015 ns
+(pclk) late at the slow corner and 0.721 and 0.397 ns early at the fast
+corner (integration notes). The compact layout's abstract lists 19 VDD and
+19 VSS stripes on TopMetal2 and 26 of each on TopMetal1.
+
+The release commit ``a53f906`` is the one whose ``make handoff`` ran in
+this build. Later commits change the documents and the run records only.
