@@ -20,7 +20,10 @@ spare layout and of revision 3 into ``build/spare/handoff/`` and
 them lies ``spare_cells.csv``, one line for each spare and tie cell: its
 name, cell, place in um, orientation, the tie value of each input, and for
 a spare that a later revision uses, the nets that took its inputs and
-output. ``make handoff`` builds all four sets of views, release 1.1's first.
+output. The 130 MHz grade, the low-power layout and the compact layout
+write theirs into ``build/g130_spare/handoff/``, ``build/lp_spare/handoff/``
+and ``build/compact_spare/handoff/`` with their spare lists. ``make
+handoff`` builds all seven sets of views, release 1.1's first.
 
 Views
 -----
@@ -45,6 +48,13 @@ Views
      - OpenROAD: one pin for each port of the netlist, each reaching the
        outline, TopMetal2 shapes on VDD and VSS, and every layer obstructed.
        The test top below.
+   * - ``power_pins.csv``
+     - The supply pins of ``hebe_hre.lef``, one shape a row: pin, use,
+       layer and corners in um (``flow/power_pins.py``), so that a top can
+       place its straps on them. The compact layout's differ from the
+       other layouts'.
+     - The script itself, which fails on a LEF without a power or a ground
+       pin and on a pin line it cannot read.
    * - ``hebe_hre.v``
      - A copy of the final netlist, without fill cells.
      - OpenSTA, which links it with the kit's Liberty in the checks below.
