@@ -340,6 +340,13 @@ release's recording. Its bench, coverage (99.3% of lines, 99.0% of
 branches) and mutant draw (26 of 30 general, 18 of 20 control) match the
 low-power layout's, as the RTL and netlist are the same.
 
+The hand-off lists each abstract's supply pins in ``power_pins.csv``
+(``flow/power_pins.py``): 19 VDD and 19 VSS stripes on TopMetal2 and 26
+of each on TopMetal1 in the compact layout, against 19, 20 and 26 in the
+low-power layout. The script failed as it should on a copy of the
+low-power layout's LEF with ``USE POWER`` made ``USE SIGNAL`` (no power
+pin).
+
 Ten worst setup and five worst hold endpoints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
