@@ -129,6 +129,10 @@ low-power layout's and the compact layout's own checks (267, 233 and
 204 s). The compact layout's checks read 55.96% starting
 utilization, every region at 60% or less, eight chains and both reset
 trees passing.
+On a clean clone of ``6fdd835``, which carries the release 1.6 records and
+changes no build input since ``e8ea27b``, CI ended ``ci: 25 passed, 0
+failed`` in 15 min 31 s (931 s) alone; the third lane, the grade's and the
+compact layout's steps, was the longest.
 
 Timing
 ------
