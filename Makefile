@@ -63,6 +63,10 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl constraints/
 	$(LEVEL_COMMON)
 STAGE_DB = $(BUILD_DIR)/$(1)/$(TOP).odb
 
+# Extra benches that revision 4's bench patch changes, copied beside each
+# later level's patched sources
+PATCHED_BENCHES := tests/hebe_hre_rebuild_tb.sv tests/hebe_hre_apb_tb.sv
+
 # SETUP
 setup: $(BUILD_DIR)/setup/dont_use.txt
 
@@ -196,15 +200,14 @@ mutants:
 # CONTINUOUS INTEGRATION
 # The steps run in three lanes side by side, one step after another within a
 # lane, and every step runs even after one fails; the last line counts them.
-# The mutant run holds the lock, design, bench and coverage checks as well,
-# and revision 2, the spare layout and revision 3 get their lock, design and
-# bench checks. The 130 MHz grade, the low-power layout and the compact
-# layout are built through stitching in their own folders, proved, checked
-# early and by the own checks, and get their lock, design and bench checks;
-# the low-power layout's gated packer also gets its entry edge test and that
-# test's failure on a bad copy. No two lanes build in one folder. Each step's
-# output is in build/ci/STEP.log, and the tail of a failed step is printed.
-CI_LANES := mutants,place,equiv,early,checks,signoff-eco-design,signoff-spare-design,signoff-rev3-design \
+# The released levels are built through stitching in their own folders,
+# proved, checked early and by the own checks, and get their lock, design
+# and bench checks: revision 4 with coverage and mutants, the low-power
+# layout with its gated packer's entry edge test and that test's failure on
+# a bad copy, the 130 MHz grade and the compact layout. No two lanes build
+# in one folder. Each step's output is in build/ci/STEP.log, and the tail of
+# a failed step is printed.
+CI_LANES := rev4-mutants,rev4-place,rev4-equiv,rev4-early,rev4-checks \
 	lp-place,lp-equiv,lp-early,lp-checks,signoff-lp-design,lp-unit-edges,check-selftest-entry-edges \
 	g130-place,g130-equiv,g130-early,g130-checks,signoff-130-design,compact-place,compact-equiv,compact-early,compact-checks,signoff-compact-design
 CI_LOGS := $(BUILD_DIR)/ci
@@ -239,6 +242,7 @@ include flow/keep.mk
 include flow/spare.mk
 include flow/rev3.mk
 include flow/grade.mk
+include flow/rev4.mk
 include flow/lp.mk
 include flow/compact.mk
 include flow/worst_paths.mk

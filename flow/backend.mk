@@ -100,23 +100,25 @@ check-selftest-routed: $(FINAL).gds
 	@echo "every routed check failed on its bad input"
 
 # SIGN-OFF
-# Rebuilds every level from the sources, runs the own checks and then the
-# sign-off command on the seven configurations: release 1.1, revision 2 (its
-# functional ECO), the spare layout, revision 3 (the metal-only ECO), the
-# 130 MHz grade, the low-power layout and the compact layout. The runs go
-# three at a time, on five cores each, with their output in
-# build/signoff_NAME.log. The command's verdict is OPEN while
-# signoff/pending lists misses. SIGNOFF_ARGS passes options such as
-# --record to the command.
+# Rebuilds the released levels from the sources, runs their own checks and
+# then the sign-off command on the four configurations: revision 4, the
+# 130 MHz grade, the low-power layout and the compact layout. Revision 3's
+# final layout, which needs release 1.1, revision 2 and the spare layout
+# under it, is built too, as the frame that their frozen checks compare
+# with and for its reset crosstalk check. The layouts build two at a time and the runs go three, then one, on
+# five cores each, with their output in build/signoff_NAME.log. The
+# command's verdict is OPEN while signoff/pending lists misses. SIGNOFF_ARGS
+# passes options such as --record to the command.
 SIGNOFF_ARGS ?=
-SIGNOFF_PAIRS := $(TOP),$(TOP)_spare,$(TOP)_130 $(TOP)_eco,$(TOP)_rev3,$(TOP)_lp $(TOP)_compact
-signoff: $(FINAL).gds $(FINAL_TIMING) checks checks-routed
-	$(MAKE) --no-print-directory eco-final eco-equiv spare-final rev3-final rev3-equiv g130-final g130-equiv \
-		lp-final lp-equiv compact-final compact-equiv
+SIGNOFF_WAVES := $(TOP)_rev4,$(TOP)_130,$(TOP)_lp $(TOP)_compact
+SIGNOFF_COUNT := 4
+signoff:
+	$(MAKE) --no-print-directory -j 2 rev3-final rev4-final rev4-equiv rev4-checks g130-final g130-equiv g130-checks \
+		lp-final lp-equiv lp-checks compact-final compact-equiv compact-checks
 	@failed=0; \
-	for pair in $(SIGNOFF_PAIRS); do \
+	for wave in $(SIGNOFF_WAVES); do \
 		jobs=""; \
-		for name in $$(echo $$pair | tr , ' '); do \
+		for name in $$(echo $$wave | tr , ' '); do \
 			signoff run -j 5 $(SIGNOFF_ARGS) signoff/$$name.toml > $(BUILD_DIR)/signoff_$$name.log 2>&1 & \
 			jobs="$$jobs $$!:$$name"; \
 		done; \
@@ -127,7 +129,7 @@ signoff: $(FINAL).gds $(FINAL_TIMING) checks checks-routed
 			tail -n 40 $(BUILD_DIR)/signoff_$$name.log; \
 		done; \
 	done; \
-	echo "signoff: $$failed of 7 configurations failed"; \
+	echo "signoff: $$failed of $(SIGNOFF_COUNT) configurations failed"; \
 	test $$failed -eq 0
 
 signoff-quick: $(FINAL).gds

@@ -24,18 +24,21 @@ ifeq ($(REVISION),1)
 # own so that the two layouts build side by side
 compact-rtl: $(COMPACT_SOURCES)/patched
 
-$(eval $(call stamp,compact/src,$(RTL_FILES) tb/hebe_hre_tb.sv $(LP_PATCHES) eco/bench.patch eco/apb_error_bench.patch))
+$(eval $(call stamp,compact/src,$(RTL_FILES) tb/hebe_hre_tb.sv $(PATCHED_BENCHES) $(LP_PATCHES) eco/bench.patch eco/apb_error_bench.patch eco/rev4_bench.patch))
 $(COMPACT_SOURCES)/patched: $(COMPACT_SOURCES)/inputs.sha
-	rm -rf $(@D)/rtl $(@D)/tb $@
-	mkdir -p $(@D)/tb
+	rm -rf $(@D)/rtl $(@D)/tb $(@D)/tests $@
+	mkdir -p $(@D)/tb $(@D)/tests
 	cp -r rtl $(@D)/rtl
 	cp tb/hebe_hre_tb.sv $(@D)/tb/
+	cp $(PATCHED_BENCHES) $(@D)/tests/
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch > patch.log
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/bench.patch >> patch.log
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/apb_error.patch >> patch.log
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/apb_error_bench.patch >> patch.log
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/clock_gates.patch >> patch.log
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/hash_idle.patch >> patch.log
+	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev4.patch >> patch.log
+	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev4_bench.patch >> patch.log
 	touch $@
 
 compact-synth: compact-rtl

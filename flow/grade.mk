@@ -1,5 +1,5 @@
 # 130 MHZ GRADE
-# Revision 3's function laid out afresh with a 7.692 ns core clock, on
+# Revision 4's function laid out afresh with a 7.692 ns core clock, on
 # revision 3's outline, pins and pin order. The layout runs through the ECO
 # stage in one build folder; the spare stage, the finish and the views follow
 # in a second, as for the spare layout. Before scan, the grade's ports stage
@@ -21,19 +21,23 @@ G130_SPARE_MAKE = $(MAKE) --no-print-directory $(subst REVISION=130,REVISION=130
 ifeq ($(REVISION),1)
 
 # PATCHED SOURCES
-# Revision 3's sources: revision 2's patches, then revision 3's
+# Revision 4's sources: revision 2's patches, then revision 3's and 4's
 g130-rtl: $(G130_SOURCES)/patched
 
-$(eval $(call stamp,g130/src,$(RTL_FILES) tb/hebe_hre_tb.sv eco/rtl.patch eco/bench.patch eco/apb_error.patch eco/apb_error_bench.patch))
+$(eval $(call stamp,g130/src,$(RTL_FILES) tb/hebe_hre_tb.sv $(PATCHED_BENCHES) eco/rtl.patch eco/bench.patch eco/apb_error.patch eco/apb_error_bench.patch \
+	eco/rev4.patch eco/rev4_bench.patch))
 $(G130_SOURCES)/patched: $(G130_SOURCES)/inputs.sha
-	rm -rf $(@D)/rtl $(@D)/tb $@
-	mkdir -p $(@D)/tb
+	rm -rf $(@D)/rtl $(@D)/tb $(@D)/tests $@
+	mkdir -p $(@D)/tb $(@D)/tests
 	cp -r rtl $(@D)/rtl
 	cp tb/hebe_hre_tb.sv $(@D)/tb/
+	cp $(PATCHED_BENCHES) $(@D)/tests/
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch > patch.log
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/bench.patch >> patch.log
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/apb_error.patch >> patch.log
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/apb_error_bench.patch >> patch.log
+	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev4.patch >> patch.log
+	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev4_bench.patch >> patch.log
 	touch $@
 
 # SYNTHESIS, FLOORPLAN AND PLACEMENT
@@ -132,10 +136,10 @@ signoff-130-design: g130-rtl
 g130-pins: $(REV3)/final/$(TOP).odb
 	python3 flow/pins_from_def.py $(REV3)/final/$(TOP).def "revision 3's final DEF" > flow/pins_rev3.tcl
 
-else ifneq ($(filter 130 lp compact,$(REVISION)),)
+else ifneq ($(filter 130 rev4 lp compact,$(REVISION)),)
 
-# The low-power and compact layouts' first build folders take the grade's
-# stages too.
+# Revision 4's, the low-power and the compact layouts' first build folders
+# take the grade's stages too.
 
 # PORTS STAGE
 $(eval $(call stamp,ports,$(FLOW_COMMON) flow/grade_ports.tcl flow/pins_rev3.tcl flow/pins_compact.tcl flow/spare_grid.tcl $(call STAGE_DB,floorplan)))
@@ -160,11 +164,11 @@ endif
 # RESET-TREE CHECK
 # On the stitched layout with estimated wires, and on the final layout with
 # its extracted wires
-ifneq ($(filter 130 130-spare lp lp-spare compact compact-spare,$(REVISION)),)
+ifneq ($(filter 3 130 130-spare rev4 rev4-spare lp lp-spare compact compact-spare,$(REVISION)),)
 .PHONY: reset-tree
 reset-tree: $(BUILD_DIR)/checks/reset_tree.log
 
-ifneq ($(filter 130 lp compact,$(REVISION)),)
+ifneq ($(filter 130 rev4 lp compact,$(REVISION)),)
 $(BUILD_DIR)/checks/reset_tree.log: $(call STAGE_DB,stitch) flow/checks/reset_tree.tcl
 	mkdir -p $(@D)
 	CHECK_DEF=$(BUILD_DIR)/stitch/$(TOP).def CHECK_SYNTH=$(BUILD_DIR)/synth/$(TOP).v \
@@ -177,7 +181,8 @@ $(BUILD_DIR)/checks/reset_tree.log: $(BUILD_DIR)/final/parasitics/slow.spef flow
 
 # CROSSTALK ON THE RESET TREE NETS
 # Each tree net of the final layout read alone by repair's crosstalk
-# estimate on the extracted wires (flow/checks/reset_crosstalk.tcl)
+# estimate on the extracted wires (flow/checks/reset_crosstalk.tcl).
+# Revision 3's folder takes this check and not the reset-tree check.
 .PHONY: reset-crosstalk
 reset-crosstalk: $(BUILD_DIR)/checks/reset_crosstalk.log
 

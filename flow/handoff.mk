@@ -10,10 +10,12 @@ HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v
 # The sign-off run that the release rests on
 SIGNOFF_RUN ?= build/signoff/$(TOP)
 
+# At the top, make handoff builds the views of the released levels, which
+# their make includes add; release 1.1's views are make handoff-views.
+ifneq ($(REVISION),1)
 handoff: handoff-views $(HANDOFF)/power_pins.csv $(HANDOFF)/cells/dont_use.txt $(HANDOFF)/signoff/report.json
+endif
 handoff-views: $(HANDOFF)/check/pass
-
-signoff: handoff-views
 
 # COPIES
 $(HANDOFF)/$(TOP).gds: $(FINAL).gds

@@ -61,10 +61,6 @@ eco-handoff: eco-final
 	$(REV2_MAKE) -o $(REV2)/eco/$(TOP).odb SIGNOFF_RUN=build/signoff/$(TOP)_eco \
 		TEST_TOP_REQUIRED='rdbk_tkeep*' handoff
 
-# make handoff builds the views of both revisions, since release 1.2 ships
-# revision 2 beside release 1.1.
-handoff: eco-handoff
-
 # SIGN-OFF OF REVISION 2
 signoff-eco: eco-final eco-equiv
 	signoff run $(SIGNOFF_ARGS) signoff/$(TOP)_eco.toml

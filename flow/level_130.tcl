@@ -15,3 +15,11 @@ set stitch_from resets
 # a grade's held routing calls it again, from its own wires, up to three
 # times while markers remain.
 set held_route_calls 4
+
+# SPARE ROOM
+# With two rows at each cluster centre, the tie routing of the grade's
+# spare stage stopped with 21 markers on revision 4's layout, as it had on
+# the low-power layout's first build. The grade keeps four rows, and Metal2
+# clear above them, until the spare stage.
+set room_rows 4
+set room_routing_layer Metal2

@@ -41,3 +41,10 @@ set clock_arrival_goals {clk 2.0 pclk 0.8}
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_trunk_options {-root_buf sg13g2_buf_16 -tree_buf {sg13g2_buf_8 sg13g2_buf_16}
     -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4}}
+
+# EARLY SETUP REPAIR
+# The gate enables of this outline met at stitching without the low-power
+# layout's early setup repair (+0.305 ns), and with it clk reached the port
+# registers at 2.106 ns against the goal of 2.0 ns (1.983 ns without), so
+# this layout repairs setup at the clock tree alone.
+set stitch_setup_repair 0

@@ -9,6 +9,12 @@ set stitch_from resets
 set register_gates 1
 source flow/clock_gates.tcl
 
+# The gate check reads each gate's enable against its planned insertion
+# from stitching on, before any setup repair. On revision 4's function the
+# enables of the scoreboard's two entry gates missed there by 0.166 ns, so
+# this layout repairs setup at stitching too.
+set stitch_setup_repair 1
+
 # The tree of the first gated layout spent 1.95 mW in 226 sg13g2_buf_8 at
 # 1.2 sinks each and 46 sg13g2_buf_16 at 2, and its leaves drove 3.1 sinks
 # on average. This layout's tree is built of sg13g2_buf_2 and sg13g2_buf_4

@@ -393,13 +393,17 @@ proc split_tree_net {net} {
     set driver [[$net getFirstOutput] getInst]
     set sinks [input_sinks $net]
     if {![master_is [$driver getMaster] is_buffer]} {
-        if {[llength $sinks] != 1} {
-            error "reset mux [$driver getName] drives [llength $sinks] loads, not its root buffer alone"
+        set roots {}
+        foreach sink $sinks {
+            set root [$sink getInst]
+            if {![master_is [$root getMaster] is_buffer]} {
+                error "reset mux [$driver getName] drives [$root getName], not a root buffer"
+            }
+            place_at $root [pin_centre [$driver getFirstOutput]]
+            puts "  [$root getName] moved beside [$driver getName]"
+            lappend roots $root
         }
-        set root [[lindex $sinks 0] getInst]
-        place_at $root [pin_centre [$driver getFirstOutput]]
-        puts "  [$root getName] moved beside [$driver getName]"
-        return $root
+        return $roots
     }
     set input [[$driver getFirstInput] getNet]
     set points [lmap iterm $sinks { list {*}[pin_centre $iterm] $iterm }]
@@ -439,8 +443,9 @@ proc split_tree_net {net} {
     }
     $input setDoNotTouch 1
     $net setDoNotTouch 1
-    place_at $driver [box_centre $first]
-    place_at $clone [box_centre $second]
+    # The second buffer stands beside the driver, so that the input net
+    # keeps its length and each half is read again from the same point.
+    place_at $clone [pin_centre [$driver getFirstOutput]]
     $clone setDoNotTouch 1
     $output setDoNotTouch 1
     assign_ndr -ndr $reset_rule -net [$output getName]

@@ -100,16 +100,16 @@ check-selftest-rev3-truth: $(REV3)/final/$(TOP).odb
 	@echo "the truth-table check failed on its bad input"
 
 # GDS, TIMING AND OWN CHECKS
+# The crosstalk check reads the tree nets that repair built, since revision
+# 3 has no planned reset tree.
 rev3-final: $(REV3)/final/$(TOP).odb
-	$(REV3_MAKE) -o $(REV3)/final/$(TOP).odb final checks-routed picture \
+	$(REV3_MAKE) -o $(REV3)/final/$(TOP).odb final checks-routed reset-crosstalk picture \
 		$(REV3)/final/apb_error_region.png $(REV3)/final/spare_cells.csv $(REV3)/final/port_paths_slow.txt $(REV3)/final/port_paths_fast.txt
 
 # HAND-OFF VIEWS OF REVISION 3
 rev3-handoff: rev3-final
 	$(REV3_MAKE) -o $(REV3)/final/$(TOP).odb SIGNOFF_RUN=build/signoff/$(TOP)_rev3 \
 		TEST_TOP_REQUIRED='rdbk_tkeep*' handoff $(REV3)/handoff/spare_cells.csv
-
-handoff: rev3-handoff
 
 # SIGN-OFF OF REVISION 3
 signoff-rev3: rev3-final rev3-equiv

@@ -125,6 +125,9 @@ set stitch_from place
 # that the tree builder leaves bare.
 set register_gates 0
 
+# Setup repair at stitching, ahead of the clock tree stage's
+set stitch_setup_repair 0
+
 # HELD ROUTING
 set held_route_calls 1
 

@@ -107,6 +107,16 @@ global_placement -incremental -density $place_density
 detailed_placement
 check_placement
 
+# EARLY SETUP REPAIR
+# On a level that asks for it, setup is repaired here as well as at the
+# clock tree stage.
+if {$stitch_setup_repair} {
+    estimate_parasitics -placement
+    repair_timing -setup
+    detailed_placement
+    check_placement
+}
+
 # REPORTS
 estimate_parasitics -placement
 check_setup -unconstrained_endpoints -verbose

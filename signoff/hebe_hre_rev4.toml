@@ -1,0 +1,172 @@
+include = "signoff/hebe_hre.limits.toml"
+design = "eco/design_rev4.json"
+
+# Revision 4: revision 3's function with the mends of release 1.7, laid out
+# afresh at 115 MHz. The synthesis of revision 4's RTL is the reference for
+# equivalence.
+[files]
+synth = "build/rev4/synth/hebe_hre.v"
+def = "build/rev4_spare/final/hebe_hre.def"
+gds = "build/rev4_spare/final/hebe_hre.gds"
+
+# FROZEN FRAME
+# A new layout in revision 3's frame, so that the chip floorplan takes either
+# revision: the same ports, pins, pin order and outline.
+[frozen]
+start = "build/rev3/final/hebe_hre.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# POWER
+# The bench's sustained workload gives the activity.
+[power]
+workload = "test=workload"
+
+# DECKS
+# The extra rules run on one core and take most of a whole run at this size.
+[decks]
+extra_rules = false
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PORTS
+# The specification's budgets cover the functional streams and APB. The scan
+# ports get a small budget in function, and in shift mode every port has a
+# quarter of the shift period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# PORTS THAT CARRY NO INFORMATION
+[[allow]]
+what = "constant_output"
+names = ["comp_tkeep"]
+reason = "every record and command ends on a pad, so each compressed word keeps all four bytes"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are word-addressed and the two low address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["host_tkeep[0]"]
+reason = "a host beat keeps its bytes from byte 0 upward, so byte 0 is always valid"
+
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through their reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode takes the reset synchronizers out, so the tester drives every reset pin from the port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*request_toggle", "*ack_toggle"]
+reason = "toggle request and acknowledge of the APB handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*request_hold*"]
+reason = "request data held from the toggle until the acknowledge returns, captured after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst.stage2"]
+to = ["u_control.u_cdc_registers.u_reset_view.u_core_up_sync.stage1"]
+reason = "the released core reset is sampled into pclk by a two-flop synchronizer so that APB accesses see the core in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_cdc_registers.write_response", "u_control.u_cdc_registers.refresh_response"]
+to = ["u_control.u_cdc_registers.snapshot"]
+reason = "core register words captured in clk with the acknowledge toggle and held until the next request, copied into the snapshot after the synchronized acknowledge"
+
+# REBUILD DECODER BENCH
+# Directed rebuild tests beside the released bench: final windows with tokens
+# in every lane, near copies at every distance to 26, far copies back to back,
+# full insert queues, errors with part of a word in hand, core resets, a
+# readback paused right before its closing word, and rebuilds aborted by NEW
+# or a shorter APPEND at every moment from 0 to 400 cycles. The abort runs
+# come with revision 4's bench patch, on the level's copy of the bench.
+[[extra_bench]]
+top = "hebe_hre_rebuild_tb"
+files = ["tb/sldc_decoder_pkg.sv", "tb/hebe_bench_pkg.sv", "build/rev4/src/tests/hebe_hre_rebuild_tb.sv"]
+plusargs = ["+test=lanes", "+test=near", "+test=far", "+test=queues", "+test=errors", "+test=reset", "+test=pause", "+test=abort_new", "+test=abort_append"]
+
+# OUTPUT BENCH
+# Directed tests of the output side: back-to-back records of one and two
+# bytes against a slow or random comp_tready, with every comp_tlast checked,
+# and a word held at the port across NEW or APPEND.
+[[extra_bench]]
+top = "hebe_hre_output_tb"
+files = ["tb/sldc_decoder_pkg.sv", "tb/hebe_bench_pkg.sv", "tests/hebe_hre_output_tb.sv"]
+plusargs = ["+test=short_records", "+test=short_random", "+test=held_word"]
+
+# KEEP CHECK BENCH
+# Directed tests of the readback keep check: every bad keep pattern on the
+# first, a middle, the last beat and the beat at N, with the host streaming,
+# readback gaps, decoder errors in the same cycle, drains, resets, the ID,
+# and bad beats held at a full staging FIFO or offered after rdbk_tlast.
+# HEBE_REVISION gives the bench revision 4's ID.
+[[extra_bench]]
+top = "hebe_hre_keep_tb"
+files = ["tb/sldc_decoder_pkg.sv", "tb/hebe_bench_pkg.sv", "tests/hebe_hre_keep_tb.sv"]
+defines = ["HEBE_REVISION=4"]
+plusargs = ["+test=first", "+test=middle", "+test=last", "+test=at_n", "+test=streaming", "+test=gaps", "+test=same_cycle", "+test=drain", "+test=reset", "+test=id", "+test=full"]
+
+# APB DECODE ERROR BENCH
+# Directed tests of the APB answers: every unlisted word address
+# read and written with the registers read back, listed registers at byte
+# offsets 1 to 3, listed and unlisted accesses back to back, unlisted
+# accesses in and right after each reset, apb_pslverr only with apb_pready,
+# and the ID, which revision 4's bench patch sets in the level's copy.
+[[extra_bench]]
+top = "hebe_hre_apb_tb"
+files = ["tb/sldc_decoder_pkg.sv", "tb/hebe_bench_pkg.sv", "build/rev4/src/tests/hebe_hre_apb_tb.sv"]
+plusargs = ["+test=unlisted", "+test=offsets", "+test=alternate", "+test=resets", "+test=ready", "+test=id"]
