@@ -200,14 +200,15 @@ mutants:
 # CONTINUOUS INTEGRATION
 # The steps run in three lanes side by side, one step after another within a
 # lane, and every step runs even after one fails; the last line counts them.
-# The released levels are built through stitching in their own folders,
-# proved, checked early and by the own checks, and get their lock, design
-# and bench checks: revision 4 with coverage and mutants, the low-power
-# layout with its gated packer's entry edge test and that test's failure on
-# a bad copy, the 130 MHz grade and the compact layout. No two lanes build
-# in one folder. Each step's output is in build/ci/STEP.log, and the tail of
+# The levels laid out from revision 4's function are built through
+# stitching in their own folders, proved, checked early and by the own
+# checks, and get their lock, design and bench checks: revision 4 with
+# coverage and mutants, the low-power layout with its gated packer's entry
+# edge test and that test's failure on a bad copy, the 130 MHz grade and
+# the compact layout. Revision 3, a metal-only ECO, gets its lock, design
+# and bench checks. No two lanes build in one folder. Each step's output is in build/ci/STEP.log, and the tail of
 # a failed step is printed.
-CI_LANES := rev4-mutants,rev4-place,rev4-equiv,rev4-early,rev4-checks \
+CI_LANES := rev4-mutants,rev4-place,rev4-equiv,rev4-early,rev4-checks,signoff-rev3-design \
 	lp-place,lp-equiv,lp-early,lp-checks,signoff-lp-design,lp-unit-edges,check-selftest-entry-edges \
 	g130-place,g130-equiv,g130-early,g130-checks,signoff-130-design,compact-place,compact-equiv,compact-early,compact-checks,signoff-compact-design
 CI_LOGS := $(BUILD_DIR)/ci

@@ -111,6 +111,8 @@ rev3-handoff: rev3-final
 	$(REV3_MAKE) -o $(REV3)/final/$(TOP).odb SIGNOFF_RUN=build/signoff/$(TOP)_rev3 \
 		TEST_TOP_REQUIRED='rdbk_tkeep*' handoff $(REV3)/handoff/spare_cells.csv
 
+handoff: rev3-handoff
+
 # SIGN-OFF OF REVISION 3
 signoff-rev3: rev3-final rev3-equiv
 	signoff run $(SIGNOFF_ARGS) signoff/$(TOP)_rev3.toml
