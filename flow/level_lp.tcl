@@ -10,9 +10,9 @@ set register_gates 1
 source flow/clock_gates.tcl
 
 # The gate check reads each gate's enable against its planned insertion
-# from stitching on, before any setup repair. On revision 4's function the
-# enables of the scoreboard's two entry gates missed there by 0.166 ns, so
-# this layout repairs setup at stitching too.
+# from stitching on. On revision 4's function the enables of the
+# scoreboard's two entry gates missed there by 0.166 ns before any setup
+# repair, so this layout repairs setup at stitching too (+0.785 ns).
 set stitch_setup_repair 1
 
 # The tree of the first gated layout spent 1.95 mW in 226 sg13g2_buf_8 at

@@ -109,10 +109,12 @@ check_placement
 
 # EARLY SETUP REPAIR
 # On a level that asks for it, setup is repaired here as well as at the
-# clock tree stage.
+# clock tree stage, with the logic kept as it is. A repair that rebuilt
+# logic here (709 cones) left the equivalence proof of this stage
+# undecided after 500 s.
 if {$stitch_setup_repair} {
     estimate_parasitics -placement
-    repair_timing -setup
+    repair_timing -setup -skip_pin_swap -few_cells
     detailed_placement
     check_placement
 }
