@@ -48,3 +48,9 @@ set cts_trunk_options {-root_buf sg13g2_buf_16 -tree_buf {sg13g2_buf_8 sg13g2_bu
 # registers at 2.106 ns against the goal of 2.0 ns (1.983 ns without), so
 # this layout repairs setup at the clock tree alone.
 set stitch_setup_repair 0
+
+# UTILIZATION
+# Revision 4's function takes 702,055 um2 of cells on the scan netlist,
+# 56.79% of this core against 56%, and the die bar leaves no room to grow
+# the outline to it. The miss stands in signoff/pending under this key.
+set utilization_key utilization_compact
