@@ -359,8 +359,13 @@ module tb_pack;
 
     assign empty_token = '0;
 
+    bit          held_word = 1'b0;
+    logic [31:0] held_data;
+    logic        held_last;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            held_word = 1'b0;
             for (int k = 0; k < LATENCY; k++) begin
                 line[k] <= '0;
             end
@@ -374,7 +379,16 @@ module tb_pack;
 
             // output check
             if (comp_tvalid && comp_tready) begin
-                check_word(comp_tdata, comp_tlast);
+                if (held_word) begin
+                    if (comp_tdata !== held_data || comp_tlast !== held_last) begin
+                        $display("ERROR held word sent as %08x tlast %0d, offered as %08x tlast %0d",
+                                 comp_tdata, comp_tlast, held_data, held_last);
+                        errors++;
+                    end
+                    held_word = 1'b0;
+                end else begin
+                    check_word(comp_tdata, comp_tlast);
+                end
                 sent_words++;
             end
             if (comp_tkeep !== 4'hf) begin
@@ -383,7 +397,15 @@ module tb_pack;
             end
 
             // reference input
+            // A word on offer when enc_restart comes stays on the port until
+            // it is taken, so it is checked against the old stream here.
             if (enc_restart) begin
+                if (comp_tvalid && !comp_tready && !held_word) begin
+                    check_word(comp_tdata, comp_tlast);
+                    held_word = 1'b1;
+                    held_data = comp_tdata;
+                    held_last = comp_tlast;
+                end
                 model_clear();
             end else if (line[LATENCY-1].n != 2'd0 || line[LATENCY-1].ctl) begin
                 model_apply(line[LATENCY-1]);
