@@ -105,9 +105,35 @@ set moved_tree_cells [cut_over_nets "electrical stage" {
     extract_in_session $extraction_rules
 }]
 
-# REPAIR
+# RESET PORT BUFFERS
+# Setup repair at the clock tree stage can take out the buffer that
+# stitching put on a reset port's net, while buffer_ports there skips a
+# port whose net has a dont_touch load (the reset mux's port buffer). The
+# synchronizer then hangs on the port net, so such a port gets a buffer
+# here in front of all its loads, where no later repair runs.
 set placed_before [snapshot]
 global_route -start_incremental
+set port_buffer_master sg13g2_buf_2
+foreach {tree ends} $reset_trees {
+    set bterm [$block findBTerm [dict get $ends port]]
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 1 && [master_is [[[lindex $loads 0] getInst] getMaster] is_buffer]} continue
+    set name reset_${tree}_input
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer getFirstOutput] connect $output
+    set box [$bterm getBBox]
+    place_at $buffer [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    puts "$tree reset: [llength $loads] loads of [dict get $ends port] moved behind $name"
+}
+
+# REPAIR
 repair_design -cap_margin 15 -slew_margin 15
 detailed_placement
 check_placement
