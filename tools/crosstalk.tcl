@@ -8,15 +8,25 @@
 
 # Count of such nets with the marks as they stand
 proc crosstalk_count {} {
-    begin_trial
-    set failed [catch {with_output_to_variable report {repair_design}} message]
-    end_trial -undo
-    if {$failed} {
-        error "slew and load repair failed in a trial: $message"
-    }
-    # The repair's closing line shows that it ran to the end.
-    if {![regexp {repair_design: wall} $report]} {
-        error "slew and load repair gave no closing line in a trial"
+    # The repair's closing line shows that it ran to the end. On the grade's
+    # electrical stage the captured report lacked it in two of three runs on
+    # the same database, so a trial without it is run once more before the
+    # count gives up.
+    for {set attempt 1} {1} {incr attempt} {
+        begin_trial
+        set failed [catch {with_output_to_variable report {repair_design}} message]
+        end_trial -undo
+        if {$failed} {
+            error "slew and load repair failed in a trial: $message"
+        }
+        if {[regexp {repair_design: wall} $report]} {
+            break
+        }
+        set last [lindex [split [string trim $report] "\n"] end]
+        if {$attempt == 2} {
+            error "slew and load repair gave no closing line in two trials (last line: $last)"
+        }
+        puts "crosstalk count: no closing line in a trial (last line: $last), running it again"
     }
     if {[regexp {RSZ-9970\] Found (\d+) net\(s\) ahead of set or reset pins} $report -> count]} {
         return $count
