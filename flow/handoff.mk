@@ -12,7 +12,7 @@ SIGNOFF_RUN ?= build/signoff/$(TOP)
 
 # At the top, make handoff builds the views of the released levels, which
 # their make includes add; release 1.1's views are make handoff-views.
-ifneq ($(REVISION),1)
+ifneq ($(or $(REVISION),1),1)
 handoff: handoff-views $(HANDOFF)/power_pins.csv $(HANDOFF)/cells/dont_use.txt $(HANDOFF)/signoff/report.json
 endif
 handoff-views: $(HANDOFF)/check/pass
