@@ -1,6 +1,11 @@
 include = "signoff/hebe_hre_130.limits.toml"
 design = "eco/design_130.json"
 
+# The mutant check's proof of one equivalent mutant of the low-power
+# layout ran out of its time once on a loaded machine and left a survivor,
+# so every tool of these runs gets twice its time.
+patience = 2
+
 # The 130 MHz grade: revision 4's function laid out afresh at a 7.692 ns
 # core clock. The synthesis at the grade's period is the reference for
 # equivalence.

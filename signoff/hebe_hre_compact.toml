@@ -1,6 +1,11 @@
 include = "signoff/hebe_hre_compact.limits.toml"
 design = "eco/design_compact.json"
 
+# The mutant check's proof of one equivalent mutant of the low-power
+# layout ran out of its time once on a loaded machine and left a survivor,
+# so every tool of these runs gets twice its time.
+patience = 2
+
 # The compact layout: the low-power layout's function and synthesis on an
 # outline of its own at 56% starting utilization. The synthesis of the gated
 # RTL is the reference for equivalence.

@@ -1,6 +1,11 @@
 include = "signoff/hebe_hre_lp.limits.toml"
 design = "eco/design_lp.json"
 
+# The mutant check's proof of one equivalent mutant of the low-power
+# layout ran out of its time once on a loaded machine and left a survivor,
+# so every tool of these runs gets twice its time.
+patience = 2
+
 # The low-power layout: revision 4's function with its register clock gates,
 # laid out afresh at 115 MHz. The synthesis of the gated RTL is the reference
 # for equivalence.

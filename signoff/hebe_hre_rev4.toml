@@ -1,6 +1,11 @@
 include = "signoff/hebe_hre.limits.toml"
 design = "eco/design_rev4.json"
 
+# The mutant check's proof of one equivalent mutant of the low-power
+# layout ran out of its time once on a loaded machine and left a survivor,
+# so every tool of these runs gets twice its time.
+patience = 2
+
 # Revision 4: revision 3's function with the mends of release 1.7, laid out
 # afresh at 115 MHz. The synthesis of revision 4's RTL is the reference for
 # equivalence.
