@@ -16,34 +16,34 @@ hebe_hre,timed_endpoints,30678
 hebe_hre,wire_length_um,2.55546e+06
 hebe_hre_130,bench_encode_bytes_per_kcycle,2000
 hebe_hre_130,bench_rebuild_cycles_16k,4536
-hebe_hre_130,cell_area_um2,832835
+hebe_hre_130,cell_area_um2,839980
 hebe_hre_130,core_area_um2,2.37805e+06
 hebe_hre_130,die_area_um2,2.51518e+06
-hebe_hre_130,excepted_endpoints,3414
+hebe_hre_130,excepted_endpoints,3478
 hebe_hre_130,exceptions,16
-hebe_hre_130,hold_slack_ns,0.100332
+hebe_hre_130,hold_slack_ns,0.094742
 hebe_hre_130,max_delays_ns,39.4
 hebe_hre_130,period_ns,7.692
-hebe_hre_130,power_mw,78.841
-hebe_hre_130,setup_slack_ns,0.377913
-hebe_hre_130,synth_cells,40706
-hebe_hre_130,timed_endpoints,30714
-hebe_hre_130,wire_length_um,2.67694e+06
+hebe_hre_130,power_mw,78.6267
+hebe_hre_130,setup_slack_ns,0.357972
+hebe_hre_130,synth_cells,40506
+hebe_hre_130,timed_endpoints,30906
+hebe_hre_130,wire_length_um,2.72041e+06
 hebe_hre_compact,bench_encode_bytes_per_kcycle,2000
 hebe_hre_compact,bench_rebuild_cycles_16k,4536
-hebe_hre_compact,cell_area_um2,790300
+hebe_hre_compact,cell_area_um2,799688
 hebe_hre_compact,core_area_um2,2.30768e+06
 hebe_hre_compact,die_area_um2,2.44333e+06
-hebe_hre_compact,excepted_endpoints,3414
+hebe_hre_compact,excepted_endpoints,3478
 hebe_hre_compact,exceptions,16
-hebe_hre_compact,hold_slack_ns,0.090712
+hebe_hre_compact,hold_slack_ns,0.095401
 hebe_hre_compact,max_delays_ns,32
 hebe_hre_compact,period_ns,8.696
-hebe_hre_compact,power_mw,56.0946
-hebe_hre_compact,setup_slack_ns,1.29682
-hebe_hre_compact,synth_cells,36468
-hebe_hre_compact,timed_endpoints,30816
-hebe_hre_compact,wire_length_um,2.46966e+06
+hebe_hre_compact,power_mw,56.1447
+hebe_hre_compact,setup_slack_ns,1.09618
+hebe_hre_compact,synth_cells,37464
+hebe_hre_compact,timed_endpoints,31008
+hebe_hre_compact,wire_length_um,2.46821e+06
 hebe_hre_eco,bench_encode_bytes_per_kcycle,2000
 hebe_hre_eco,bench_rebuild_cycles_16k,4536
 hebe_hre_eco,cell_area_um2,798655
@@ -61,19 +61,19 @@ hebe_hre_eco,timed_endpoints,30714
 hebe_hre_eco,wire_length_um,2.55932e+06
 hebe_hre_lp,bench_encode_bytes_per_kcycle,2000
 hebe_hre_lp,bench_rebuild_cycles_16k,4536
-hebe_hre_lp,cell_area_um2,787000
+hebe_hre_lp,cell_area_um2,800361
 hebe_hre_lp,core_area_um2,2.37805e+06
 hebe_hre_lp,die_area_um2,2.51518e+06
-hebe_hre_lp,excepted_endpoints,3414
+hebe_hre_lp,excepted_endpoints,3478
 hebe_hre_lp,exceptions,16
-hebe_hre_lp,hold_slack_ns,0.094501
+hebe_hre_lp,hold_slack_ns,0.104514
 hebe_hre_lp,max_delays_ns,32
 hebe_hre_lp,period_ns,8.696
-hebe_hre_lp,power_mw,55.0777
-hebe_hre_lp,setup_slack_ns,0.840274
-hebe_hre_lp,synth_cells,36468
-hebe_hre_lp,timed_endpoints,30816
-hebe_hre_lp,wire_length_um,2.55642e+06
+hebe_hre_lp,power_mw,55.7068
+hebe_hre_lp,setup_slack_ns,1.10227
+hebe_hre_lp,synth_cells,37464
+hebe_hre_lp,timed_endpoints,31008
+hebe_hre_lp,wire_length_um,2.55726e+06
 hebe_hre_rev3,bench_encode_bytes_per_kcycle,2000
 hebe_hre_rev3,bench_rebuild_cycles_16k,4536
 hebe_hre_rev3,cell_area_um2,806339
@@ -89,6 +89,21 @@ hebe_hre_rev3,setup_slack_ns,1.22527
 hebe_hre_rev3,synth_cells,39972
 hebe_hre_rev3,timed_endpoints,30714
 hebe_hre_rev3,wire_length_um,2.56863e+06
+hebe_hre_rev4,bench_encode_bytes_per_kcycle,2000
+hebe_hre_rev4,bench_rebuild_cycles_16k,4536
+hebe_hre_rev4,cell_area_um2,827726
+hebe_hre_rev4,core_area_um2,2.37805e+06
+hebe_hre_rev4,die_area_um2,2.51518e+06
+hebe_hre_rev4,excepted_endpoints,3478
+hebe_hre_rev4,exceptions,16
+hebe_hre_rev4,hold_slack_ns,0.106786
+hebe_hre_rev4,max_delays_ns,32
+hebe_hre_rev4,period_ns,8.696
+hebe_hre_rev4,power_mw,69.2532
+hebe_hre_rev4,setup_slack_ns,0.797914
+hebe_hre_rev4,synth_cells,40292
+hebe_hre_rev4,timed_endpoints,30906
+hebe_hre_rev4,wire_length_um,2.63477e+06
 hebe_hre_spare,bench_encode_bytes_per_kcycle,2000
 hebe_hre_spare,bench_rebuild_cycles_16k,4536
 hebe_hre_spare,cell_area_um2,806339
