@@ -769,3 +769,55 @@ pclk goal.
        compact-final``) and its failure on a bad copy (``make
        check-selftest-compact``); the pclk goal is missed and listed in
        ``signoff/pending``
+
+Faults found after release 1.6
+------------------------------
+
+Three faults of revision 3's function were shown at the ports of the
+released RTL, and one target was found to be counted from the wrong point.
+Revision 4 mends the faults. Each case is a run of the project's own
+testbenches, which fails on revision 3 (``doc/verification.rst``, Revision
+4 tests).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - One-byte records back to back against ``comp_tready`` high one
+       cycle in 11. The credit counted nine pairs in flight, but eight lie
+       in the pair registers of cycles 0 to 7 and the aligner takes two
+       more. A 17th mark overwrote the oldest, word 15 left without
+       ``comp_tlast``, and the host port stayed closed.
+     - high
+     - The credit counts ten pairs (queue 11, store 482, marks 6). The
+       staging FIFO asserts at most 16 marks and 512 words.
+     - ``short_records``, ``short_random``
+   * - F2
+     - ``NEW`` or ``APPEND`` that aborts a running rebuild. The start loads
+       the next N at the edge that registers the abort, and the old
+       stream's last symbol was checked against it, so ``ERROR.AFTER_N``
+       and the error interrupt came on a good readback.
+     - high
+     - The decoder keeps its own copy of N, held while a rebuild is
+       active.
+     - ``abort_new``, ``abort_append``
+   * - F3
+     - ``NEW`` while ``comp_tready`` holds a word on offer: ``comp_tvalid``
+       fell without a transfer, against the AXI4-Stream handshake rule.
+     - high
+     - The output register clears only when it is free.
+     - ``held_word``
+   * - F4
+     - Four-byte host beats at full rate: a byte is decided 11 or 12 cycles
+       after its host handshake, and 14 with one-byte beats, against the
+       requirements' 8. The specification counted from the aligner output.
+     - medium
+     - None in this release. The figure is listed as a miss, and the
+       parser's assertion checks 14 cycles from the handshake.
+     - ``runs/decision_latency.rst``, ``signoff/pending``

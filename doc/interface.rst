@@ -5,11 +5,17 @@ This is what a user of the block sees at its ports and registers. It is
 written to verify from: every rule that a testbench needs is given here or
 in the block specification (``doc/spec.rst``), once.
 
-It describes revision 3, which answers an access to an unlisted register
-address with ``apb_pslverr``. Revision 2 differs only in that answer and in
-``ID``. Revision 2 adds a check of the readback keep to release 1.1, and
-revision 1 (release 1.1) differs from it only in ``rdbk_tkeep``, ``ERROR``
-bit 5 and ``ID``. Each of these places gives every revision's behaviour.
+It describes revision 4 (release 1.7). Revisions 1 to 3 are superseded,
+because short records against a slow output could lose a ``comp_tlast``
+mark and close the host port, a start withdrew a word on offer at the
+compressed port, and a rebuild aborted by ``NEW`` or ``APPEND`` could set
+``ERROR.AFTER_N``. Apart from these, revision 3 differs from revision 4
+only in ``ID``. Revision 3 answers an access to an unlisted register
+address with ``apb_pslverr``, and revision 2 differs from it only in that
+answer and in ``ID``. Revision 2 adds a check of the readback keep to
+release 1.1, and revision 1 (release 1.1) differs from it only in
+``rdbk_tkeep``, ``ERROR`` bit 5 and ``ID``. Each of these places gives
+every revision's behaviour.
 
 Ports
 -----
@@ -46,7 +52,7 @@ and comes before byte k+1.
      - in
      - 4
      - clk
-     - Valid bytes: 0001, 0011, 0111 or 1111.
+     - Valid bytes: 0001, 0011, 0111 or 1111. Bit 0 is ignored.
    * - ``host_tlast``
      - in
      - 1
@@ -145,8 +151,9 @@ and comes before byte k+1.
      - Scan chains 0 to 6 (clk) and 7 (pclk).
 
 The host stream carries records. ``host_tkeep`` must have its ones from
-byte 0 upward, and other patterns give undefined output. ``comp_tkeep`` is
-always 1111, because every record and command ends on a pad.
+byte 0 upward, and other patterns of bits 3 to 1 give undefined output.
+``comp_tkeep`` is always 1111, because every record and command ends on a
+pad.
 
 The readback ends on a pad as well, so every beat of a good readback has
 ``rdbk_tkeep`` at 1111, the beat with ``rdbk_tlast`` included. Revision 2
@@ -181,8 +188,9 @@ offered to a closed port waits there and is not lost.
        Readback words offered before the rebuild starts wait at the port.
    * - ``comp_tvalid``
      - In reset, and from a core reset until the first word of the next
-       dataset. A start also drops a word that has not been taken, because
-       the output restarts with the new dataset.
+       dataset. A word already offered when a start comes stays on the port
+       unchanged until it is taken, and the new dataset's words follow it.
+       Words of the old dataset not yet offered are dropped.
 
 Registers
 ---------
@@ -191,7 +199,7 @@ Registers are 32 bits wide, one to a word address. ``apb_paddr[1:0]`` are
 ignored, so a register answers at byte offsets 1 to 3 as it does at offset
 0. Reserved bits read 0 and ignore writes.
 
-In revision 3 an access to a word address that is not listed (0x024 to
+From revision 3 an access to a word address that is not listed (0x024 to
 0xFFC) ends with ``apb_pslverr``. It reads 0, has no effect and is answered
 at once, as ``ID`` is. Revision 2 answers the same access in the same cycle
 without ``apb_pslverr``.
@@ -207,8 +215,8 @@ without ``apb_pslverr``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x48524503 in revision 3, 0x48524502 in revision 2 (release 1.2),
-       0x48524501 in revision 1 (release 1.1).
+     - 0x48524504 in revision 4, 0x48524503 in revision 3, 0x48524502 in
+       revision 2 (release 1.2), 0x48524501 in revision 1 (release 1.1).
    * - 0x004
      - ``COMMAND``
      - WO
@@ -254,28 +262,35 @@ without ``apb_pslverr``.
 
 ``ID`` and ``IRQ_ENABLE`` are held in the APB domain. All other registers
 are core registers, and an access to one of them while the core is in reset
-ends with ``apb_pslverr`` and has no effect. An access to an unlisted
-address is answered in the APB domain as well, so its answer does not
-depend on the core's reset.
+ends with ``apb_pslverr`` and has no effect. After ``rst_n`` every core
+register reads 0, and after ``presetn`` ``IRQ_ENABLE`` reads 0. An access
+to an unlisted address is answered in the APB domain as well, so its answer
+does not depend on the core's reset.
 
 A write to ``COMMAND``, ``APPEND_N`` or a W1C register is carried to the
 core by a handshake. ``apb_pready`` stays low until the core has taken the
-write, which takes at most 10 pclk cycles when the core is running, and the
-registers read afterwards show the write. A read of a core register returns
-a copy that the core refreshes continuously, so it can lag the core by up
-to 10 pclk cycles. Writes to the read-only core registers complete at once
-and have no effect.
+write, which takes at most 10 wait states when the core is running, apart
+from the first accesses after a reset (below), and the registers read
+afterwards show the write. A read of a core register returns a copy that
+the core refreshes continuously, so it can lag the core by up to 10 pclk
+cycles. It has no wait state once the APB side holds a copy. Writes to the
+read-only core registers complete at once and have no effect.
 
 The APB side sees a core reset up to 3 pclk cycles after ``rst_n`` changes.
 An access that starts within 3 pclk cycles after ``rst_n`` rises can still
 end with ``apb_pslverr``. A read that ends without ``apb_pslverr`` after a
 core reset shows the core as it is after that reset, never a copy taken
-before it. An access right after ``presetn`` rises waits up to 3 pclk
-cycles for the first copy of the core registers. The APB side leaves reset
-at the second rising edge of ``pclk`` at which ``presetn`` is high, and its
-answer is registered, so ``apb_pready`` is low at the first three of these
-edges. An access that starts in the first cycle after ``presetn`` rises
-therefore completes no earlier than the fourth. A write that
+before it. The APB side leaves reset at the second rising edge of ``pclk``
+at which ``presetn`` is high, and its answer is registered, so
+``apb_pready`` is low at the first three of these edges. An access that
+starts in the first cycle after ``presetn`` rises therefore completes no
+earlier than the fourth. An access to a core register also waits for the
+crossing to settle and, for a read, for the first copy, so a read completes
+by the 15th of these edges and a write by the 14th. After ``rst_n`` rises,
+a read of a core register that starts in the first cycle and is repeated
+after each ``apb_pslverr`` completes without it by the 16th rising edge of
+``pclk`` after the rise, and a write by the 15th. These bounds hold for clk
+at 115 MHz or faster. A write that
 ``presetn`` cuts is either taken once or dropped, never taken twice.
 ``IRQ_STATUS`` and ``ERROR`` survive ``presetn`` and clear with ``rst_n``,
 and ``apb_irq`` is low while ``IRQ_ENABLE`` is clear.
@@ -286,15 +301,18 @@ Commands
 ``NEW`` and ``APPEND`` are taken at any time except while ``BUSY`` is high,
 and also during an error drain. They abort an open dataset without ending
 its output, and run the start sequence of the block specification.
-``STATUS.BUSY`` is high during a start and while a ``FLUSH`` or
-``FILE_MARK`` waits for its record boundary. The start-done interrupt bit
+``STATUS.BUSY`` is high during a start and from a ``FLUSH`` or
+``FILE_MARK`` until its token has entered the stream, at the next record
+boundary and once the output has room. The start-done interrupt bit
 is set when the host port opens. ``FLUSH`` and ``FILE_MARK`` are taken while
 a dataset is open and enter the stream at the next record boundary, and are
-ignored when no dataset is open. A command written while ``BUSY`` is high
-is ignored. A ``COMMAND`` write with more than one of bits [3:0] set is
-ignored. ``REBUILT`` and ``DRAINED`` clear at each start. ``ERROR`` bits
-are set when a rebuild error is found and clear only by a write of 1 or by
-``rst_n``.
+ignored when no dataset is open. One that has not entered the stream when a
+rebuild error comes is dropped, so the output ends with the closing Flush
+alone, and one written during the error drain is ignored. A command
+written while ``BUSY`` is high is ignored. A ``COMMAND`` write with more
+than one of bits [3:0] set is ignored. ``REBUILT`` and ``DRAINED`` clear
+at each start. ``ERROR`` bits are set when a rebuild error is found and
+clear only by a write of 1 or by ``rst_n``.
 
 After an error the host port takes and drops beats through the end of the
 current record. When the host is between records at that moment, nothing
@@ -303,9 +321,13 @@ is dropped. While ``FLUSH`` or ``FILE_MARK`` waits at a record boundary,
 
 After an error the watermark moves to N as soon as no landing write is in
 flight, so the encoder never waits for the stopped rebuild and the closing
-Flush reaches the output. ``DRAINED`` rises when the word with the closing
-Flush's ``comp_tlast`` has been transferred and the readback port has taken
-``rdbk_tlast``, in either order.
+Flush reaches the output. The closing Flush follows the end of the host
+record in progress, so ``DRAINED`` also waits for that record's
+``host_tlast``. ``DRAINED`` rises after the word with the closing Flush's
+``comp_tlast`` has been transferred and the readback port has taken
+``rdbk_tlast``, in either order, once the readback words still staged have
+been dropped at one word a cycle. That is at most 520 clk cycles after the
+later of the two.
 
 Requests that meet
 ------------------
@@ -342,8 +364,8 @@ with the outcome.
    * - An APB access to a core register during a core reset
      - ``apb_pslverr``, no effect.
    * - An APB access to an unlisted address during a core reset
-     - As at any other time. Revision 3 answers with ``apb_pslverr``, and
-       revision 2 without it. Either reads 0 and has no effect.
+     - As at any other time. Revisions 3 and 4 answer with
+       ``apb_pslverr``, and revision 2 without it. Either reads 0 and has no effect.
    * - A command during a start
      - Ignored.
    * - ``FLUSH`` or ``FILE_MARK`` in the middle of a record
@@ -351,7 +373,16 @@ with the outcome.
    * - ``NEW`` or ``APPEND`` during a transfer on any port
      - The open dataset is aborted at once. Host beats that were taken
        before the command are lost, and the output restarts with the new
-       dataset's first symbol.
+       dataset's first symbol after the word on offer, if any, has been
+       taken. A ``NEW`` that aborts an append's running
+       rebuild takes the rest of its readback and drops it through
+       ``rdbk_tlast``, while the new dataset runs. A ``NEW`` taken in the
+       cycle in which the host port opens stops the append's rebuild
+       without that drain. The readback port is then open for the next two
+       cycles only, and the words it takes in them are dropped. The rest of
+       that readback stays waiting at the port, and the next ``APPEND``
+       takes it as its own readback and sets ``ERROR.FIRST``. A ``NEW``
+       written earlier in the start is ignored, because ``BUSY`` is high.
    * - ``APPEND`` while the readback of an earlier append still runs or
        drains
      - The earlier readback is taken and dropped through its

@@ -14,12 +14,13 @@ where two requests meet on one resource, are in the interface specification
 (``doc/interface.rst``). Integration notes are in ``doc/integration.rst``, and
 the review of this plan is in ``doc/design_review.rst``.
 
-It describes revision 3. Revision 2 is release 1.1 with a check of the
+It describes revision 4. Revision 2 is release 1.1 with a check of the
 readback keep (see Readback keep check), built as a functional ECO on
 release 1.1's routed layout. Revision 3 is revision 2 with an error answer
 for unlisted APB addresses (see Revision 3), built as a metal-only ECO on
-spare cells that were added to revision 2's layout (see Spare cells). Where
-an earlier revision behaves differently, each is given.
+spare cells that were added to revision 2's layout (see Spare cells).
+Revision 4 is revision 3 with three mends (see Revision 4), laid out
+afresh. Where an earlier revision behaves differently, each is given.
 
 SLDC format
 -----------
@@ -69,7 +70,9 @@ then sends the scheme symbol of the scheme that applies next. A decoder skips
 to the next 32-bit boundary after each of these three symbols, and then
 accepts data or a control symbol. Reset 1 and Reset 2 reset the history and
 are followed here by a Scheme 1 or Scheme 2 symbol, so the scheme after a
-Reset never depends on how a decoder reads the Reset codes.
+Reset never depends on how a decoder reads the Reset codes. The rebuild
+decoder takes Reset 1 as selecting Scheme 1 and Reset 2 as selecting Scheme
+2, so in a readback a Reset needs no scheme symbol after it.
 
 Operation
 ---------
@@ -84,12 +87,13 @@ run the same start sequence while the host port is held:
 
 1. The hash banks are cleared in 128 cycles, writing both ports of each bank.
 2. The readback staging FIFO is emptied, and the encoder and output packer
-   drop all state, including packer bits left after the last pad.
+   drop all state, including packer bits left after the last pad. A word
+   already offered at the compressed port stays there until it is taken.
 3. A new dataset begins with a word-aligned Reset symbol and its scheme
    symbol. An append begins with a word-aligned Scheme 1 symbol, because the
    readback ends at the last pad and the scheme symbol after it is not part
    of the kept stream.
-4. The host port opens. For an append, the rebuild starts at the same time.
+4. The host port opens. For an append, the rebuild starts one cycle later.
 
 Positions count bytes from the reset point. The encoder's first position is
 S, which is 0 for a new dataset and N for an append.
@@ -560,6 +564,12 @@ decoder, its queues and its bank inserts in the same cycle. A word
 completed in that cycle is still written to ``hist3``. This is harmless
 because the next rebuild writes every word again before it reads it.
 
+The decoder keeps its own copy of N, which follows the dataset's N while
+no rebuild is active and holds while one is. A start loads the next
+dataset's N at the edge that registers the abort, so a rebuild that
+``NEW`` or ``APPEND`` aborts checks, lands and inserts its last cycle
+against its own N and sets no ``ERROR`` bit.
+
 Pipeline
 --------
 
@@ -592,11 +602,20 @@ Cycle 0 is the cycle in which a pair is accepted at the aligner output.
    * - 7
      - Parser decision and tokens to the output packer.
 
-The match decision for both lanes of a pair is made in cycle 7, within the
-8 cycles that the requirements allow. An assertion in the parser checks this
-for every pair in every run. It counts from the cycle in which a token
-leaves cycle 0, leaves out the cycles it is held in cycles 0 to 4, and fails
-when the decision comes more than 8 cycles later. The scoreboard writes a
+The match decision for both lanes of a pair is made in cycle 7. Counted from
+the cycle of a byte's host handshake (``host_tvalid`` and ``host_tready``
+high), the decision comes 10 to 14 cycles later when nothing stalls the
+byte. Beats of 4 bytes at full rate give 11 and 12 cycles, and beats of 1
+byte give up to 14, because a pair then waits two more beats for its second
+byte and the lookahead byte. The requirements allow 8 cycles, so this target
+is not met. The beat register at the pins, the byte queue and the pair
+register with its lookahead wait lie ahead of the aligner output.
+
+An assertion in the parser checks the 14 cycles for every byte in every
+run. A byte is left out when a hold, a missing output credit or a host
+port left idle inside its record falls between its handshake and its
+decision, and so is every byte that waits in the aligner behind such a
+byte. The scoreboard writes a
 pair's bytes into all encoder copies by the end of cycle 3. A read in cycle
 4 therefore sees every byte at least 16 positions back, and no more than 12
 newer bytes (those of the pairs in cycles 0 to 3 and the lookahead) can
@@ -624,22 +643,29 @@ ones. A record end can give three words in one cycle, and long runs of one-
 and two-byte records give two words a cycle, while the FIFO takes one.
 
 The output credit is derived as follows. When ``credit_ok`` is computed,
-nine more pairs can still arrive (seven inside the encoder and two that the
-aligner can take before it sees the credit fall), each with at most one
-``comp_tlast`` mark. ``credit_ok`` is high only while the queue holds at
-most 10 words, the queue and FIFO together at most 512 - 3 x 9 = 485
-words, and the 16-entry mark FIFO at most 7 marks. With long records the queue
-stays near one word and the credit stays high.
+the words of the pair on the packer inputs are known, and ten more pairs
+can still arrive. Eight of them lie in the pair registers of cycles 0 to 7
+(the aligner's pair register, the hash registers of cycles 1 to 4 and the
+verifier registers of cycles 5 to 7). The other two are the pair that the
+aligner takes at the end of the same cycle and the one it takes a cycle
+later, before it sees the credit fall. Each carries at most one
+``comp_tlast`` mark. ``credit_ok`` is therefore high only while the queue
+holds at most 11 words, the queue and FIFO together at most 512 - 3 x 10 =
+482 words, and the 16-entry mark FIFO at most 6 marks, each less what the
+pair on the inputs brings. A run of one-byte records against a slow output
+fills the mark FIFO to exactly 16 marks. With long records the queue stays
+near one word and the credit stays high.
 
 The queue depth follows from what a pair can bring. The parser's second
 byte token is always a literal of 8 or 9 bits, so a pair holds at most 32
 bits of byte tokens and gives three words only at a pad that follows a fill
 of 20 bits or more. A pad leaves a fill of 13, and raising it to 20 takes a
-pair of one word or none. Nine pairs therefore give at most 19 words, and
-with the queue at 10 words and one word a cycle passed to the FIFO it
-peaks at 10 - 1 + 19 - 9 = 19 entries. The packer asserts in every run that
-the second byte token is at most 9 bits and that the queue stays within
-its depth.
+pair of one word or none. Ten pairs therefore give at most 21 words, and
+with the queue at 11 words and one word a cycle passed to the FIFO it
+peaks at 11 - 1 + 21 - 10 = 21 entries, the depth of the queue. The packer
+asserts in every run that the second byte token is at most 9 bits and that
+the queue stays within its depth, and the staging FIFO asserts that it
+never holds more than 512 words or 16 marks.
 
 Size
 ----
@@ -949,7 +975,9 @@ which ``test_mode`` bypasses. The minimum lengths are 8 clk cycles for
   waiting for the core. An unlisted address is answered as at any other
   time, with ``apb_pslverr`` in revision 3 and without it in revision 2.
 - ``presetn`` alone clears the APB registers (``IRQ_ENABLE``, pending
-  commands) and drives ``apb_irq`` low. The core finishes its dataset.
+  commands) and drives ``apb_irq`` low. The core finishes its dataset. A
+  command that the core has already taken is not pending, so a waiting
+  ``FLUSH`` or ``FILE_MARK`` still enters the stream.
 - No port accepts a transfer while the logic behind it is in reset.
 
 Clock gates with a test enable (sg13g2_slgcp_1, behind a wrapper) sit on
@@ -1178,14 +1206,37 @@ listed words sets the registered error answer that the core reset already
 uses, and ``ID`` reads 0x48524503 (unit interfaces, APB decode). No flop
 is added, and ``apb_pready`` rises in the same cycle as in revision 2.
 
+Revision 4
+----------
+
+Revision 4 mends three faults of revision 3's function and is laid out
+afresh at 115 MHz with the 130 MHz grade's stages, on revision 3's outline,
+pins and pin order. The grade, the low-power and the compact layouts take
+the same function. ``ID`` reads 0x48524504.
+
+- The output credit counts ten pairs that can still reach the packer (see
+  Output packer). With nine, one-byte records against a slow output could
+  push a 17th mark into the 16-entry mark FIFO, send ``comp_tlast`` on the
+  wrong word and leave the credit low for good.
+- The rebuild decoder keeps its own copy of N (see End of the rebuild).
+  With the dataset's N, an aborted rebuild checked its last cycle against
+  the next start's N and could set ``ERROR.AFTER_N``.
+- A start keeps a word on offer at the compressed port until it is taken
+  (interface specification, Ports). Revision 3 withdrew it.
+
+Revision 4's patch also moves the parser's latency assertion to the host
+handshake (see Pipeline). Its layout keeps the grade's planned reset trees
+and spare rooms of four rows, and its reset tree cuts place the second
+buffer beside its driver.
+
 130 MHz grade
 -------------
 
-The 130 MHz grade is revision 3's function laid out afresh with a 7.692 ns
+The 130 MHz grade is revision 4's function laid out afresh with a 7.692 ns
 core clock, on revision 3's outline, pins and pin order, so that the chip
 floorplan takes either grade. The 16 KB rebuild then takes 34.9 us at its
 4,536 cycles, and the encoder takes host data at 260 MB/s. The RTL, the
-``ID`` (0x48524503), the benches and the bench patches are revision 3's.
+``ID`` (0x48524504), the benches and the bench patches are revision 4's.
 This section is the grade's plan, with the figures of revision 3's routed
 layout timed at the new period and the headrooms of the grade's first
 synthesis and floorplan.
@@ -1375,7 +1426,10 @@ extracted wires and moves a far load to a nearer driver of its tree and
 depth (or adds a second buffer beside its driver) until no tree net is
 over the level at which repair acts on an ordinary net. The crosstalk
 check reads every tree net of the final layout so and fails on any over
-that level.
+that level. The same stage puts a buffer in front of every load of a reset
+port whose net holds anything but a single buffer, since the clock tree
+stage's repair can take out the port's buffer where the mux's own port
+buffer is a held load.
 
 Spare cells and power
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1407,7 +1461,8 @@ is the sustained workload, which prints ``FIGURE encode_bytes_per_kcycle N``
 Low-power layout
 ----------------
 
-The low-power layout is the function of revision 3 laid out again to take
+The low-power layout is the function of revision 4 (revision 3 with the
+mends of Revision 4) laid out again with register clock gates to take
 62.4 mW or less on the sustained workload at the typical corner, 6.95 mW
 under the 69.35 mW of revision 3. This section records, before any change,
 where the power of revision 3 goes and what each planned measure can save.

@@ -216,6 +216,11 @@ The bits of ``rb_err`` are those of ``ERROR``. Bits 0 to 4 come from the
 bit unpacker's ``err_bits`` and bit 5 (``KEEP``, revision 2) from the
 readback FIFO's keep check.
 
+From revision 4 the unpacker and the rebuild output read ``rb_n_pos``, a
+copy of ``n_pos`` inside ``hre_rebuild`` that follows ``n_pos`` while
+``rb_active`` is low and holds while it is high. The scoreboard and the
+verifiers read ``n_pos``.
+
 In revision 2 ``hre_rdbk_fifo`` also takes ``rdbk_tkeep`` and drives
 ``keep_bad``, a flop among the readback port registers that is loaded in
 every cycle with ``take & ~&rdbk_tkeep``. It is high in the cycle after a

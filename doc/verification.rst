@@ -681,6 +681,70 @@ cycles, so their figures do not move with the period, and sign-off runs
 them on the grade's RTL and on its netlists. No RTL change was made for the
 grade, so no directed test at a full skid was needed.
 
+Revision 4 tests
+----------------
+
+Each of revision 4's mends has a test that fails on revision 3's RTL and
+passes on revision 4's. ``eco/rev4_bench.patch`` adds two runs to the
+level's copy of the rebuild decoder testbench and gives that copy, the
+locked testbench and the APB decode testbench the new ``ID``. The output
+side has a testbench of its own, ``tests/hebe_hre_output_tb.sv``, built
+like the others with top ``hebe_hre_output_tb``. Every sign-off
+configuration of revision 4's function runs all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Run
+     - What it drives and checks
+     - Revision 3
+     - Revision 4
+   * - ``short_records``
+     - 600 one-byte records back to back, ``comp_tready`` high one cycle in
+       11. The output is decoded record by record with ``comp_tlast`` on
+       every pad word, every record is taken, and the port never hangs
+       for 5,000 cycles.
+     - 20 failures (word 15 without ``comp_tlast``, host port closed after
+       33 records)
+     - pass
+   * - ``short_random``
+     - Three datasets of 1,500 one- and two-byte records, ``comp_tready``
+       high in 30% of cycles at random, the same checks.
+     - 20 failures (hang after 432 records)
+     - pass
+   * - ``held_word``
+     - 31 cases of a word held at the port across ``NEW`` (and ``APPEND``
+       in four), records of 50 to 1,200 bytes, ``comp_tready`` back after
+       2 to 400 cycles. A monitor fails on any change of ``comp_tvalid``,
+       ``comp_tdata`` or ``comp_tlast`` while a word waits, the first
+       dataset must decode as a prefix and the second whole.
+     - 134 failures (26 of 31 cases lose the word)
+     - pass
+   * - ``abort_new``
+     - ``NEW`` at 36 moments from 5 to 390 cycles after the first readback
+       word of an append at N = 5,878. ``ERROR``, ``IRQ_STATUS[0]`` and
+       ``apb_irq`` stay low, the rest of the readback is taken through
+       ``rdbk_tlast`` and the new dataset decodes.
+     - 52 failures (26 moments set ``ERROR`` 0x08)
+     - pass
+   * - ``abort_append``
+     - ``APPEND`` at N = 2,120 at 37 moments from 0 to 396 cycles after an
+       append at N = 5,878 has taken its whole readback. The second
+       rebuild ends with ``REBUILT``, no error, and an exact output.
+     - 25 failures (25 moments set ``ERROR`` 0x08)
+     - pass
+
+The same verdicts hold on the low-power function's sources before and
+after the patch, and in the simulator's four-state runs of the output
+testbench. With only the packer's mend the short runs pass and
+``held_word`` fails. With only the output register's mend ``held_word``
+passes and the short runs stop on the new mark FIFO assertion.
+
+The parser's latency assertion now counts from each byte's host handshake
+and fails above 14 cycles (``runs/decision_latency.rst``). With a limit of
+13 it fails the ``encode`` and ``gaps`` runs.
+
 Not covered
 -----------
 
