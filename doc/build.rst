@@ -22,12 +22,12 @@ It prints one line for each step, then a count of passed and failed steps.
 The steps run in three lanes side by side, each in build folders of its
 own:
 
-- The sign-off command's lock, design, bench, coverage and mutant checks,
-  the flow through global placement and scan stitching, the equivalence
-  proof of that netlist against the RTL, the early sign-off run on the
-  placed design, the project's floorplan, scan and cell checks, and the
-  lock, design and bench checks of the configurations of revision 2, the
-  spare layout and revision 3.
+- For revision 4, the sign-off command's lock, design, bench, coverage and
+  mutant checks, the flow through global placement and scan stitching in
+  ``build/rev4``, the equivalence proof of that netlist against the RTL,
+  the early sign-off run on the placed design, the project's floorplan,
+  scan, cell and reset-tree checks, and then the lock, design and bench
+  checks of revision 3's configuration.
 - For the low-power layout, the flow through stitching in ``build/lp``,
   the equivalence proof, the early sign-off run, the floorplan, scan, cell
   and reset-tree checks and the clock gate report, its lock, design and
@@ -37,9 +37,9 @@ own:
   layout in ``build/compact``.
 
 The crosstalk check of the reset tree nets and the compact layout's clock
-arrival check need a final layout, so they run in ``make g130-final``,
-``make lp-final`` and ``make compact-final`` (and so in ``make signoff``),
-not in CI.
+arrival check need a final layout, so they run in ``make rev3-final``,
+``make rev4-final``, ``make g130-final``, ``make lp-final`` and ``make
+compact-final`` (and so in ``make signoff``), not in CI.
 
 Release layout
 --------------
@@ -63,6 +63,9 @@ ECO layouts
 
 Revision 2 is built on release 1.1's routed database, the spare layout on
 revision 2's, and revision 3 as a metal-only ECO on the spare layout.
+Revision 3 stays in ``make signoff`` and ``make handoff``; the targets of
+release 1.1, revision 2 and the spare layout stay, but only revision 3's
+build uses their layouts.
 
 .. list-table::
    :header-rows: 1
@@ -85,11 +88,14 @@ revision 2's, and revision 3 as a metal-only ECO on the spare layout.
 Fresh layouts
 -------------
 
-The 130 MHz grade, the low-power layout and the compact layout are built
-through stitching in one folder and from the clock tree to the finish in a
-second, where the spare stage runs. Each level's settings file
-(``flow/level_130.tcl``, ``flow/level_lp.tcl``, ``flow/level_compact.tcl``)
-holds what its stages do differently from release 1.1's.
+Revision 4, the 130 MHz grade, the low-power layout and the compact
+layout are built through stitching in one folder and from the clock tree
+to the finish in a second, where the spare stage runs. Each level's
+settings file (``flow/level_rev4.tcl``, ``flow/level_130.tcl``,
+``flow/level_lp.tcl``, ``flow/level_compact.tcl``) holds what its stages do
+differently from release 1.1's. Their sources are revision 3's with
+``eco/rev4.patch`` and ``eco/rev4_bench.patch``, which also change the
+copies of the rebuild and APB testbenches in each level's source folder.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +103,11 @@ holds what its stages do differently from release 1.1's.
 
    * - Target
      - Result
+   * - ``make rev4-place``, ``make rev4-final``, ``make signoff-rev4``,
+       ``make rev4-handoff``, ``make rev4-mutants``
+     - Revision 4, through stitching in ``build/rev4`` and from the clock
+       tree to the finish in ``build/rev4_spare``; its sign-off run; its
+       views with ``spare_cells.csv``; the lock to mutant checks of CI.
    * - ``make g130-place``, ``make g130-final``, ``make signoff-130``,
        ``make g130-handoff``
      - The 130 MHz grade, through stitching in ``build/g130`` and from the
@@ -128,19 +139,19 @@ Sign-off and hand-off
    * - Target
      - Result
    * - ``make signoff``
-     - Everything from a clean checkout to GDS for release 1.1, revision 2,
-       the spare layout, revision 3, the 130 MHz grade, the low-power layout
-       and the compact layout, the project's own checks, release 1.1's
-       hand-off views and the seven whole sign-off runs, three at a time
-       (``SIGNOFF_ARGS=--record`` writes ``runs/signoff.csv``).
+     - Everything from a clean checkout to GDS for revision 3 (with release
+       1.1, revision 2 and the spare layout under it), revision 4, the 130
+       MHz grade, the low-power layout and the compact layout, the project's
+       own checks and the five whole sign-off runs, three and then two at a
+       time (``SIGNOFF_ARGS=--record`` writes ``runs/signoff.csv``).
    * - ``make handoff``
-     - The hand-off views in ``build/handoff``: GDS, LEF, a Liberty model
-       and SPEF per corner, the routed netlist and a stand-alone SDC of each
-       mode, each read back, the test top, the supply pins of the LEF
-       (``power_pins.csv``), the cell-list script and its list, and the
-       reports of the sign-off run in ``SIGNOFF_RUN`` (default
-       ``build/signoff/hebe_hre``). Then the views of the six later
-       layouts, as their own hand-off targets build them.
+     - The hand-off views of revision 3, revision 4, the grade, the
+       low-power and the compact layout, each in its folder's ``handoff``:
+       GDS, LEF, a Liberty model and SPEF per corner, the routed netlist and
+       a stand-alone SDC of each mode, each read back, the test top, the
+       supply pins of the LEF (``power_pins.csv``), the spare list, the
+       cell-list script and its list, and the reports of the level's sign-off
+       run. ``make handoff-views`` builds release 1.1's.
    * - ``make drc-extra-NAME``
      - The drc check alone with the kit's extra rules, on the final GDS of
        ``signoff/hebe_hre_NAME.toml``.

@@ -1,29 +1,24 @@
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the routed block into
-``build/handoff/`` from the final stage. Each view is read back once, the
-abstract is placed in a small test top, and the cell list and the reports of
-the sign-off run that the release rests on are copied beside the views.
-Nothing in the folder is committed. ``make signoff`` builds and checks the
-views too, but copies no reports, since its own run comes after them.
+``make handoff`` writes the views of each released layout into the
+``handoff`` folder of its final build folder: revision 3 into
+``build/rev3/handoff/``, revision 4 into ``build/rev4_spare/handoff/``,
+and the 130 MHz grade, the low-power layout and the compact layout into
+``build/g130_spare/handoff/``, ``build/lp_spare/handoff/`` and
+``build/compact_spare/handoff/``. Each view is read back once, the abstract
+is placed in a small test top, and the cell list and the reports of the
+level's sign-off run (``build/signoff/hebe_hre_NAME``) are copied beside
+the views. The test top also routes ``rdbk_tkeep[3:0]`` to top pins, which
+every revision from revision 2 reads. Nothing in the folders is committed.
 
-``make eco-handoff`` writes revision 2's views the same way into
-``build/rev2/handoff/``, from the ECO's final stage and with the reports of
-``build/signoff/hebe_hre_eco``. Its test top also routes ``rdbk_tkeep[3:0]``
-to top pins, because revision 2 reads them.
-
-``make spare-handoff`` and ``make rev3-handoff`` write the views of the
-spare layout and of revision 3 into ``build/spare/handoff/`` and
-``build/rev3/handoff/`` in the same way, with the reports of
-``build/signoff/hebe_hre_spare`` and ``build/signoff/hebe_hre_rev3``. Beside
-them lies ``spare_cells.csv``, one line for each spare and tie cell: its
-name, cell, place in um, orientation, the tie value of each input, and for
-a spare that a later revision uses, the nets that took its inputs and
-output. The 130 MHz grade, the low-power layout and the compact layout
-write theirs into ``build/g130_spare/handoff/``, ``build/lp_spare/handoff/``
-and ``build/compact_spare/handoff/`` with their spare lists. ``make
-handoff`` builds all seven sets of views, release 1.1's first.
+Beside each set lies ``spare_cells.csv``, one line for each spare and tie
+cell: its name, cell, place in um, orientation, the tie value of each
+input, and for a spare that a later revision uses, the nets that took its
+inputs and output. ``make handoff-views``, ``make eco-handoff`` and ``make
+spare-handoff`` still write the views of release 1.1, revision 2 and the
+spare layout into ``build/handoff/``, ``build/rev2/handoff/`` and
+``build/spare/handoff/``, outside ``make handoff``.
 
 Views
 -----

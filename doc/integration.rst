@@ -2,11 +2,14 @@ Hebe-HRE integration notes
 ==========================
 
 Hebe-HRE is delivered as one hardened block, 1,863.84 by 1,349.46 um, with
-its own power grid up to TopMetal2. These notes are for the chip team that
-places it beside the formatter. The views, how they are made and how each is
-read back are listed in Hand-off views. The figures below come from the
-build in the run record Hand-off build, on the closing layout, and move a
-little with each new layout.
+its own power grid up to TopMetal2. Release 1.7 delivers revision 4 and the
+layouts of its function (the 130 MHz grade, the low-power layout and the
+compact layout), each for a new mask set. Revision 3 stays the layout of
+the current mask set. These notes are for the chip team that places the
+block beside the formatter. The views, how they are made and how each is
+read back are listed in Hand-off views. Figures that name no other source
+come from the build in the run record Hand-off build, on the closing
+layout, and move a little with each new layout.
 
 Pins
 ----
@@ -110,15 +113,18 @@ revision 2 answered without one.
      - 0x48524503.
 
 Revision 3 is a metal-only change of the spare layout, which is revision 2
-with 35 spare clusters (``build/spare/handoff/spare_cells.csv`` lists
-them). Sign-off's frozen check of ``hebe_hre_rev3`` holds its cells, their
-places, the fill cells, the ports, pins, outline and clock tree, and every
-shape of Via3 to TopMetal2, to the spare layout's. The masks that change
+with 35 spare clusters (revision 3's views list them in
+``build/rev3/handoff/spare_cells.csv``). Sign-off's frozen check of
+``hebe_hre_rev3`` holds its cells, their places, the fill cells, the ports,
+pins, outline and clock tree, and every shape of Via3 to TopMetal2, to the
+spare layout's. The masks that change
 are Metal1, Via1, Metal2, Via2 and Metal3 (``runs/apb_error_eco.rst``). The
 pins, the abstract's obstructions and the port timing apart from the APB
 outputs are the spare layout's, and those are revision 2's.
 
-Every other port, its pin and its function are those of release 1.1.
+Every other port and its pin are those of release 1.1, and so is its
+function in revision 3. Revision 4 mends three faults at the ports (see
+Revision 4).
 
 Port paths
 ----------
@@ -388,8 +394,8 @@ each layout's final extraction with the committed SDCs. Two builds of the
      - pclk late, slow
      - clk early, fast
      - pclk early, fast
-   * - Revision 3, final layout of release 1.3, unchanged in the release
-       1.5 build
+   * - Revision 3, final layout of release 1.3, unchanged in the views
+       of release 1.7
      - 1.803 ns
      - 0.639 ns
      - 0.702 ns
@@ -433,7 +439,9 @@ for at least 4 pclk cycles, with the clock running.
   with ``apb_pslverr`` and drops a command that waits for the core.
 - ``presetn`` alone clears the APB registers (``IRQ_ENABLE`` and pending
   commands) and drives ``apb_irq`` low. The core finishes its dataset, and
-  ``IRQ_STATUS`` and ``ERROR`` survive.
+  ``IRQ_STATUS`` and ``ERROR`` survive. A command that the core has already
+  taken is not pending, so a waiting ``FLUSH`` or ``FILE_MARK`` still enters
+  the stream.
 - No port accepts a transfer while the logic behind it is in reset.
 
 ``test_mode`` takes the synchronizers out, so in test both resets act
@@ -575,23 +583,116 @@ Timing models
   slack at the slow corner and the APB and scan port paths up to 0.48 ns,
   and no port path lost more than 4 ps of hold slack at the fast corner.
 
+Revision 4
+----------
+
+Revision 4 is revision 3's function with three mends (block specification,
+Revision 4), laid out afresh at 115 MHz for a new mask set with the
+130 MHz grade's stages: planned reset trees, spare rooms and the spare
+stage. Its views are built from ``build/rev4_spare`` and sign off with
+``signoff/hebe_hre_rev4.toml``. Revision 3's ECO layout stays the layout
+of the current mask set and keeps the three faults.
+
+Figures are from the views of release 1.7. The port paths and the SRAM
+clock pins are the flow's last timing on the final layout
+(``port_paths_slow.txt`` and the functional timing logs under
+``build/rev4_spare/final``), and the power is from the sign-off run of
+``make signoff`` on a clean clone of ``2a29bac``.
+Revision 3's figures are those of its own views and final layout, whose
+DEF is release 1.3's.
+
+These are the same as in revision 3:
+
+- the outline, 1,863.84 by 1,349.46 um, and every port and pin, its layer,
+  place and order, which sign-off's frozen check holds to revision 3's
+  final DEF;
+- the power pins on TopMetal1 and TopMetal2 (the two views'
+  ``power_pins.csv`` are the same);
+- the clocks and their periods, the port budgets in ns, the resets and
+  their behaviour, the scan chains' ports and the cell list.
+
+These differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Revision 3
+     - Revision 4
+   * - Function
+     - Short records against a slow output can lose a ``comp_tlast`` and
+       leave the host port closed. An aborted rebuild can set
+       ``ERROR.AFTER_N``. A start withdraws a word on offer at the
+       compressed port. ``ID`` reads 0x48524503.
+     - The output credit counts ten pairs in flight. The rebuild decoder
+       keeps its own copy of N. A word on offer at the compressed port when
+       a start comes stays there until ``comp_tready`` takes it, as
+       AXI4-Stream requires. ``ID`` reads 0x48524504.
+   * - Late clk arrival at the port registers, slow corner
+     - 1.803 ns (``-max 5.703`` on host inputs)
+     - 2.009 ns (``-max 5.909`` on host inputs, ``-max 2.291`` on the
+       compressed outputs)
+   * - Early clk arrival, fast corner
+     - 0.702 ns (``-min 0.702`` on host inputs)
+     - 0.792 ns (``-min 0.792`` on host inputs)
+   * - pclk arrival, late and early
+     - 0.639 ns, 0.250 ns
+     - 0.657 ns, 0.259 ns (``-max 10.657`` and ``-min 0.259`` on APB
+       inputs)
+   * - SRAM clock pins ahead of the registers, slow and fast
+     - 0.89 to 1.08 ns, 0.29 to 0.43 ns
+     - 1.04 to 1.26 ns, 0.36 to 0.52 ns
+   * - Worst stream port path, slow corner
+     - ``comp_tready`` +1.258 ns
+     - ``rdbk_tvalid`` +1.442 ns, ``host_tready`` +1.454 ns
+   * - Timing model
+     - timed at 8.696 ns, the block's slack at the slow corner +1.225 ns,
+       hold at the fast corner +0.105 ns
+     - timed at 8.696 ns, the block's slack at the slow corner +0.815 ns,
+       hold at the fast corner +0.100 ns
+   * - Power, workload at the typical corner
+     - 69.35 mW (SRAMs 26.70 mW, clock network 9.87 mW)
+     - 69.25 mW (SRAMs 26.69 mW, clock network 9.94 mW)
+   * - Reset trees
+     - repair's buffering, up to 21 buffers in series
+     - planned trees of ``sg13g2_buf_16``, 5 (core) and 3 (APB) levels,
+       4 to 5 buffers in series on the core reset. ``rst_n`` drives one
+       ``sg13g2_buf_2`` (``reset_core_input``) in front of the core
+       reset's synchronizer.
+   * - Layout, abstract obstructions and SPEF views
+     - the spare layout's, with revision 3's patch on Metal1 to Metal3
+     - its own placement, routing and spare clusters
+   * - Spare list
+     - ``build/rev3/handoff/spare_cells.csv``
+     - ``build/rev4_spare/handoff/spare_cells.csv``, 665 spare and tie
+       cells in the same 35 clusters as revision 3's
+
+The clocks reach the port registers 0.206 ns later at the slow corner than
+in revision 3 and 0.090 ns later at the fast corner. The hand-off SDCs
+count the same budgets in ns from these arrivals, so the formatter's side
+of every port is unchanged, and a top that balances its tree to the
+block's arrival, as the timing models give it, sees the same budgets. In
+shift the ``scan_in`` budget reads ``-max 12.009`` and ``-min 0.792``
+against ``clk``. Over all port registers at the slow corner, clk arrives
+between 1.815 and 2.092 ns (232 registers) and pclk between 0.591 and
+0.662 ns (83 registers), by the clock arrival check on the final layout.
+
 130 MHz grade
 -------------
 
-The 130 MHz grade (release 1.4) is revision 3 laid out afresh with a
-7.692 ns core clock, so a chip floorplan takes either grade. Its views are
-built from ``build/g130_spare`` and sign off with
-``signoff/hebe_hre_130.toml``.
+The 130 MHz grade is revision 4's function laid out afresh with a 7.692 ns
+core clock, so a chip floorplan takes either grade. Its views are built
+from ``build/g130_spare`` and sign off with ``signoff/hebe_hre_130.toml``.
 
-These are the same in both grades:
+These are the same as in revision 3:
 
 - the outline, 1,863.84 by 1,349.46 um, and every pin, its layer, place
   and order, which sign-off's frozen check holds to revision 3's final
   DEF;
-- the function, the registers and ``ID`` (0x48524503), with revision 3's
-  APB decode error, and the benches;
-- the power pins on TopMetal2, the resets, the scan chains' ports and the
-  cell list.
+- the power pins on TopMetal1 and TopMetal2 (the two views'
+  ``power_pins.csv`` are the same), the resets, the scan chains' ports and
+  the cell list.
 
 These differ:
 
@@ -602,39 +703,50 @@ These differ:
    * - Item
      - Revision 3
      - 130 MHz grade
+   * - Function
+     - revision 3's, ``ID`` 0x48524503
+     - revision 4's with its benches (see Revision 4), ``ID`` 0x48524504
    * - ``clk``
      - 8.696 ns (115 MHz)
-     - 7.692 ns (130 MHz); ``pclk`` stays 20 ns
+     - 7.692 ns (130 MHz), and ``pclk`` stays 20 ns
    * - Clock-crossing bound between clk and pclk
      - 8.0 ns
      - 7.4 ns, below the clk period
    * - Late clk arrival at the port registers, slow corner
      - 1.803 ns (``-max 5.703`` on host inputs)
-     - 1.766 ns, so the hand-off SDC's host input budget reads
-       ``-max 5.665``
+     - 2.021 ns, so the hand-off SDC's host input budget reads
+       ``-max 5.921``
    * - Early clk arrival, fast corner
      - 0.702 ns (``-min 0.702`` on host inputs)
-     - 0.684 ns (``-min 0.684`` on host inputs)
+     - 0.767 ns (``-min 0.767`` on host inputs)
+   * - pclk arrival, late and early
+     - 0.639 ns, 0.250 ns
+     - 0.663 ns, 0.261 ns
    * - SRAM clock pins ahead of the registers, slow and fast
-     - 1.03 to 1.25 ns, 0.33 to 0.48 ns
-     - 0.91 to 1.06 ns, 0.32 to 0.43 ns
+     - 0.89 to 1.08 ns, 0.29 to 0.43 ns
+     - 1.03 to 1.25 ns, 0.33 to 0.49 ns
    * - Worst stream port path, slow corner
      - ``comp_tready`` +1.258 ns at 8.696 ns
-     - ``rdbk_tvalid`` +0.637 ns, ``comp_tready`` +0.919 ns
+     - ``rdbk_tvalid`` +0.684 ns, ``host_tready`` +0.833 ns,
+       ``comp_tready`` +0.843 ns
    * - Timing models
      - timed at 8.696 ns
-     - timed at 7.692 ns, the block's slack at the slow corner +0.377 ns
+     - timed at 7.692 ns, the block's slack at the slow corner +0.358 ns,
+       hold at the fast corner +0.082 ns
    * - Power, workload at the typical corner
-     - 69.4 mW
-     - 78.8 mW (sign-off estimate from the workload, 69.4 mW in revision 3)
+     - 69.35 mW
+     - 78.63 mW, with the workload run at 7.692 ns
    * - Reset trees
      - repair's buffering, up to 21 buffers in series
-     - planned trees of 3 (core) and 2 (APB) levels
+     - planned trees of ``sg13g2_buf_16``, 5 (core) and 3 (APB) levels,
+       4 to 5 buffers in series on the core reset, and one
+       ``sg13g2_buf_2`` (``reset_core_input``) behind ``rst_n``
 
-The grade's figures are those of the second recording of release 1.5
-(``runs/release.rst``), but for the SRAM clock pins, which are release
-1.4's. Revision 3's clock arrivals are those of its final layout, as in
-Port budgets.
+The grade's figures are from the views of release 1.7, its port paths and
+SRAM clock pins from the flow's last timing on its final layout
+(``build/g130_spare/final``), and its power from the sign-off run of
+``make signoff`` on a clean clone of ``2a29bac``. Revision 3's figures are
+those of its own views and final layout, as in Revision 4.
 
 The port budgets are the same in ns in both grades, so the formatter's side
 of every port is unchanged, and the block's side has 1.004 ns less for the
@@ -646,25 +758,27 @@ spare and tie cells, in the same 35 clusters as revision 3's.
 Low-power layout
 ----------------
 
-Figures are from the views of the second recording of release 1.5
-(``runs/release.rst``). Revision 3's clock arrivals are those of its final
-layout, as in Port budgets, and the same measure as the low-power
-layout's.
+Figures are from the views of release 1.7, and the power from the sign-off
+run of ``make signoff`` on a clean clone of ``2a29bac``. Revision 3's
+figures are those of its own views and final layout, as in Revision 4, and
+its clock arrivals are the same measure as the low-power layout's.
 
-The low-power layout (release 1.5) is revision 3's function laid out
-afresh at 115 MHz with register clock gates, for a new mask set. Its views
-are built from ``build/lp_spare`` and sign off with
-``signoff/hebe_hre_lp.toml``. Revision 3's ECO layout stays the layout of
-the current mask set.
+The low-power layout is revision 4's function laid out afresh at 115 MHz
+with register clock gates, for a new mask set. Its views are built from
+``build/lp_spare`` and sign off with ``signoff/hebe_hre_lp.toml``.
+Revision 3's ECO layout stays the layout of the current mask set.
 
 These are the same as in revision 3's ECO layout:
 
 - the outline, 1,863.84 by 1,349.46 um, and every pin, its layer, place and
   order, which sign-off's frozen check holds to revision 3's final DEF;
-- the function at every port, cycle for cycle, the registers, the register
-  map and ``ID`` (0x48524503), so software cannot tell the layouts apart;
 - the clocks and their periods, the port budgets, the power pins on
-  TopMetal2, the resets, the scan chains' ports and the cell list.
+  TopMetal1 and TopMetal2 (the two views' ``power_pins.csv`` are the same),
+  the resets, the scan chains' ports and the cell list.
+
+The function at every port, cycle for cycle, the registers, the register
+map and ``ID`` (0x48524504) are revision 4's, so software cannot tell the
+low-power layout from revision 4.
 
 These differ:
 
@@ -675,9 +789,12 @@ These differ:
    * - Item
      - Revision 3
      - Low-power layout
+   * - Function
+     - revision 3's, ``ID`` 0x48524503
+     - revision 4's (see Revision 4), ``ID`` 0x48524504
    * - Power, workload at the typical corner
-     - 69.4 mW (SRAMs 26.7 mW, clock network 9.9 mW)
-     - 55.1 mW (SRAMs 20.5 mW, clock network 7.5 mW)
+     - 69.35 mW (SRAMs 26.70 mW, clock network 9.87 mW)
+     - 55.71 mW (SRAMs 20.52 mW, clock network 8.07 mW)
    * - Clock gates
      - the three coarse gates
      - the three coarse gates and 47 register gates
@@ -685,33 +802,34 @@ These differ:
        flops, each with ``scan_en`` on its test enable
    * - Clock tree
      - ``sg13g2_buf_2`` to ``buf_16``, clusters up to 60 um
-     - ``sg13g2_buf_2`` and ``buf_4``, clusters up to 100 um, a tree of 2
-       to 4 levels below each register gate; the SRAM branch as in
+     - ``sg13g2_buf_2`` and ``buf_4``, clusters up to 100 um, a tree of 1
+       to 4 levels below each register gate, and the SRAM branch as in
        revision 3
    * - Hash SRAM enables
      - REN or WEN high on idle ports
      - REN and WEN low whenever MEN is low
    * - Reset trees
      - repair's buffering, up to 21 buffers in series
-     - planned trees of ``sg13g2_buf_16``, 5 (core) and 3 (APB) levels
+     - planned trees of ``sg13g2_buf_16``, 5 (core) and 3 (APB) levels,
+       4 to 5 buffers in series on the core reset
    * - Late clk arrival at the port registers, slow corner
      - 1.803 ns, so the hand-off SDC's host input budget reads
        ``-max 5.703``
-     - 3.249 ns (``-max 7.149``)
+     - 3.551 ns (``-max 7.451``)
    * - Early clk arrival, fast corner
      - 0.702 ns (``-min 0.702`` on host inputs)
-     - 1.163 ns (``-min 1.163``)
+     - 1.267 ns (``-min 1.267``)
    * - pclk arrival, late and early
      - 0.639 ns, 0.250 ns
-     - 1.213 ns, 0.437 ns
+     - 1.227 ns, 0.440 ns
    * - Timing model
      - timed at 8.696 ns, the block's slack at the slow corner +1.225 ns,
        hold at the fast corner +0.105 ns
-     - timed at 8.696 ns, the block's slack at the slow corner +0.894 ns,
-       hold at the fast corner +0.087 ns
+     - timed at 8.696 ns, the block's slack at the slow corner +1.151 ns,
+       hold at the fast corner +0.096 ns
 
 The tree of ``sg13g2_buf_2`` and ``buf_4`` takes more levels across the
-die, so the clocks reach the port registers about 1.4 ns later at the slow
+die, so the clocks reach the port registers about 1.7 ns later at the slow
 corner than in revision 3. The port budgets count from that arrival, as
 in every layout, so a top that balances its tree to the block's arrival,
 as the timing models give it, sees the same budgets, and one that does not
@@ -720,30 +838,32 @@ branch from the clock port.
 
 In scan shift every register gate is open, as the coarse gates are, since
 ``scan_en`` drives their test enables. The chains keep their eight ports,
-and their order follows this layout's placement. The layout, placement, routing and spare clusters are its own,
-so the abstract's obstructions and the SPEF views are not revision 3's.
+and their order follows this layout's placement. The layout, placement,
+routing and spare clusters are its own, so the abstract's obstructions and
+the SPEF views are not revision 3's.
 ``build/lp_spare/handoff/spare_cells.csv`` lists its 665 spare and tie
 cells, in the same 35 clusters as revision 3's.
 
 Compact layout
 --------------
 
-Figures are from the compact layout's views of release 1.6 (``make
-handoff`` on the release build of ``a53f906``), and the low-power layout's
-from the views of the second recording of release 1.5
-(``runs/release.rst``). Arrivals are the hand-off
-SDC's, at the register nearest the mean clock arrival, as in Port budgets.
+Figures are from the views of release 1.7, and the power from the sign-off
+run of ``make signoff`` on a clean clone of ``2a29bac``. Arrivals are the
+hand-off SDC's, at the register nearest the mean clock arrival, as in Port
+budgets.
 
-The compact layout (release 1.6) is the low-power layout's function and
-synthesis laid out on an outline of its own at 56% starting utilization,
-for a chip floorplan that takes a smaller block. Its views are built from
-``build/compact_spare`` and sign off with ``signoff/hebe_hre_compact.toml``.
-The low-power layout on revision 3's outline stays released.
+The compact layout is the low-power layout's function and synthesis laid
+out on an outline of its own, for a chip floorplan that takes a smaller
+block. The outline was cut for 56% starting utilization, and revision 4's
+larger function starts at 56.79% on it (``signoff/pending``). Its views
+are built from ``build/compact_spare`` and sign off with
+``signoff/hebe_hre_compact.toml``. The low-power layout on revision 3's
+outline stays released.
 
 These are the same as in the low-power layout:
 
 - the function at every port, cycle for cycle, the registers, the register
-  map and ``ID`` (0x48524503), and the synthesized netlist;
+  map and ``ID`` (0x48524504), and the synthesized netlist;
 - the ports, and the edge and order of every pin, which sign-off's frozen
   check holds to revision 3's final DEF;
 - the pin layers (Metal2 on the north and south edges, Metal3 on the west
@@ -785,28 +905,30 @@ These differ:
      - a trunk of ``sg13g2_buf_8`` and ``buf_16`` to the gates and
        cluster roots, ``buf_2`` and ``buf_4`` at the leaves, 11 levels
    * - Late clk arrival at the port registers, slow corner
-     - 3.249 ns (``-max 7.149`` on host inputs)
-     - 1.838 ns (``-max 5.738``)
+     - 3.551 ns (``-max 7.451`` on host inputs)
+     - 1.961 ns (``-max 5.861``)
    * - Early clk arrival, fast corner
-     - 1.163 ns
-     - 0.721 ns
+     - 1.267 ns
+     - 0.775 ns
    * - pclk arrival, late and early
-     - 1.213 ns, 0.437 ns
-     - 1.015 ns, 0.397 ns
+     - 1.227 ns, 0.440 ns
+     - 1.009 ns, 0.396 ns
    * - Power, workload at the typical corner
-     - 55.1 mW (clock network 7.5 mW)
-     - 56.1 mW (clock network 8.1 mW)
+     - 55.71 mW (clock network 8.07 mW)
+     - 56.14 mW (clock network 8.28 mW)
    * - Timing model
-     - the block's slack at the slow corner +0.894 ns, hold at the fast
-       corner +0.087 ns
-     - the block's slack at the slow corner +1.293 ns, hold at the fast
-       corner +0.085 ns
+     - the block's slack at the slow corner +1.151 ns, hold at the fast
+       corner +0.096 ns
+     - the block's slack at the slow corner +1.095 ns, hold at the fast
+       corner +0.091 ns
 
-The clk arrival is back near revision 3's 1.803 ns, so a top balances
-about 1.4 ns less against the block than with the low-power layout. pclk's
-arrival stays about 0.38 ns later than revision 3's 0.639 ns: the register
-gates on the APB side add a gate and a buffer level below it, and the
-goal of 0.8 ns is not met (``signoff/pending``). A top that kept the
+The clk arrival is near revision 4's 2.009 ns, so a top balances about
+1.6 ns less against the block than with the low-power layout. pclk's
+arrival is 0.37 ns later than revision 3's 0.639 ns, because the register
+gates on the APB side add a gate and two buffer levels below it. Its
+latest arrival at an APB port register is 1.031 ns at the slow corner
+(clock arrival check on the final layout), so the goal of 0.8 ns is not
+met (``signoff/pending``). A top that kept the
 low-power layout's straps must move them to the listed supply pins; the
 TopMetal2 stripes keep their heights and pitch from the bottom edge, so
 straps that follow the pitch land on them. The spare list

@@ -6,6 +6,74 @@ commit, or of an earlier one with the same build inputs, is built from the
 sources to GDS and signed off, and the commands with their output are
 recorded in ``runs/release.rst``.
 
+Release 1.7
+-----------
+
+Release 1.7 rests on commit ``f62a5ed``, which adds the record rows to
+``2a29bac`` and changes no build input. It adds revision 4,
+revision 3's function with three mends laid out afresh, and lays out the
+130 MHz grade, the low-power layout and the compact layout again on it
+(block specification, Revision 4; ``runs/rev4.rst``):
+
+- The output credit counts the ten pairs that can still reach the packer
+  after it is computed, eight in the pair registers of cycles 0 to 7 and two
+  that the aligner takes before it sees the credit fall. With nine, a run of
+  one-byte records against a slow output overwrote a ``comp_tlast`` mark and
+  left the host port closed.
+- The rebuild decoder keeps its own copy of N, so a rebuild that ``NEW`` or
+  ``APPEND`` aborts no longer checks its last symbol against the next
+  dataset's N and sets ``ERROR.AFTER_N``.
+- A start keeps a word on offer at the compressed port until it is taken,
+  as the AXI4-Stream handshake requires.
+
+``ID`` reads 0x48524504. Each mend has a test that fails on revision 3 and
+passes on revision 4 (verification document, Revision 4 tests): the new
+output testbench ``tests/hebe_hre_output_tb.sv`` and two abort runs that the
+bench patch adds to the rebuild testbench.
+
+.. image:: layout_rev4.png
+   :width: 480
+   :alt: Revision 4's routed layout, hash banks west, history copies east,
+         staging FIFOs on the south edge
+
+Revision 4 is laid out at 115 MHz with the 130 MHz grade's stages in
+revision 3's frame: planned reset trees, spare rooms of four rows and the
+spare stage. Setup at the slow corner is +0.798 ns, the workload
+takes 69.25 mW, and the core reset reaches its registers through 4
+to 5 buffers. The grade, the low-power layout and the compact layout are
+laid out again on revision 4's function (+0.358, +1.102 and
++1.096 ns; 55.71 and 56.14 mW against 62.4 and 56.5
+mW). The reset tree cuts now place the second buffer beside its driver, the
+low-power layout repairs setup at stitching without rebuilding logic, and
+the electrical stage buffers a reset port whose synchronizer hangs on the
+port net. Every reset tree net of the five layouts is under the crosstalk
+repair level, revision 3's included (0 of 292).
+
+The compact layout's starting utilization is 56.79% against 56%, since
+revision 4's function is larger and the die bar leaves room for about
+56.5%; the miss stands in ``signoff/pending``. The decision latency is now
+counted from the host handshake: 10 to 14 cycles against the requirements'
+8, listed as open (``runs/decision_latency.rst``). The interface
+specification gives the first-copy bounds of the register crossing, the
+reset values, the end of a drain and the other points that a reader had to
+guess.
+
+Revision 3 stays the layout of the current mask set and keeps the three
+faults. Release 1.1, revision 2 and the spare layout leave ``make
+signoff``, ``make handoff`` and CI, and are built only under revision 3.
+
+A clean clone of ``2a29bac`` ran ``make signoff SIGNOFF_ARGS=--record``,
+which rebuilt revision 3 (with release 1.1, revision 2 and the spare
+layout under it), revision 4, the grade, the low-power layout and the
+compact layout from the sources to GDS, and ended SIGNOFF PASS on all five
+configurations (``runs/release.rst``). Revision 3's final DEF is byte for
+byte release 1.3's, and the other four final DEFs are byte for byte the
+working build's, on whose GDS the extra DRC rules ran clean
+(``runs/layout_checks.rst``). Two earlier clean-clone runs failed and are
+recorded there: revision 4 and the grade on a reset port without a buffer,
+and then the low-power layout's mutant check on a proof that ran out of
+time on a loaded machine.
+
 Release 1.6
 -----------
 

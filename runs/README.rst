@@ -330,6 +330,105 @@ without fill.
      - 0
      - 790,300
      - ``compact.rst``
+   * - revision 4, first layout (box-centre cuts)
+     - electrical, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rev4.rst``
+   * - revision 4, root buffers beside the mux
+     - electrical, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rev4.rst``
+   * - revision 4, cuts beside the driver
+     - spare stage, 4 tie markers
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rev4.rst``
+   * - revision 4, stitching
+     - stitch
+     - -0.700
+     - -10.999
+     -
+     -
+     -
+     -
+     - ``rev4.rst``
+   * - revision 4, release 1.7
+     - sign-off
+     - +0.798
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 827,726
+     - ``rev4.rst``
+   * - 130 MHz grade on revision 4, two spare-room rows
+     - spare stage, 21 tie markers
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rev4.rst``
+   * - 130 MHz grade, release 1.7
+     - sign-off
+     - +0.358
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 839,980
+     - ``rev4.rst``
+   * - low-power layout on revision 4, no early repair
+     - stitch, gate check failed
+     - -0.460
+     - -15.727
+     -
+     -
+     -
+     -
+     - ``rev4.rst``
+   * - low-power layout, release 1.7
+     - sign-off
+     - +1.102
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 800,361
+     - ``rev4.rst``
+   * - compact layout, early repair
+     - final, clk arrival 2.106 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rev4.rst``
+   * - compact layout, release 1.7
+     - sign-off
+     - +1.096
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 799,688
+     - ``rev4.rst``
 
 The first full run took every unit of the RTL (39,389 cells after
 synthesis, 713,836 um2 of scan-netlist cells, 55.8% utilization, core
@@ -410,3 +509,11 @@ low-power layout's row and the grade's release 1.5 row are the release 1.5
 sign-off runs (``release.rst``). The rows of the second recording are the sign-off runs of
 ``make signoff`` on a clean clone of ``33eee1f``, after the electrical
 stage brought every reset tree net under the crosstalk level.
+
+The release 1.7 runs build revision 4's function. The trials are the
+working build's, on the way to commit ``8f933c1``; a stopped run names the
+stage where it stopped, and the stitching rows give the flow's own
+estimate there. The release 1.7 rows are the sign-off runs of ``make
+signoff`` on a clean clone (``release.rst``), whose final DEFs are byte for
+byte the working build's, and their area is sign-off's cell area with the
+spares (``rev4.rst``).

@@ -134,6 +134,19 @@ changes no build input since ``e8ea27b``, CI ended ``ci: 25 passed, 0
 failed`` in 15 min 31 s (931 s) alone; the third lane, the grade's and the
 compact layout's steps, was the longest.
 
+Release 1.7 takes release 1.1's steps and those of revision 2 and the
+spare layout out of CI and runs revision 4's in the first lane: its lock,
+design, bench, coverage and mutant checks (``rev4-mutants``), the flow
+through stitching in ``build/rev4``, the proof, the early run and the own
+checks, then revision 3's lock, design and bench checks; 23 steps. On a
+clean clone of ``fbc8d55`` CI ended ``ci: 22 passed, 1 failed``: the
+gated packer's unit test (``lp-unit-edges``) expected every word to drop
+at a restart, which was revision 3's fault, and its reference now keeps a
+word on offer (``rev4.rst``). On a clean clone of ``8f933c1``, beside the
+second ``make signoff``, CI ended ``ci: 23 passed, 0 failed`` in 13 min
+58 s (838 s); the mutant step took 587 s and the low-power packer's test
+passed all seven phases with its entry edge check.
+
 Timing
 ------
 

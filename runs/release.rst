@@ -819,3 +819,87 @@ corner (integration notes). The compact layout's abstract lists 19 VDD and
 
 The release commit ``a53f906`` is the one whose ``make handoff`` ran in
 this build. Later commits change the documents and the run records only.
+
+Release 1.7
+===========
+
+Release 1.7 adds revision 4 and lays out the grade, the low-power layout
+and the compact layout again on its function (``rev4.rst``). Commit
+``2a29bac`` holds every build input of the release.
+
+Runs on clean clones
+--------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone with an empty
+build folder five times; only the last passed, and each failure led to a
+change recorded in ``rev4.rst``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Commit
+     - Time
+     - Outcome
+   * - ``afd88db``
+     - 814 s
+     - Stopped in the layouts: the low-power layout's stitched netlist was
+       left undecided by the equivalence proof after its repair at
+       stitching rebuilt logic.
+   * - ``5a344c7``
+     - 691 s
+     - Stopped in the layouts: the compact layout's utilization check
+       failed at 56.79%.
+   * - ``fbc8d55``
+     - 4,241 s
+     - Five runs; revision 4 and the grade failed the electrical check
+       (``rst_n`` without a port buffer), the others passed.
+   * - ``8f933c1``
+     - 4,153 s
+     - Five runs beside CI, two drc runs with the extra rules and ``make
+       handoff`` in the working build; the low-power layout failed the
+       mutant check (25 of 30), the others passed.
+   * - ``2a29bac``
+     - 4,154 s
+     - SIGNOFF PASS on all five.
+
+The last run, alone on the machine for its first 46 minutes and beside the
+drc runs of revision 4 and the grade after that, went three and then two
+at a time:
+
+::
+
+    SIGNOFF PASS hebe_hre_rev4: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_130: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_rev3: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: 0 of 5 configurations failed
+
+The record that it wrote adds revision 4's 15 rows, renews the grade's,
+the low-power layout's and the compact layout's, and leaves revision 3's
+and the rows of release 1.1, revision 2 and the spare layout unchanged.
+The final DEFs (SHA-256) are byte for byte the working build's, and
+revision 3's is release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Configuration and DEF
+     - SHA-256
+   * - revision 3, ``build/rev3/final/hebe_hre.def``
+     - ``4cf1a80221ac68c72b7b100f72e27223c69535398e8c237abff6a8692110bc32``
+   * - revision 4, ``build/rev4_spare/final/hebe_hre.def``
+     - ``4791217dbac777513a2f74dc9f5bca997185328f6738f4ea2dd711fdc6e267e4``
+   * - 130 MHz grade, ``build/g130_spare/final/hebe_hre.def``
+     - ``c262972584b84b32a89098ce8115ab4eb31200325ca4a4205c397bcb01de51ba``
+   * - low-power layout, ``build/lp_spare/final/hebe_hre.def``
+     - ``735498def3c9f4954ca6bbf665f2db8de174dede4b8d104c72102907dcb16ef9``
+   * - compact layout, ``build/compact_spare/final/hebe_hre.def``
+     - ``be44e440a5c54ca2def3c5a7c3f35756bc6df2c8a9895a9a52b79d12094fa448``
+
+The own checks in the same run read revision 3's reset tree nets and every
+tree net of the four new layouts under the crosstalk level, the compact
+layout's starting utilization as open (56.79%, ``utilization_compact``)
+and its pclk arrival as open (1.031 ns), and passed every other check.

@@ -5,9 +5,9 @@ Revision 4 is revision 3 with three mends (block specification, Revision
 4). Because they change gates across the core, every layout that carries
 them is laid out afresh: revision 4 itself at 115 MHz with the 130 MHz
 grade's stages, and the grade, the low-power and the compact layouts again
-on revision 4's function. All runs here are of the working build at
-``fc95022`` with 4 threads to stitching and 8 after, and a clean clone of
-the same commit repeats them in ``make signoff`` (``runs/release.rst``).
+on revision 4's function. The runs here are of the working build with 4
+threads to stitching and 8 after, and ``make signoff`` on a clean clone
+of ``2a29bac`` repeats them byte for byte (``runs/release.rst``).
 
 Faults and mends
 ----------------
@@ -172,11 +172,8 @@ The low-power layout now repairs setup at stitching too
 (``stitch_setup_repair``). A first trial ran the repair with every move:
 it rebuilt 709 cones of logic, the gates read +1.390 ns, and the
 equivalence proof of the stitched netlist in ``make signoff`` ended
-undecided when its 500 s were used up:
-
-.. code-block:: text
-
-   [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 500 s
+undecided when its 500 s were used up (the checker's verdict is in
+``tools/log_excerpts.rst``).
 
 The repair now keeps the logic as it is (no pin swaps or rebuilt cones,
 failing paths only). It moved 17,199 cells and added 9 hold buffers, and
@@ -189,6 +186,37 @@ the repair, clk reached its port registers at 2.106 ns against the goal of
 2.0 ns, through seven buffer levels below the encoder gate, one of them of
 fanout 1. Without it the arrival is 1.983 ns, so the compact layout keeps
 the repair off.
+
+Reset port buffers
+------------------
+
+The first ``make signoff`` of the four layouts on a clean clone
+(``fbc8d55``) passed the low-power layout, the compact layout and revision
+3, and failed revision 4 and the grade on one electrical item, a reset port
+with no buffer (``tools/log_excerpts.rst``). In both, global placement had
+left the core reset mux's input on the ``rst_n`` net, so the reset stage
+put it behind ``reset_core_port``, a held load. The clock tree stage's port
+buffering skips a port whose net has a held load, and its setup repair
+took out the buffer that stitching had put on ``rst_n``, so both
+synchronizer flops hung on the port net. In the low-power and compact
+layouts a placement buffer stood between the port and the mux, and the
+port kept its buffer.
+
+The electrical stage, after which no repair runs, now puts a
+``sg13g2_buf_2`` (``reset_core_input``) in front of every load of a reset
+port whose net holds anything but a single buffer: three loads on revision
+4, two on the grade, none on the others. Port buffering for all inputs was
+tried there first and also buffered scan inputs whose nets hold an
+antenna diode, which would have changed the two layouts that had passed.
+Their final DEFs are byte for byte those of the first run. On revision 4
+and the grade the flow's setup and hold are unchanged to the ps, and the
+crosstalk check still reads no tree net over the level.
+
+The grade's electrical stage then stopped twice in the same place: the
+crosstalk count's sixth reading got no closing line from a trial repair.
+Run by hand on the same database, and in the clean clone, the stage
+passed. The count now runs such a trial once more and gives up only if
+the second also lacks the line. The runs after that did not need it.
 
 Starting utilization
 --------------------
