@@ -745,6 +745,11 @@ The parser's latency assertion now counts from each byte's host handshake
 and fails above 14 cycles (``runs/decision_latency.rst``). With a limit of
 13 it fails the ``encode`` and ``gaps`` runs.
 
+The packer's unit test (``tests/unit/pack``, and with the entry edge check
+``tests/unit/pack_lp``) runs on revision 4's sources, and its reference
+keeps a word on offer at a restart. All seven phases pass there, and on
+revision 3's packer the restart phases fail.
+
 Not covered
 -----------
 
