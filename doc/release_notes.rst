@@ -72,7 +72,9 @@ working build's, on whose GDS the extra DRC rules ran clean
 (``runs/layout_checks.rst``). Two earlier clean-clone runs failed and are
 recorded there: revision 4 and the grade on a reset port without a buffer,
 and then the low-power layout's mutant check on a proof that ran out of
-time on a loaded machine.
+time on a loaded machine. On the same build ``signoff run --release``
+passed on revision 4 (31 checks), and ``make handoff`` built and read back
+the views of all five layouts.
 
 Release 1.6
 -----------

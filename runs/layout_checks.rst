@@ -274,3 +274,42 @@ DEF (SHA-256 ``013a22f1...``) is compared with the release build's in
 The deck ran 862 rules, and ``gds/wires`` and ``gds/cells`` found the GDS
 equal to the database. The SRAMs are black boxes, and density was not
 checked, as the command notes.
+
+Extra rules on the layouts of release 1.7
+-----------------------------------------
+
+The commands of ``make drc-extra-NAME`` ran on the final GDS of revision 4,
+the grade, the low-power layout and the compact layout in the working
+build, whose final DEFs are byte for byte those of the release 1.7 build
+(``release.rst``). The low-power and compact runs went beside the second
+clean-clone ``make signoff``, the other two beside the last one,
+``make handoff`` and a release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Layout
+     - Verdict
+     - Maximum rule set
+     - Time
+   * - Revision 4
+     - PASS, 3 of 3 items
+     - 0 errors
+     - 3,353 s
+   * - 130 MHz grade
+     - PASS, 3 of 3 items
+     - 0 errors
+     - 3,329 s
+   * - Low-power layout
+     - PASS, 3 of 3 items
+     - 0 errors
+     - 3,306 s
+   * - Compact layout
+     - PASS, 3 of 3 items
+     - 0 errors
+     - 3,208 s
+
+The SRAMs are black boxes, and density was not checked, as the command
+notes. Revision 3's GDS is release 1.3's, whose extra rules ran clean in
+release 1.5.

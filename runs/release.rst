@@ -903,3 +903,58 @@ The own checks in the same run read revision 3's reset tree nets and every
 tree net of the four new layouts under the crosstalk level, the compact
 layout's starting utilization as open (56.79%, ``utilization_compact``)
 and its pclk arrival as open (1.031 ns), and passed every other check.
+
+On the same build, with the rows that the run had recorded (those of
+``f62a5ed``), ``signoff run -j 5 --release`` ran on revision 4 with its own
+output folder, beside ``make handoff`` and the drc runs of revision 4 and
+the grade:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 272 s
+    PASS  drc          3 of 3 items passed, 736 s
+    PASS  lvs          11 of 11 items passed, 854 s
+    PASS  mutants      2 of 2 items passed, 914 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hebe_hre_rev4: 31 passed; not applicable: rebuilt, levels, faults
+
+The grade, the low-power layout and the compact layout were not run with
+``--release`` in this release. ``make handoff`` on the same build (1,363 s)
+built and read back the views of revision 3, revision 4, the grade, the
+low-power layout and the compact layout, each with its level's sign-off
+reports. The views' timing models read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Layout
+     - Slow setup
+     - Fast hold
+     - Sign-off's fast hold
+   * - Revision 3
+     - +1.225 ns
+     - +0.105 ns
+     - +0.107 ns
+   * - Revision 4
+     - +0.815 ns
+     - +0.100 ns
+     - +0.107 ns
+   * - 130 MHz grade
+     - +0.358 ns
+     - +0.082 ns
+     - +0.095 ns
+   * - Low-power layout
+     - +1.151 ns
+     - +0.096 ns
+     - +0.105 ns
+   * - Compact layout
+     - +1.095 ns
+     - +0.091 ns
+     - +0.095 ns
+
+The views' fast hold reads 2 to 13 ps under sign-off's, which a top keeps
+as margin, as in earlier releases. The LEF and Liberty views are byte for
+byte those of the working build, from which the integration notes take
+their figures.
