@@ -146,6 +146,10 @@ word on offer (``rev4.rst``). On a clean clone of ``8f933c1``, beside the
 second ``make signoff``, CI ended ``ci: 23 passed, 0 failed`` in 13 min
 58 s (838 s); the mutant step took 587 s and the low-power packer's test
 passed all seven phases with its entry edge check.
+On a clean clone of ``bcbdb2a``, which carries the release 1.7 record
+and changes no build input since ``2a29bac``, beside the end of the
+release build's ``make handoff`` and two drc runs, CI ended ``ci: 23
+passed, 0 failed`` in 13 min 7 s (787 s).
 
 Timing
 ------
