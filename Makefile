@@ -63,7 +63,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl constraints/
 	$(LEVEL_COMMON)
 STAGE_DB = $(BUILD_DIR)/$(1)/$(TOP).odb
 
-# Extra benches that revision 4's bench patch changes, copied beside each
+# Extra benches that revision 4's and 5's bench patches change, copied beside each
 # later level's patched sources
 PATCHED_BENCHES := tests/hebe_hre_rebuild_tb.sv tests/hebe_hre_apb_tb.sv
 
@@ -200,15 +200,14 @@ mutants:
 # CONTINUOUS INTEGRATION
 # The steps run in three lanes side by side, one step after another within a
 # lane, and every step runs even after one fails; the last line counts them.
-# The levels laid out from revision 4's function are built through
+# The levels laid out from revision 5's function are built through
 # stitching in their own folders, proved, checked early and by the own
-# checks, and get their lock, design and bench checks: revision 4 with
+# checks, and get their lock, design and bench checks: revision 5 with
 # coverage and mutants, the low-power layout with its gated packer's entry
 # edge test and that test's failure on a bad copy, the 130 MHz grade and
-# the compact layout. Revision 3, a metal-only ECO, gets its lock, design
-# and bench checks. No two lanes build in one folder. Each step's output is in build/ci/STEP.log, and the tail of
-# a failed step is printed.
-CI_LANES := rev4-mutants,rev4-place,rev4-equiv,rev4-early,rev4-checks,signoff-rev3-design \
+# the compact layout. No two lanes build in one folder. Each step's output
+# is in build/ci/STEP.log, and the tail of a failed step is printed.
+CI_LANES := rev5-mutants,rev5-place,rev5-equiv,rev5-early,rev5-checks \
 	lp-place,lp-equiv,lp-early,lp-checks,signoff-lp-design,lp-unit-edges,check-selftest-entry-edges \
 	g130-place,g130-equiv,g130-early,g130-checks,signoff-130-design,compact-place,compact-equiv,compact-early,compact-checks,signoff-compact-design
 CI_LOGS := $(BUILD_DIR)/ci
@@ -243,7 +242,7 @@ include flow/keep.mk
 include flow/spare.mk
 include flow/rev3.mk
 include flow/grade.mk
-include flow/rev4.mk
+include flow/rev5.mk
 include flow/lp.mk
 include flow/compact.mk
 include flow/worst_paths.mk

@@ -101,27 +101,27 @@ check-selftest-routed: $(FINAL).gds
 
 # SIGN-OFF
 # Rebuilds the released levels from the sources, runs their own checks and
-# then the sign-off command on the five configurations: revision 3 (the
-# layout of the current mask set, a metal-only ECO on the spare layout, so
-# release 1.1, revision 2 and the spare layout are built under it),
-# revision 4, the 130 MHz grade, the low-power layout and the compact
-# layout. Revision 3's final layout is also the frame that the others'
-# frozen checks compare with. The layouts build two at a time and the runs
-# go three, then two, on five cores each, with their output in
-# build/signoff_NAME.log. The command's verdict is OPEN while
-# signoff/pending lists misses. SIGNOFF_ARGS passes options such as
-# --record to the command.
+# then the sign-off command on the four configurations: revision 5, the
+# 130 MHz grade, the low-power layout and the compact layout. Revision 3's
+# final layout (a metal-only ECO on the spare layout, so release 1.1,
+# revision 2 and the spare layout are built under it) is built as the frame
+# that the others' frozen checks compare with, and is not signed off here.
+# The layouts build two at a time and the four runs go side by side on three
+# cores each, with their output in build/signoff_NAME.log. The command's
+# verdict is OPEN while signoff/pending lists misses. SIGNOFF_ARGS passes
+# options such as --record to the command.
 SIGNOFF_ARGS ?=
-SIGNOFF_WAVES := $(TOP)_rev4,$(TOP)_130,$(TOP)_lp $(TOP)_compact,$(TOP)_rev3
-SIGNOFF_COUNT := 5
+SIGNOFF_WAVES := $(TOP)_rev5,$(TOP)_130,$(TOP)_lp,$(TOP)_compact
+SIGNOFF_COUNT := 4
+SIGNOFF_JOBS := 3
 signoff:
-	$(MAKE) --no-print-directory -j 2 rev3-final rev3-equiv rev4-final rev4-equiv rev4-checks g130-final g130-equiv g130-checks \
+	$(MAKE) --no-print-directory -j 2 rev3-final rev5-final rev5-equiv rev5-checks g130-final g130-equiv g130-checks \
 		lp-final lp-equiv lp-checks compact-final compact-equiv compact-checks
 	@failed=0; \
 	for wave in $(SIGNOFF_WAVES); do \
 		jobs=""; \
 		for name in $$(echo $$wave | tr , ' '); do \
-			signoff run -j 5 $(SIGNOFF_ARGS) signoff/$$name.toml > $(BUILD_DIR)/signoff_$$name.log 2>&1 & \
+			signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$$name.toml > $(BUILD_DIR)/signoff_$$name.log 2>&1 & \
 			jobs="$$jobs $$!:$$name"; \
 		done; \
 		for job in $$jobs; do \

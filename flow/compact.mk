@@ -24,7 +24,7 @@ ifeq ($(REVISION),1)
 # own so that the two layouts build side by side
 compact-rtl: $(COMPACT_SOURCES)/patched
 
-$(eval $(call stamp,compact/src,$(RTL_FILES) tb/hebe_hre_tb.sv $(PATCHED_BENCHES) $(LP_PATCHES) eco/bench.patch eco/apb_error_bench.patch eco/rev4_bench.patch))
+$(eval $(call stamp,compact/src,$(RTL_FILES) tb/hebe_hre_tb.sv $(PATCHED_BENCHES) $(LP_PATCHES) eco/bench.patch eco/apb_error_bench.patch eco/rev4_bench.patch eco/rev5_bench.patch))
 $(COMPACT_SOURCES)/patched: $(COMPACT_SOURCES)/inputs.sha
 	rm -rf $(@D)/rtl $(@D)/tb $(@D)/tests $@
 	mkdir -p $(@D)/tb $(@D)/tests
@@ -39,6 +39,8 @@ $(COMPACT_SOURCES)/patched: $(COMPACT_SOURCES)/inputs.sha
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/hash_idle.patch >> patch.log
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev4.patch >> patch.log
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev4_bench.patch >> patch.log
+	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev5.patch >> patch.log
+	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev5_bench.patch >> patch.log
 	touch $@
 
 compact-synth: compact-rtl

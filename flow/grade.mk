@@ -1,5 +1,5 @@
 # 130 MHZ GRADE
-# Revision 4's function laid out afresh with a 7.692 ns core clock, on
+# Revision 5's function laid out afresh with a 7.692 ns core clock, on
 # revision 3's outline, pins and pin order. The layout runs through the ECO
 # stage in one build folder; the spare stage, the finish and the views follow
 # in a second, as for the spare layout. Before scan, the grade's ports stage
@@ -21,11 +21,11 @@ G130_SPARE_MAKE = $(MAKE) --no-print-directory $(subst REVISION=130,REVISION=130
 ifeq ($(REVISION),1)
 
 # PATCHED SOURCES
-# Revision 4's sources: revision 2's patches, then revision 3's and 4's
+# Revision 5's sources: revision 2's patches, then revision 3's, 4's and 5's
 g130-rtl: $(G130_SOURCES)/patched
 
 $(eval $(call stamp,g130/src,$(RTL_FILES) tb/hebe_hre_tb.sv $(PATCHED_BENCHES) eco/rtl.patch eco/bench.patch eco/apb_error.patch eco/apb_error_bench.patch \
-	eco/rev4.patch eco/rev4_bench.patch))
+	eco/rev4.patch eco/rev4_bench.patch eco/rev5.patch eco/rev5_bench.patch))
 $(G130_SOURCES)/patched: $(G130_SOURCES)/inputs.sha
 	rm -rf $(@D)/rtl $(@D)/tb $(@D)/tests $@
 	mkdir -p $(@D)/tb $(@D)/tests
@@ -38,6 +38,8 @@ $(G130_SOURCES)/patched: $(G130_SOURCES)/inputs.sha
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/apb_error_bench.patch >> patch.log
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev4.patch >> patch.log
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev4_bench.patch >> patch.log
+	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev5.patch >> patch.log
+	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev5_bench.patch >> patch.log
 	touch $@
 
 # SYNTHESIS, FLOORPLAN AND PLACEMENT
@@ -136,9 +138,9 @@ signoff-130-design: g130-rtl
 g130-pins: $(REV3)/final/$(TOP).odb
 	python3 flow/pins_from_def.py $(REV3)/final/$(TOP).def "revision 3's final DEF" > flow/pins_rev3.tcl
 
-else ifneq ($(filter 130 rev4 lp compact,$(REVISION)),)
+else ifneq ($(filter 130 rev5 lp compact,$(REVISION)),)
 
-# Revision 4's, the low-power and the compact layouts' first build folders
+# Revision 5's, the low-power and the compact layouts' first build folders
 # take the grade's stages too.
 
 # PORTS STAGE
@@ -164,11 +166,11 @@ endif
 # RESET-TREE CHECK
 # On the stitched layout with estimated wires, and on the final layout with
 # its extracted wires
-ifneq ($(filter 3 130 130-spare rev4 rev4-spare lp lp-spare compact compact-spare,$(REVISION)),)
+ifneq ($(filter 3 130 130-spare rev5 rev5-spare lp lp-spare compact compact-spare,$(REVISION)),)
 .PHONY: reset-tree
 reset-tree: $(BUILD_DIR)/checks/reset_tree.log
 
-ifneq ($(filter 130 rev4 lp compact,$(REVISION)),)
+ifneq ($(filter 130 rev5 lp compact,$(REVISION)),)
 $(BUILD_DIR)/checks/reset_tree.log: $(call STAGE_DB,stitch) flow/checks/reset_tree.tcl
 	mkdir -p $(@D)
 	CHECK_DEF=$(BUILD_DIR)/stitch/$(TOP).def CHECK_SYNTH=$(BUILD_DIR)/synth/$(TOP).v \

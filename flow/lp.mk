@@ -1,5 +1,5 @@
 # LOW-POWER LAYOUT
-# Revision 4's function with register clock gates and idle hash enables,
+# Revision 5's function with register clock gates and idle hash enables,
 # laid out afresh at 115 MHz on revision 3's outline, pins and pin order. It
 # runs the 130 MHz grade's stages at the released period in one build folder
 # through the ECO stage, and the spare stage, the finish and the views in a
@@ -8,7 +8,7 @@ LP := $(BUILD_DIR)/lp
 LP_SPARE := $(BUILD_DIR)/lp_spare
 LP_SOURCES := $(LP)/src
 LP_RTL_FILES := $(patsubst rtl/%,$(LP_SOURCES)/rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-LP_PATCHES := eco/rtl.patch eco/apb_error.patch eco/clock_gates.patch eco/hash_idle.patch eco/rev4.patch
+LP_PATCHES := eco/rtl.patch eco/apb_error.patch eco/clock_gates.patch eco/hash_idle.patch eco/rev4.patch eco/rev5.patch
 LP_SETTINGS := REVISION=lp LEVEL_SETTINGS=flow/level_lp.tcl RTL_FILES="$(LP_RTL_FILES)" FUNC_SDC=constraints/func.sdc FIXED_OUTLINE=1
 LP_MAKE = $(MAKE) --no-print-directory $(LP_SETTINGS) BUILD_DIR=$(LP) SCAN_FROM=ports STITCH_FROM=resets
 LP_SPARE_MAKE = $(MAKE) --no-print-directory $(subst REVISION=lp,REVISION=lp-spare,$(LP_SETTINGS)) BUILD_DIR=$(LP_SPARE) \
@@ -21,11 +21,11 @@ ifeq ($(REVISION),1)
 
 # PATCHED SOURCES
 # Revision 3's sources, then the clock gates, the idle hash enables and
-# revision 4's mends. The bench takes revision 2's, 3's and 4's bench
-# patches.
+# revision 4's and 5's mends. The bench takes revision 2's, 3's, 4's and
+# 5's bench patches.
 lp-rtl: $(LP_SOURCES)/patched
 
-$(eval $(call stamp,lp/src,$(RTL_FILES) tb/hebe_hre_tb.sv $(PATCHED_BENCHES) $(LP_PATCHES) eco/bench.patch eco/apb_error_bench.patch eco/rev4_bench.patch))
+$(eval $(call stamp,lp/src,$(RTL_FILES) tb/hebe_hre_tb.sv $(PATCHED_BENCHES) $(LP_PATCHES) eco/bench.patch eco/apb_error_bench.patch eco/rev4_bench.patch eco/rev5_bench.patch))
 $(LP_SOURCES)/patched: $(LP_SOURCES)/inputs.sha
 	rm -rf $(@D)/rtl $(@D)/tb $(@D)/tests $@
 	mkdir -p $(@D)/tb $(@D)/tests
@@ -40,6 +40,8 @@ $(LP_SOURCES)/patched: $(LP_SOURCES)/inputs.sha
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/hash_idle.patch >> patch.log
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev4.patch >> patch.log
 	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev4_bench.patch >> patch.log
+	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev5.patch >> patch.log
+	cd $(@D) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rev5_bench.patch >> patch.log
 	touch $@
 
 # SYNTHESIS, FLOORPLAN AND PLACEMENT

@@ -1,7 +1,10 @@
 # REVISION 3: APB DECODE ERROR
 # Revision 2's RTL with eco/apb_error.patch, built as a metal-only ECO on
 # the spare layout: spare cells are rewired on Metal1 to Metal3, and no cell
-# is added, moved, removed or resized.
+# is added, moved, removed or resized. Revision 3 carries the faults that
+# revisions 4 and 5 mend and is out of the release: make signoff builds its
+# final layout only as the frame of the later layouts' frozen checks, and
+# its sign-off and hand-off views are make signoff-rev3 and rev3-handoff.
 REV3 := $(BUILD_DIR)/rev3
 REV3_SOURCES := $(REV3)/src
 REV3_RTL_FILES := $(patsubst rtl/%,$(REV3_SOURCES)/rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -110,8 +113,6 @@ rev3-final: $(REV3)/final/$(TOP).odb
 rev3-handoff: rev3-final
 	$(REV3_MAKE) -o $(REV3)/final/$(TOP).odb SIGNOFF_RUN=build/signoff/$(TOP)_rev3 \
 		TEST_TOP_REQUIRED='rdbk_tkeep*' handoff $(REV3)/handoff/spare_cells.csv
-
-handoff: rev3-handoff
 
 # SIGN-OFF OF REVISION 3
 signoff-rev3: rev3-final rev3-equiv

@@ -73,10 +73,10 @@ check-selftest-spare: $(SPARE)/eco/$(TOP).odb
 	grep -q '^FAIL: tie net .* Via2' $(SPARE_SELFTEST)/spare_check.log
 	@echo "the tie-layer check failed on its bad input"
 
-else ifneq ($(filter spare 130-spare rev4-spare lp-spare compact-spare,$(REVISION)),)
+else ifneq ($(filter spare 130-spare rev5-spare lp-spare compact-spare,$(REVISION)),)
 
 # Rules of the spare layout's own build folder, the 130 MHz grade's,
-# revision 4's, the low-power layout's and the compact layout's
+# revision 5's, the low-power layout's and the compact layout's
 $(BUILD_DIR)/final/spare_clusters.png: $(call STAGE_DB,final) flow/spare_picture.tcl
 	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ $(call image,flow/spare_picture.tcl,$(@D)/spare_picture.log)
 

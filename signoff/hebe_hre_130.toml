@@ -6,7 +6,7 @@ design = "eco/design_130.json"
 # so every tool of these runs gets twice its time.
 patience = 2
 
-# The 130 MHz grade: revision 4's function laid out afresh at a 7.692 ns
+# The 130 MHz grade: revision 5's function laid out afresh at a 7.692 ns
 # core clock. The synthesis at the grade's period is the reference for
 # equivalence.
 [files]
@@ -137,12 +137,15 @@ reason = "core register words captured in clk with the acknowledge toggle and he
 # in every lane, near copies at every distance to 26, far copies back to back,
 # full insert queues, errors with part of a word in hand, core resets, a
 # readback paused right before its closing word, and rebuilds aborted by NEW
-# or a shorter APPEND at every moment from 0 to 400 cycles. The abort runs
-# come with revision 4's bench patch, on the level's copy of the bench.
+# or a shorter APPEND at every moment from 0 to 400 cycles, and NEW or
+# APPEND taken in the cycle in which an append's host port opens, after the
+# hash clear and after an earlier readback's drain, at 115 and 130 MHz. The
+# abort runs come with revision 4's bench patch and the runs at the host
+# port's opening with revision 5's, on the level's copy of the bench.
 [[extra_bench]]
 top = "hebe_hre_rebuild_tb"
 files = ["tb/sldc_decoder_pkg.sv", "tb/hebe_bench_pkg.sv", "build/g130/src/tests/hebe_hre_rebuild_tb.sv"]
-plusargs = ["+test=lanes", "+test=near", "+test=far", "+test=queues", "+test=errors", "+test=reset", "+test=pause", "+test=abort_new", "+test=abort_append"]
+plusargs = ["+test=lanes", "+test=near", "+test=far", "+test=queues", "+test=errors", "+test=reset", "+test=pause", "+test=abort_new", "+test=abort_append", "+test=open_new", "+test=open_append", "+test=drain_new", "+test=drain_append", "+test=drain_new_130", "+test=drain_append_130"]
 
 # OUTPUT BENCH
 # Directed tests of the output side: back-to-back records of one and two
@@ -158,11 +161,11 @@ plusargs = ["+test=short_records", "+test=short_random", "+test=held_word"]
 # first, a middle, the last beat and the beat at N, with the host streaming,
 # readback gaps, decoder errors in the same cycle, drains, resets, the ID,
 # and bad beats held at a full staging FIFO or offered after rdbk_tlast.
-# HEBE_REVISION gives the bench revision 4's ID.
+# HEBE_REVISION gives the bench revision 5's ID.
 [[extra_bench]]
 top = "hebe_hre_keep_tb"
 files = ["tb/sldc_decoder_pkg.sv", "tb/hebe_bench_pkg.sv", "tests/hebe_hre_keep_tb.sv"]
-defines = ["HEBE_REVISION=4"]
+defines = ["HEBE_REVISION=5"]
 plusargs = ["+test=first", "+test=middle", "+test=last", "+test=at_n", "+test=streaming", "+test=gaps", "+test=same_cycle", "+test=drain", "+test=reset", "+test=id", "+test=full"]
 
 # APB DECODE ERROR BENCH
@@ -170,7 +173,7 @@ plusargs = ["+test=first", "+test=middle", "+test=last", "+test=at_n", "+test=st
 # read and written with the registers read back, listed registers at byte
 # offsets 1 to 3, listed and unlisted accesses back to back, unlisted
 # accesses in and right after each reset, apb_pslverr only with apb_pready,
-# and the ID, which revision 4's bench patch sets in the level's copy.
+# and the ID, which revision 5's bench patch sets in the level's copy.
 [[extra_bench]]
 top = "hebe_hre_apb_tb"
 files = ["tb/sldc_decoder_pkg.sv", "tb/hebe_bench_pkg.sv", "build/g130/src/tests/hebe_hre_apb_tb.sv"]

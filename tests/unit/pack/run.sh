@@ -5,9 +5,9 @@ root=$(cd "$here/../../.." && pwd)
 sram=${PDK_ROOT:?PDK_ROOT must name the process kit folder}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 build=${BUILD_DIR:-$root/build/pack/unit}
 seed=${SEED:-1}
-rtl=${PACK_RTL:-$root/build/rev4/src/rtl}
+rtl=${PACK_RTL:-$root/build/rev5/src/rtl}
 
-[ -f "$rtl/hre_packer.v" ] || { echo "FAIL: $rtl/hre_packer.v is missing (make rev4-rtl)"; exit 1; }
+[ -f "$rtl/hre_packer.v" ] || { echo "FAIL: $rtl/hre_packer.v is missing (make rev5-rtl)"; exit 1; }
 
 mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
