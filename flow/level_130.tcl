@@ -23,3 +23,14 @@ set held_route_calls 4
 # clear above them, until the spare stage.
 set room_rows 4
 set room_routing_layer Metal2
+
+# RESET TREE CUTS
+# On revision 5's function the grade's first-level net reset_core_L1_2 (six
+# loads, one of them 560 um north of the rest) read over the crosstalk
+# level. With the second buffer beside the driver every half kept the whole
+# way on fewer loads, the cuts went up to the root, and the root's last
+# far load and the mux's net took turns over the level until the rounds ran
+# out. Halfway placement closed the same layout in three rounds of cuts.
+# The other levels closed with the driver placement and keep it; with the
+# halfway placement the low-power and compact layouts cut up to the root.
+set cut_buffer_at midpoint

@@ -274,8 +274,9 @@ proc crosstalk_group {nets base} {
 # - The load farthest from the others moves to a tree net of the same depth
 #   whose driver stands nearer to it, which adds no load upstream.
 # - A second buffer of the driver's size, on the driver's input, takes the
-#   loads on one side of their box, and each of the two stands at the middle
-#   of its loads.
+#   loads on one side of their box. It stands beside the driver, or with
+#   the level setting cut_buffer_at midpoint halfway to the middle of its
+#   loads where the input comes from a tree buffer.
 # - Where the input net has no room, the farthest load moves to the nearest
 #   driver of its depth that has room.
 # New buffers and nets are held and routed on the tree's rule (reset_rule).
@@ -388,6 +389,10 @@ proc rehang_far_load {net points nearer} {
     return [list $driver]
 }
 
+proc midpoint {a b} {
+    list [expr {([lindex $a 0] + [lindex $b 0]) / 2.0}] [expr {([lindex $a 1] + [lindex $b 1]) / 2.0}]
+}
+
 proc split_tree_net {net} {
     global block max_fanout reset_rule
     set driver [[$net getFirstOutput] getInst]
@@ -444,8 +449,20 @@ proc split_tree_net {net} {
     $input setDoNotTouch 1
     $net setDoNotTouch 1
     # The second buffer stands beside the driver, so that the input net
-    # keeps its length and each half is read again from the same point.
-    place_at $clone [pin_centre [$driver getFirstOutput]]
+    # keeps its length (cut_buffer_at driver). With cut_buffer_at midpoint,
+    # where the input net comes from a tree buffer, it stands halfway
+    # between the driver and the middle of its loads, so that the input net
+    # and the new net each take part of the way; beside a mux it stays
+    # beside the driver, since the mux is the weakest driver of the tree.
+    global cut_buffer_at
+    if {$cut_buffer_at eq "midpoint"
+        && [master_is [[[$input getFirstOutput] getInst] getMaster] is_buffer]} {
+        place_at $clone [midpoint [pin_centre [$driver getFirstOutput]] [box_centre $second]]
+    } elseif {$cut_buffer_at in {driver midpoint}} {
+        place_at $clone [pin_centre [$driver getFirstOutput]]
+    } else {
+        error "unknown cut_buffer_at $cut_buffer_at"
+    }
     $clone setDoNotTouch 1
     $output setDoNotTouch 1
     assign_ndr -ndr $reset_rule -net [$output getName]

@@ -131,6 +131,12 @@ set stitch_setup_repair 0
 # HELD ROUTING
 set held_route_calls 1
 
+# RESET TREE CUTS
+# Where the electrical stage cuts a reset tree net in two, the second buffer
+# stands beside the driver (driver) or, below the root, halfway to the
+# middle of its loads (midpoint); flow/reset_nets.tcl.
+set cut_buffer_at driver
+
 # LEVEL
 # A layout level other than release 1.1's sets its own values over these.
 if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
