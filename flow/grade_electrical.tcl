@@ -143,6 +143,99 @@ route_touched $touched $build/electrical/drc.rpt
 check_antennas
 check_wiring
 
+# CLOCK ARRIVAL AT THE PORT REGISTERS
+# A level that names arrival_repair_clocks reads, on this stage's extracted
+# wires, the late arrival at the slow corner at every register that a
+# stream or APB port of such a clock reaches or that drives one, and takes
+# each clock leaf buffer that drives one within arrival_margin of the
+# clock's goal one size up, once, and reads the arrival again. On revision
+# 5's compact layout a second round took three leaves on to sg13g2_buf_16
+# and made the latest arrival 20 ps later, since their inputs loaded the
+# branch buffer above them. The clock arrival check reads the final layout
+# (flow/checks/clock_arrival.tcl).
+# A level sets clock_arrival_goals (clock and ns), arrival_repair_clocks and
+# arrival_margin, the amount by which this stage's reading may fall short of
+# the final layout's.
+if {![info exists arrival_repair_clocks]} {
+    set arrival_repair_clocks {}
+}
+set arrival_interfaces {clk {host_* rdbk_* comp_*} pclk {apb_*}}
+set arrival_upsize {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+
+proc port_register_clock_pins {clock patterns} {
+    global sram_masters
+    set clock_pins [dict create]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $sram_masters} continue
+        dict set clock_pins [get_full_name $cell] $pin
+    }
+    set registers [dict create]
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            set pins [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set pins [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $pins {
+            if {[get_property $pin is_port]} continue
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $clock_pins $name]} {
+                dict set registers $name [dict get $clock_pins $name]
+            }
+        }
+    }
+    if {[dict size $registers] == 0} {
+        error "no port register of $clock found"
+    }
+    return $registers
+}
+
+proc slow_late_arrival {pin clock} {
+    with_output_to_variable report [list report_arrival -scene slow -digits 4 $pin]
+    if {[scan [lindex [split $report \n] 0] "($clock ^) r %f:%f" early late] != 2} {
+        error "no arrival of $clock at [get_full_name $pin]"
+    }
+    return $late
+}
+
+if {[llength $arrival_repair_clocks] > 0} {
+    for {set round 1} {1} {incr round} {
+        extract_in_session $extraction_rules
+        set leaves [dict create]
+        foreach clock $arrival_repair_clocks {
+            set goal [dict get $clock_arrival_goals $clock]
+            set latest 0.0
+            set near 0
+            dict for {name pin} [port_register_clock_pins $clock [dict get $arrival_interfaces $clock]] {
+                set late [slow_late_arrival $pin $clock]
+                set latest [expr {max($latest, $late)}]
+                if {$late <= $goal - $arrival_margin} continue
+                incr near
+                set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+                set master [get_property $driver ref_name]
+                if {[dict exists $arrival_upsize $master]} {
+                    dict set leaves [get_full_name $driver] [dict get $arrival_upsize $master]
+                }
+            }
+            puts [format "clock arrival, reading %d: %s latest %.3f ns at the port registers (goal %.3f ns), %d within %.3f ns of it" \
+                $round $clock $latest $goal $near $arrival_margin]
+        }
+        if {[dict size $leaves] == 0 || $round > 1} {
+            break
+        }
+        set arrival_before [snapshot]
+        global_route -start_incremental
+        dict for {leaf master} $leaves {
+            puts "  $leaf [get_property [get_cells $leaf] ref_name] -> $master"
+            replace_cell $leaf $master
+        }
+        detailed_placement
+        check_placement
+        route_touched [touched_since $arrival_before] $build/electrical/drc_arrival.rpt
+    }
+}
+
 # REPORTS
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

@@ -31,6 +31,17 @@ set spare_parts {centre {2 3}}
 # Late arrival at the port registers at the slow corner, in ns
 set clock_arrival_goals {clk 2.0 pclk 0.8}
 
+# On revision 5's function clk reached 19 readback port registers 10 to 14
+# ps over the goal through three sg13g2_buf_4 leaves of the readback FIFO's
+# gated clock; sg13g2_buf_8 there took them 33 ps earlier. The electrical
+# stage takes such leaves a size up for clk. Its extraction writes no
+# coupling capacitance, and it read that layout's latest clk arrival at
+# 1.975 ns, 39 ps under the final layout's, so it acts within 60 ps of the
+# goal. pclk's miss is the register gates' floor (signoff/pending) and is
+# left alone.
+set arrival_repair_clocks {clk}
+set arrival_margin 0.06
+
 # CLOCK TRUNK
 # The low-power layout's small buffers stay at the leaves and below the
 # register gates. The trunk from each clock pin to the coarse gates and the
