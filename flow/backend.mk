@@ -106,8 +106,10 @@ check-selftest-routed: $(FINAL).gds
 # final layout (a metal-only ECO on the spare layout, so release 1.1,
 # revision 2 and the spare layout are built under it) is built as the frame
 # that the others' frozen checks compare with, and is not signed off here.
-# The layouts build two at a time and the four runs go side by side on three
-# cores each, with their output in build/signoff_NAME.log. The command's
+# The layouts build two at a time, then their proofs and then their checks,
+# so that no two calls check the stamps of one build folder at once (two
+# that did failed on a stamp's temporary file), and the four runs go side
+# by side on three cores each, with their output in build/signoff_NAME.log. The command's
 # verdict is OPEN while signoff/pending lists misses. SIGNOFF_ARGS passes
 # options such as --record to the command.
 SIGNOFF_ARGS ?=
@@ -115,8 +117,9 @@ SIGNOFF_WAVES := $(TOP)_rev5,$(TOP)_130,$(TOP)_lp,$(TOP)_compact
 SIGNOFF_COUNT := 4
 SIGNOFF_JOBS := 3
 signoff:
-	$(MAKE) --no-print-directory -j 2 rev3-final rev5-final rev5-equiv rev5-checks g130-final g130-equiv g130-checks \
-		lp-final lp-equiv lp-checks compact-final compact-equiv compact-checks
+	$(MAKE) --no-print-directory -j 2 rev3-final rev5-final g130-final lp-final compact-final
+	$(MAKE) --no-print-directory -j 2 rev5-equiv g130-equiv lp-equiv compact-equiv
+	$(MAKE) --no-print-directory -j 2 rev5-checks g130-checks lp-checks compact-checks
 	@failed=0; \
 	for wave in $(SIGNOFF_WAVES); do \
 		jobs=""; \
