@@ -2,9 +2,12 @@ include = "signoff/hebe_hre_130.limits.toml"
 design = "eco/design_130.json"
 
 # The mutant check's proof of one equivalent mutant of the low-power
-# layout ran out of its time once on a loaded machine and left a survivor,
-# so every tool of these runs gets twice its time.
-patience = 2
+# function (a skid entry's load compare that an unreachable write pointer
+# would change) ran out of twice its time on a loaded machine in release
+# 1.8's first recording, as an equivalent mutant's proof had run out of its
+# own time in release 1.7's, so every tool of these runs gets three times
+# its time.
+patience = 3
 
 # The 130 MHz grade: revision 5's function laid out afresh at a 7.692 ns
 # core clock. The synthesis at the grade's period is the reference for
@@ -138,14 +141,17 @@ reason = "core register words captured in clk with the acknowledge toggle and he
 # full insert queues, errors with part of a word in hand, core resets, a
 # readback paused right before its closing word, and rebuilds aborted by NEW
 # or a shorter APPEND at every moment from 0 to 400 cycles, and NEW or
-# APPEND taken in the cycle in which an append's host port opens, after the
-# hash clear and after an earlier readback's drain, at 115 and 130 MHz. The
-# abort runs come with revision 4's bench patch and the runs at the host
-# port's opening with revision 5's, on the level's copy of the bench.
+# APPEND taken in the cycle in which an append's host port opens after an
+# earlier readback's drain. The benches run at the grade's 7.692 ns clock,
+# at which a sweep of the write alone cannot reach that cycle after the
+# hash clear (20 ns is 2.6 clk cycles, and both starts take the same
+# crossing), so the grade leaves out open_new and open_append. The abort
+# runs come with revision 4's bench patch and the runs at the host port's
+# opening with revision 5's, on the level's copy of the bench.
 [[extra_bench]]
 top = "hebe_hre_rebuild_tb"
 files = ["tb/sldc_decoder_pkg.sv", "tb/hebe_bench_pkg.sv", "build/g130/src/tests/hebe_hre_rebuild_tb.sv"]
-plusargs = ["+test=lanes", "+test=near", "+test=far", "+test=queues", "+test=errors", "+test=reset", "+test=pause", "+test=abort_new", "+test=abort_append", "+test=open_new", "+test=open_append", "+test=drain_new", "+test=drain_append", "+test=drain_new_130", "+test=drain_append_130"]
+plusargs = ["+test=lanes", "+test=near", "+test=far", "+test=queues", "+test=errors", "+test=reset", "+test=pause", "+test=abort_new", "+test=abort_append", "+test=drain_new", "+test=drain_append"]
 
 # OUTPUT BENCH
 # Directed tests of the output side: back-to-back records of one and two
