@@ -204,11 +204,11 @@ mutants:
 # stitching in their own folders, proved, checked early and by the own
 # checks, and get their lock, design and bench checks: revision 5 with
 # coverage and mutants, the low-power layout with its gated packer's entry
-# edge test and that test's failure on a bad copy, the 130 MHz grade and
-# the compact layout. No two lanes build in one folder. Each step's output
+# edge test, the skid pointer proof of the gated output FIFO and the
+# failures of both on bad copies, the 130 MHz grade and the compact layout. No two lanes build in one folder. Each step's output
 # is in build/ci/STEP.log, and the tail of a failed step is printed.
 CI_LANES := rev5-mutants,rev5-place,rev5-equiv,rev5-early,rev5-checks \
-	lp-place,lp-equiv,lp-early,lp-checks,signoff-lp-design,lp-unit-edges,check-selftest-entry-edges \
+	lp-place,lp-equiv,lp-early,lp-checks,signoff-lp-design,lp-unit-edges,check-selftest-entry-edges,skid-write-proof,check-selftest-skid-write \
 	g130-place,g130-equiv,g130-early,g130-checks,signoff-130-design,compact-place,compact-equiv,compact-early,compact-checks,signoff-compact-design
 CI_LOGS := $(BUILD_DIR)/ci
 ci:

@@ -91,6 +91,29 @@ check-selftest-entry-edges: lp-rtl
 		tests/unit/pack_lp/run.sh > $(LP_SELFTEST)/edges/test.log 2>&1 )
 	grep -q '^FAIL entry bank 2 row 6 changed after a falling edge' $(LP_SELFTEST)/edges/test.log
 	@echo "the entry edge check failed on its bad copy"
+
+# SKID POINTER PROOF
+# The mutant draw of the gated function holds one mutant that differs from
+# the design only when the output FIFO's skid write pointer holds 3, and
+# sign-off's proof leaves it undecided (signoff/pending). This proof that
+# the pointer never holds 3 stands in for it (tests/formal/skid_write), on
+# the low-power sources, which the compact layout's patches make the same;
+# it must fail on a copy whose pointer wraps at 3.
+.PHONY: skid-write-proof check-selftest-skid-write
+check-selftest: check-selftest-skid-write
+skid-write-proof: lp-rtl
+	BUILD_DIR=$(BUILD_DIR)/formal/skid_write tests/formal/skid_write/run.sh $(LP_SOURCES)/rtl/hre_out_fifo.v
+
+check-selftest-skid-write: lp-rtl
+	rm -rf $(LP_SELFTEST)/skid
+	mkdir -p $(LP_SELFTEST)/skid
+	sed "s/skid_write == 2'd2 ? 2'd0 : skid_write + 2'd1/skid_write == 2'd3 ? 2'd0 : skid_write + 2'd1/" \
+		$(LP_SOURCES)/rtl/hre_out_fifo.v > $(LP_SELFTEST)/skid/hre_out_fifo.v
+	! cmp -s $(LP_SOURCES)/rtl/hre_out_fifo.v $(LP_SELFTEST)/skid/hre_out_fifo.v
+	! BUILD_DIR=$(LP_SELFTEST)/skid tests/formal/skid_write/run.sh $(LP_SELFTEST)/skid/hre_out_fifo.v
+	grep -q 'model found for base case: FAIL' $(LP_SELFTEST)/skid/skid_hre_out_fifo.log
+	@echo "the skid pointer proof failed on its bad copy"
+
 .PHONY: check-selftest-crosstalk-lp
 check-selftest-crosstalk-lp: lp-final
 	$(LP_SPARE_MAKE) -o $(LP_SPARE)/eco/$(TOP).odb check-selftest-crosstalk

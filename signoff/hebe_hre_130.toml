@@ -2,12 +2,9 @@ include = "signoff/hebe_hre_130.limits.toml"
 design = "eco/design_130.json"
 
 # The mutant check's proof of one equivalent mutant of the low-power
-# function (a skid entry's load compare that an unreachable write pointer
-# would change) ran out of twice its time on a loaded machine in release
-# 1.8's first recording, as an equivalent mutant's proof had run out of its
-# own time in release 1.7's, so every tool of these runs gets three times
-# its time.
-patience = 3
+# layout ran out of its time once on a loaded machine and left a survivor,
+# so every tool of these runs gets twice its time.
+patience = 2
 
 # The 130 MHz grade: revision 5's function laid out afresh at a 7.692 ns
 # core clock. The synthesis at the grade's period is the reference for
