@@ -22,24 +22,24 @@ It prints one line for each step, then a count of passed and failed steps.
 The steps run in three lanes side by side, each in build folders of its
 own:
 
-- For revision 4, the sign-off command's lock, design, bench, coverage and
+- For revision 5, the sign-off command's lock, design, bench, coverage and
   mutant checks, the flow through global placement and scan stitching in
-  ``build/rev4``, the equivalence proof of that netlist against the RTL,
-  the early sign-off run on the placed design, the project's floorplan,
-  scan, cell and reset-tree checks, and then the lock, design and bench
-  checks of revision 3's configuration.
+  ``build/rev5``, the equivalence proof of that netlist against the RTL,
+  the early sign-off run on the placed design, and the project's
+  floorplan, scan, cell and reset-tree checks.
 - For the low-power layout, the flow through stitching in ``build/lp``,
   the equivalence proof, the early sign-off run, the floorplan, scan, cell
   and reset-tree checks and the clock gate report, its lock, design and
-  bench checks, and the gated packer's entry edge test with its failure on
-  a bad copy.
+  bench checks, the gated packer's entry edge test and the skid pointer
+  proof of the gated output FIFO (``make skid-write-proof``), each with its
+  failure on a bad copy.
 - The same for the 130 MHz grade in ``build/g130`` and then for the compact
   layout in ``build/compact``.
 
 The crosstalk check of the reset tree nets and the compact layout's clock
-arrival check need a final layout, so they run in ``make rev3-final``,
-``make rev4-final``, ``make g130-final``, ``make lp-final`` and ``make
-compact-final`` (and so in ``make signoff``), not in CI.
+arrival check need a final layout, so they run in ``make rev5-final``,
+``make g130-final``, ``make lp-final`` and ``make compact-final`` (and so
+in ``make signoff``), not in CI.
 
 Release layout
 --------------
@@ -63,9 +63,9 @@ ECO layouts
 
 Revision 2 is built on release 1.1's routed database, the spare layout on
 revision 2's, and revision 3 as a metal-only ECO on the spare layout.
-Revision 3 stays in ``make signoff`` and ``make handoff``; the targets of
-release 1.1, revision 2 and the spare layout stay, but only revision 3's
-build uses their layouts.
+These layouts are out of the release. Their targets stay, and ``make
+signoff`` builds revision 3's final layout (with the others under it) only
+as the frame that the later layouts' frozen checks compare with.
 
 .. list-table::
    :header-rows: 1
@@ -88,14 +88,15 @@ build uses their layouts.
 Fresh layouts
 -------------
 
-Revision 4, the 130 MHz grade, the low-power layout and the compact
+Revision 5, the 130 MHz grade, the low-power layout and the compact
 layout are built through stitching in one folder and from the clock tree
 to the finish in a second, where the spare stage runs. Each level's
-settings file (``flow/level_rev4.tcl``, ``flow/level_130.tcl``,
+settings file (``flow/level_rev5.tcl``, ``flow/level_130.tcl``,
 ``flow/level_lp.tcl``, ``flow/level_compact.tcl``) holds what its stages do
 differently from release 1.1's. Their sources are revision 3's with
-``eco/rev4.patch`` and ``eco/rev4_bench.patch``, which also change the
-copies of the rebuild and APB testbenches in each level's source folder.
+``eco/rev4.patch``, ``eco/rev5.patch`` and their bench patches, which also
+change the copies of the rebuild and APB testbenches in each level's
+source folder.
 
 .. list-table::
    :header-rows: 1
@@ -103,10 +104,10 @@ copies of the rebuild and APB testbenches in each level's source folder.
 
    * - Target
      - Result
-   * - ``make rev4-place``, ``make rev4-final``, ``make signoff-rev4``,
-       ``make rev4-handoff``, ``make rev4-mutants``
-     - Revision 4, through stitching in ``build/rev4`` and from the clock
-       tree to the finish in ``build/rev4_spare``; its sign-off run; its
+   * - ``make rev5-place``, ``make rev5-final``, ``make signoff-rev5``,
+       ``make rev5-handoff``, ``make rev5-mutants``
+     - Revision 5, through stitching in ``build/rev5`` and from the clock
+       tree to the finish in ``build/rev5_spare``; its sign-off run; its
        views with ``spare_cells.csv``; the lock to mutant checks of CI.
    * - ``make g130-place``, ``make g130-final``, ``make signoff-130``,
        ``make g130-handoff``
@@ -139,14 +140,14 @@ Sign-off and hand-off
    * - Target
      - Result
    * - ``make signoff``
-     - Everything from a clean checkout to GDS for revision 3 (with release
-       1.1, revision 2 and the spare layout under it), revision 4, the 130
-       MHz grade, the low-power layout and the compact layout, the project's
-       own checks and the five whole sign-off runs, three and then two at a
-       time (``SIGNOFF_ARGS=--record`` writes ``runs/signoff.csv``).
+     - Everything from a clean checkout to GDS for revision 5, the 130 MHz
+       grade, the low-power layout and the compact layout, with revision 3's
+       final layout as their frame, the project's own checks and the four
+       whole sign-off runs side by side (``SIGNOFF_ARGS=--record`` writes
+       ``runs/signoff.csv``).
    * - ``make handoff``
-     - The hand-off views of revision 3, revision 4, the grade, the
-       low-power and the compact layout, each in its folder's ``handoff``:
+     - The hand-off views of revision 5, the grade, the low-power and the
+       compact layout, each in its folder's ``handoff``:
        GDS, LEF, a Liberty model and SPEF per corner, the routed netlist and
        a stand-alone SDC of each mode, each read back, the test top, the
        supply pins of the LEF (``power_pins.csv``), the spare list, the

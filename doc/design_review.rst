@@ -821,3 +821,35 @@ testbenches, which fails on revision 3 (``doc/verification.rst``, Revision
      - None in this release. The figure is listed as a miss, and the
        parser's assertion checks 14 cycles from the handshake.
      - ``runs/decision_latency.rst``, ``signoff/pending``
+
+Fault found after release 1.7
+-----------------------------
+
+One more fault of the released function, revision 4's included, was shown
+at the ports. Revision 5 mends it. The case is a run of the project's own
+rebuild testbench, which fails on revision 4 and passes on revision 5, on
+both functions and at both clock ratios (``doc/verification.rst``,
+Revision 5 tests).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F5
+     - ``NEW`` or ``APPEND`` taken in the first cycle of an append's open
+       host port. The decoder reports itself active one cycle after
+       ``rb_start``, so the start registered no abort; its flush stopped
+       the rebuild without a drain, the readback port closed after two
+       words, and the next append read the rest as its own readback and
+       set ``ERROR.FIRST``.
+     - high
+     - A start aborts the rebuild while ``rb_start`` or ``rb_active`` is
+       high. The error, end and flush paths cannot meet the rebuild in
+       that cycle.
+     - ``open_new``, ``open_append``, ``drain_new``, ``drain_append`` and
+       the last two at 130 MHz

@@ -2,9 +2,9 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of each released layout into the
-``handoff`` folder of its final build folder: revision 3 into
-``build/rev3/handoff/``, revision 4 into ``build/rev4_spare/handoff/``,
-and the 130 MHz grade, the low-power layout and the compact layout into
+``handoff`` folder of its final build folder: revision 5 into
+``build/rev5_spare/handoff/``, and the 130 MHz grade, the low-power layout
+and the compact layout into
 ``build/g130_spare/handoff/``, ``build/lp_spare/handoff/`` and
 ``build/compact_spare/handoff/``. Each view is read back once, the abstract
 is placed in a small test top, and the cell list and the reports of the
@@ -15,10 +15,11 @@ every revision from revision 2 reads. Nothing in the folders is committed.
 Beside each set lies ``spare_cells.csv``, one line for each spare and tie
 cell: its name, cell, place in um, orientation, the tie value of each
 input, and for a spare that a later revision uses, the nets that took its
-inputs and output. ``make handoff-views``, ``make eco-handoff`` and ``make
-spare-handoff`` still write the views of release 1.1, revision 2 and the
-spare layout into ``build/handoff/``, ``build/rev2/handoff/`` and
-``build/spare/handoff/``, outside ``make handoff``.
+inputs and output. ``make handoff-views``, ``make eco-handoff``, ``make
+spare-handoff`` and ``make rev3-handoff`` still write the views of release
+1.1, revision 2, the spare layout and revision 3 into ``build/handoff/``,
+``build/rev2/handoff/``, ``build/spare/handoff/`` and
+``build/rev3/handoff/``, outside ``make handoff``.
 
 Views
 -----

@@ -2,10 +2,11 @@ Hebe-HRE integration notes
 ==========================
 
 Hebe-HRE is delivered as one hardened block, 1,863.84 by 1,349.46 um, with
-its own power grid up to TopMetal2. Release 1.7 delivers revision 4 and the
+its own power grid up to TopMetal2. Release 1.8 delivers revision 5 and the
 layouts of its function (the 130 MHz grade, the low-power layout and the
-compact layout), each for a new mask set. Revision 3 stays the layout of
-the current mask set. These notes are for the chip team that places the
+compact layout), each for a new mask set. Revision 3, the layout of the
+current mask set, is out of the release: it carries the faults that
+revisions 4 and 5 mend. These notes are for the chip team that places the
 block beside the formatter. The views, how they are made and how each is
 read back are listed in Hand-off views. Figures that name no other source
 come from the build in the run record Hand-off build, on the closing
@@ -123,8 +124,8 @@ pins, the abstract's obstructions and the port timing apart from the APB
 outputs are the spare layout's, and those are revision 2's.
 
 Every other port and its pin are those of release 1.1, and so is its
-function in revision 3. Revision 4 mends three faults at the ports (see
-Revision 4).
+function in revision 3. Revisions 4 and 5 mend four faults at the ports
+(see Revision 5).
 
 Port paths
 ----------
@@ -583,21 +584,21 @@ Timing models
   slack at the slow corner and the APB and scan port paths up to 0.48 ns,
   and no port path lost more than 4 ps of hold slack at the fast corner.
 
-Revision 4
+Revision 5
 ----------
 
-Revision 4 is revision 3's function with three mends (block specification,
-Revision 4), laid out afresh at 115 MHz for a new mask set with the
-130 MHz grade's stages: planned reset trees, spare rooms and the spare
-stage. Its views are built from ``build/rev4_spare`` and sign off with
-``signoff/hebe_hre_rev4.toml``. Revision 3's ECO layout stays the layout
-of the current mask set and keeps the three faults.
+Revision 5 is revision 3's function with the mends of revisions 4 and 5
+(block specification, Revisions 4 and 5), laid out afresh at 115 MHz for a
+new mask set with the 130 MHz grade's stages: planned reset trees, spare
+rooms and the spare stage. Its views are built from ``build/rev5_spare``
+and sign off with ``signoff/hebe_hre_rev5.toml``. Revision 3's ECO layout,
+the layout of the current mask set, keeps the four faults.
 
-Figures are from the views of release 1.7. The port paths and the SRAM
+Figures are from the views of release 1.8. The port paths and the SRAM
 clock pins are the flow's last timing on the final layout
 (``port_paths_slow.txt`` and the functional timing logs under
-``build/rev4_spare/final``), and the power is from the sign-off run of
-``make signoff`` on a clean clone of ``2a29bac``.
+``build/rev5_spare/final``), and the power is from the sign-off run of
+``make signoff`` on a clean clone of ``fdb33f8`` pulled to ``73a7adf``.
 Revision 3's figures are those of its own views and final layout, whose
 DEF is release 1.3's.
 
@@ -619,41 +620,44 @@ These differ:
 
    * - Item
      - Revision 3
-     - Revision 4
+     - Revision 5
    * - Function
      - Short records against a slow output can lose a ``comp_tlast`` and
        leave the host port closed. An aborted rebuild can set
        ``ERROR.AFTER_N``. A start withdraws a word on offer at the
-       compressed port. ``ID`` reads 0x48524503.
+       compressed port. A start in the first cycle of an append's open
+       host port leaves that append's readback waiting at the port.
+       ``ID`` reads 0x48524503.
      - The output credit counts ten pairs in flight. The rebuild decoder
        keeps its own copy of N. A word on offer at the compressed port when
        a start comes stays there until ``comp_tready`` takes it, as
-       AXI4-Stream requires. ``ID`` reads 0x48524504.
+       AXI4-Stream requires. A start aborts an append's rebuild from the
+       first cycle of its open host port. ``ID`` reads 0x48524505.
    * - Late clk arrival at the port registers, slow corner
      - 1.803 ns (``-max 5.703`` on host inputs)
-     - 2.009 ns (``-max 5.909`` on host inputs, ``-max 2.291`` on the
+     - 2.010 ns (``-max 5.910`` on host inputs, ``-max 2.290`` on the
        compressed outputs)
    * - Early clk arrival, fast corner
      - 0.702 ns (``-min 0.702`` on host inputs)
-     - 0.792 ns (``-min 0.792`` on host inputs)
+     - 0.791 ns (``-min 0.791`` on host inputs)
    * - pclk arrival, late and early
      - 0.639 ns, 0.250 ns
-     - 0.657 ns, 0.259 ns (``-max 10.657`` and ``-min 0.259`` on APB
+     - 0.671 ns, 0.262 ns (``-max 10.671`` and ``-min 0.262`` on APB
        inputs)
    * - SRAM clock pins ahead of the registers, slow and fast
      - 0.89 to 1.08 ns, 0.29 to 0.43 ns
-     - 1.04 to 1.26 ns, 0.36 to 0.52 ns
+     - 1.00 to 1.25 ns, 0.33 to 0.52 ns
    * - Worst stream port path, slow corner
      - ``comp_tready`` +1.258 ns
-     - ``rdbk_tvalid`` +1.442 ns, ``host_tready`` +1.454 ns
+     - ``rdbk_tvalid`` +1.481 ns, ``comp_tready`` +1.783 ns
    * - Timing model
      - timed at 8.696 ns, the block's slack at the slow corner +1.225 ns,
        hold at the fast corner +0.105 ns
-     - timed at 8.696 ns, the block's slack at the slow corner +0.815 ns,
-       hold at the fast corner +0.100 ns
+     - timed at 8.696 ns, the block's slack at the slow corner +1.277 ns,
+       hold at the fast corner +0.085 ns
    * - Power, workload at the typical corner
      - 69.35 mW (SRAMs 26.70 mW, clock network 9.87 mW)
-     - 69.25 mW (SRAMs 26.69 mW, clock network 9.94 mW)
+     - 69.44 mW (SRAMs 26.69 mW, clock network 9.96 mW)
    * - Reset trees
      - repair's buffering, up to 21 buffers in series
      - planned trees of ``sg13g2_buf_16``, 5 (core) and 3 (APB) levels,
@@ -665,23 +669,25 @@ These differ:
      - its own placement, routing and spare clusters
    * - Spare list
      - ``build/rev3/handoff/spare_cells.csv``
-     - ``build/rev4_spare/handoff/spare_cells.csv``, 665 spare and tie
+     - ``build/rev5_spare/handoff/spare_cells.csv``, 665 spare and tie
        cells in the same 35 clusters as revision 3's
 
-The clocks reach the port registers 0.206 ns later at the slow corner than
-in revision 3 and 0.090 ns later at the fast corner. The hand-off SDCs
+The clocks reach the port registers 0.207 ns later at the slow corner than
+in revision 3 and 0.089 ns later at the fast corner. The hand-off SDCs
 count the same budgets in ns from these arrivals, so the formatter's side
 of every port is unchanged, and a top that balances its tree to the
 block's arrival, as the timing models give it, sees the same budgets. In
-shift the ``scan_in`` budget reads ``-max 12.009`` and ``-min 0.792``
+shift the ``scan_in`` budget reads ``-max 12.010`` and ``-min 0.791``
 against ``clk``. Over all port registers at the slow corner, clk arrives
-between 1.815 and 2.092 ns (232 registers) and pclk between 0.591 and
-0.662 ns (83 registers), by the clock arrival check on the final layout.
+between 1.779 and 2.112 ns (232 registers) and pclk between 0.602 and
+0.679 ns (83 registers), by the clock arrival check on the final layout.
+The views' fast hold reads 16 ps under sign-off's (+0.101 ns), which a top
+keeps as margin.
 
 130 MHz grade
 -------------
 
-The 130 MHz grade is revision 4's function laid out afresh with a 7.692 ns
+The 130 MHz grade is revision 5's function laid out afresh with a 7.692 ns
 core clock, so a chip floorplan takes either grade. Its views are built
 from ``build/g130_spare`` and sign off with ``signoff/hebe_hre_130.toml``.
 
@@ -705,7 +711,7 @@ These differ:
      - 130 MHz grade
    * - Function
      - revision 3's, ``ID`` 0x48524503
-     - revision 4's with its benches (see Revision 4), ``ID`` 0x48524504
+     - revision 5's with its benches (see Revision 5), ``ID`` 0x48524505
    * - ``clk``
      - 8.696 ns (115 MHz)
      - 7.692 ns (130 MHz), and ``pclk`` stays 20 ns
@@ -714,39 +720,39 @@ These differ:
      - 7.4 ns, below the clk period
    * - Late clk arrival at the port registers, slow corner
      - 1.803 ns (``-max 5.703`` on host inputs)
-     - 2.021 ns, so the hand-off SDC's host input budget reads
-       ``-max 5.921``
+     - 1.874 ns, so the hand-off SDC's host input budget reads
+       ``-max 5.774``
    * - Early clk arrival, fast corner
      - 0.702 ns (``-min 0.702`` on host inputs)
-     - 0.767 ns (``-min 0.767`` on host inputs)
+     - 0.723 ns (``-min 0.723`` on host inputs)
    * - pclk arrival, late and early
      - 0.639 ns, 0.250 ns
-     - 0.663 ns, 0.261 ns
+     - 0.648 ns, 0.254 ns
    * - SRAM clock pins ahead of the registers, slow and fast
      - 0.89 to 1.08 ns, 0.29 to 0.43 ns
-     - 1.03 to 1.25 ns, 0.33 to 0.49 ns
+     - 0.99 to 1.14 ns, 0.34 to 0.45 ns
    * - Worst stream port path, slow corner
      - ``comp_tready`` +1.258 ns at 8.696 ns
-     - ``rdbk_tvalid`` +0.684 ns, ``host_tready`` +0.833 ns,
-       ``comp_tready`` +0.843 ns
+     - ``rdbk_tvalid`` +0.562 ns, ``comp_tready`` +0.902 ns,
+       ``host_tvalid`` +1.055 ns
    * - Timing models
      - timed at 8.696 ns
-     - timed at 7.692 ns, the block's slack at the slow corner +0.358 ns,
-       hold at the fast corner +0.082 ns
+     - timed at 7.692 ns, the block's slack at the slow corner +0.275 ns,
+       hold at the fast corner +0.090 ns
    * - Power, workload at the typical corner
      - 69.35 mW
-     - 78.63 mW, with the workload run at 7.692 ns
+     - 78.51 mW, with the workload run at 7.692 ns
    * - Reset trees
      - repair's buffering, up to 21 buffers in series
      - planned trees of ``sg13g2_buf_16``, 5 (core) and 3 (APB) levels,
-       4 to 5 buffers in series on the core reset, and one
-       ``sg13g2_buf_2`` (``reset_core_input``) behind ``rst_n``
+       4 to 5 buffers in series on the core reset
 
-The grade's figures are from the views of release 1.7, its port paths and
+The grade's figures are from the views of release 1.8, its port paths and
 SRAM clock pins from the flow's last timing on its final layout
 (``build/g130_spare/final``), and its power from the sign-off run of
-``make signoff`` on a clean clone of ``2a29bac``. Revision 3's figures are
-those of its own views and final layout, as in Revision 4.
+``make signoff`` on a clean clone of ``fdb33f8`` pulled to ``73a7adf``.
+Revision 3's figures are those of its own views and final layout, as in
+Revision 5.
 
 The port budgets are the same in ns in both grades, so the formatter's side
 of every port is unchanged, and the block's side has 1.004 ns less for the
@@ -758,12 +764,13 @@ spare and tie cells, in the same 35 clusters as revision 3's.
 Low-power layout
 ----------------
 
-Figures are from the views of release 1.7, and the power from the sign-off
-run of ``make signoff`` on a clean clone of ``2a29bac``. Revision 3's
-figures are those of its own views and final layout, as in Revision 4, and
-its clock arrivals are the same measure as the low-power layout's.
+Figures are from the views of release 1.8, and the power from the sign-off
+run of ``make signoff`` on a clean clone of ``fdb33f8`` pulled to
+``73a7adf``. Revision 3's figures are those of its own views and final
+layout, as in Revision 5, and its clock arrivals are the same measure as
+the low-power layout's.
 
-The low-power layout is revision 4's function laid out afresh at 115 MHz
+The low-power layout is revision 5's function laid out afresh at 115 MHz
 with register clock gates, for a new mask set. Its views are built from
 ``build/lp_spare`` and sign off with ``signoff/hebe_hre_lp.toml``.
 Revision 3's ECO layout stays the layout of the current mask set.
@@ -777,8 +784,8 @@ These are the same as in revision 3's ECO layout:
   the resets, the scan chains' ports and the cell list.
 
 The function at every port, cycle for cycle, the registers, the register
-map and ``ID`` (0x48524504) are revision 4's, so software cannot tell the
-low-power layout from revision 4.
+map and ``ID`` (0x48524505) are revision 5's, so software cannot tell the
+low-power layout from revision 5.
 
 These differ:
 
@@ -791,10 +798,10 @@ These differ:
      - Low-power layout
    * - Function
      - revision 3's, ``ID`` 0x48524503
-     - revision 4's (see Revision 4), ``ID`` 0x48524504
+     - revision 5's (see Revision 5), ``ID`` 0x48524505
    * - Power, workload at the typical corner
      - 69.35 mW (SRAMs 26.70 mW, clock network 9.87 mW)
-     - 55.71 mW (SRAMs 20.52 mW, clock network 8.07 mW)
+     - 55.25 mW (SRAMs 20.53 mW, clock network 7.50 mW)
    * - Clock gates
      - the three coarse gates
      - the three coarse gates and 47 register gates
@@ -815,18 +822,18 @@ These differ:
    * - Late clk arrival at the port registers, slow corner
      - 1.803 ns, so the hand-off SDC's host input budget reads
        ``-max 5.703``
-     - 3.551 ns (``-max 7.451``)
+     - 3.369 ns (``-max 7.269``)
    * - Early clk arrival, fast corner
      - 0.702 ns (``-min 0.702`` on host inputs)
-     - 1.267 ns (``-min 1.267``)
+     - 1.190 ns (``-min 1.190``)
    * - pclk arrival, late and early
      - 0.639 ns, 0.250 ns
-     - 1.227 ns, 0.440 ns
+     - 1.207 ns, 0.435 ns
    * - Timing model
      - timed at 8.696 ns, the block's slack at the slow corner +1.225 ns,
        hold at the fast corner +0.105 ns
-     - timed at 8.696 ns, the block's slack at the slow corner +1.151 ns,
-       hold at the fast corner +0.096 ns
+     - timed at 8.696 ns, the block's slack at the slow corner +0.995 ns,
+       hold at the fast corner +0.088 ns
 
 The tree of ``sg13g2_buf_2`` and ``buf_4`` takes more levels across the
 die, so the clocks reach the port registers about 1.7 ns later at the slow
@@ -847,15 +854,16 @@ cells, in the same 35 clusters as revision 3's.
 Compact layout
 --------------
 
-Figures are from the views of release 1.7, and the power from the sign-off
-run of ``make signoff`` on a clean clone of ``2a29bac``. Arrivals are the
+Figures are from the views of release 1.8, and the power from the sign-off
+run of ``make signoff`` on a clean clone of ``fdb33f8`` pulled to
+``73a7adf``. Arrivals are the
 hand-off SDC's, at the register nearest the mean clock arrival, as in Port
 budgets.
 
 The compact layout is the low-power layout's function and synthesis laid
 out on an outline of its own, for a chip floorplan that takes a smaller
-block. The outline was cut for 56% starting utilization, and revision 4's
-larger function starts at 56.79% on it (``signoff/pending``). Its views
+block. The outline was cut for 56% starting utilization, and revision 5's
+larger function starts at 56.48% on it (``signoff/pending``). Its views
 are built from ``build/compact_spare`` and sign off with
 ``signoff/hebe_hre_compact.toml``. The low-power layout on revision 3's
 outline stays released.
@@ -863,7 +871,7 @@ outline stays released.
 These are the same as in the low-power layout:
 
 - the function at every port, cycle for cycle, the registers, the register
-  map and ``ID`` (0x48524504), and the synthesized netlist;
+  map and ``ID`` (0x48524505), and the synthesized netlist;
 - the ports, and the edge and order of every pin, which sign-off's frozen
   check holds to revision 3's final DEF;
 - the pin layers (Metal2 on the north and south edges, Metal3 on the west
@@ -905,28 +913,30 @@ These differ:
      - a trunk of ``sg13g2_buf_8`` and ``buf_16`` to the gates and
        cluster roots, ``buf_2`` and ``buf_4`` at the leaves, 11 levels
    * - Late clk arrival at the port registers, slow corner
-     - 3.551 ns (``-max 7.451`` on host inputs)
-     - 1.961 ns (``-max 5.861``)
+     - 3.369 ns (``-max 7.269`` on host inputs)
+     - 1.976 ns (``-max 5.876``)
    * - Early clk arrival, fast corner
-     - 1.267 ns
-     - 0.775 ns
+     - 1.190 ns
+     - 0.769 ns
    * - pclk arrival, late and early
-     - 1.227 ns, 0.440 ns
-     - 1.009 ns, 0.396 ns
+     - 1.207 ns, 0.435 ns
+     - 1.048 ns, 0.407 ns
    * - Power, workload at the typical corner
-     - 55.71 mW (clock network 8.07 mW)
-     - 56.14 mW (clock network 8.28 mW)
+     - 55.25 mW (clock network 7.50 mW)
+     - 56.00 mW (clock network 7.92 mW)
    * - Timing model
-     - the block's slack at the slow corner +1.151 ns, hold at the fast
-       corner +0.096 ns
-     - the block's slack at the slow corner +1.095 ns, hold at the fast
-       corner +0.091 ns
+     - the block's slack at the slow corner +0.995 ns, hold at the fast
+       corner +0.088 ns
+     - the block's slack at the slow corner +0.936 ns, hold at the fast
+       corner +0.086 ns
 
-The clk arrival is near revision 4's 2.009 ns, so a top balances about
-1.6 ns less against the block than with the low-power layout. pclk's
-arrival is 0.37 ns later than revision 3's 0.639 ns, because the register
-gates on the APB side add a gate and two buffer levels below it. Its
-latest arrival at an APB port register is 1.031 ns at the slow corner
+The clk arrival is near revision 5's 2.010 ns, so a top balances about
+1.4 ns less against the block than with the low-power layout. Its leaf
+buffers behind the latest readback port registers are ``sg13g2_buf_8``
+(the electrical stage's arrival repair). pclk's arrival is 0.41 ns later
+than revision 3's 0.639 ns, because the register gates on the APB side add
+a gate and two buffer levels below it. Its latest arrival at an APB port
+register is 1.061 ns at the slow corner
 (clock arrival check on the final layout), so the goal of 0.8 ns is not
 met (``signoff/pending``). A top that kept the
 low-power layout's straps must move them to the listed supply pins; the

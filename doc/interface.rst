@@ -5,17 +5,21 @@ This is what a user of the block sees at its ports and registers. It is
 written to verify from: every rule that a testbench needs is given here or
 in the block specification (``doc/spec.rst``), once.
 
-It describes revision 4 (release 1.7). Revisions 1 to 3 are superseded,
-because short records against a slow output could lose a ``comp_tlast``
-mark and close the host port, a start withdrew a word on offer at the
-compressed port, and a rebuild aborted by ``NEW`` or ``APPEND`` could set
-``ERROR.AFTER_N``. Apart from these, revision 3 differs from revision 4
-only in ``ID``. Revision 3 answers an access to an unlisted register
-address with ``apb_pslverr``, and revision 2 differs from it only in that
-answer and in ``ID``. Revision 2 adds a check of the readback keep to
-release 1.1, and revision 1 (release 1.1) differs from it only in
-``rdbk_tkeep``, ``ERROR`` bit 5 and ``ID``. Each of these places gives
-every revision's behaviour.
+It describes revision 5 (release 1.8). Revisions 1 to 4 are superseded,
+because a ``NEW`` or ``APPEND`` taken in the first cycle of an append's
+open host port left that append's readback half-taken, so that the next
+append read its rest and set ``ERROR.FIRST``. Apart from this, revision 4
+differs from revision 5 only in ``ID``. Revisions 1 to 3 are also
+superseded because short records against a slow output could lose a
+``comp_tlast`` mark and close the host port, a start withdrew a word on
+offer at the compressed port, and a rebuild aborted by ``NEW`` or
+``APPEND`` could set ``ERROR.AFTER_N``. Apart from these, revision 3
+differs from revision 4 only in ``ID``. Revision 3 answers an access to an
+unlisted register address with ``apb_pslverr``, and revision 2 differs
+from it only in that answer and in ``ID``. Revision 2 adds a check of the
+readback keep to release 1.1, and revision 1 (release 1.1) differs from it
+only in ``rdbk_tkeep``, ``ERROR`` bit 5 and ``ID``. Each of these places
+gives every revision's behaviour.
 
 Ports
 -----
@@ -215,8 +219,9 @@ without ``apb_pslverr``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x48524504 in revision 4, 0x48524503 in revision 3, 0x48524502 in
-       revision 2 (release 1.2), 0x48524501 in revision 1 (release 1.1).
+     - 0x48524505 in revision 5, 0x48524504 in revision 4 (release 1.7),
+       0x48524503 in revision 3, 0x48524502 in revision 2 (release 1.2),
+       0x48524501 in revision 1 (release 1.1).
    * - 0x004
      - ``COMMAND``
      - WO
@@ -364,7 +369,7 @@ with the outcome.
    * - An APB access to a core register during a core reset
      - ``apb_pslverr``, no effect.
    * - An APB access to an unlisted address during a core reset
-     - As at any other time. Revisions 3 and 4 answer with
+     - As at any other time. Revisions 3 to 5 answer with
        ``apb_pslverr``, and revision 2 without it. Either reads 0 and has no effect.
    * - A command during a start
      - Ignored.
@@ -375,14 +380,10 @@ with the outcome.
        before the command are lost, and the output restarts with the new
        dataset's first symbol after the word on offer, if any, has been
        taken. A ``NEW`` that aborts an append's running
-       rebuild takes the rest of its readback and drops it through
-       ``rdbk_tlast``, while the new dataset runs. A ``NEW`` taken in the
-       cycle in which the host port opens stops the append's rebuild
-       without that drain. The readback port is then open for the next two
-       cycles only, and the words it takes in them are dropped. The rest of
-       that readback stays waiting at the port, and the next ``APPEND``
-       takes it as its own readback and sets ``ERROR.FIRST``. A ``NEW``
-       written earlier in the start is ignored, because ``BUSY`` is high.
+       rebuild, from the cycle in which the append's host port opens,
+       takes the rest of its readback and drops it through ``rdbk_tlast``,
+       while the new dataset runs. A ``NEW`` written earlier in the start
+       is ignored, because ``BUSY`` is high.
    * - ``APPEND`` while the readback of an earlier append still runs or
        drains
      - The earlier readback is taken and dropped through its

@@ -6,6 +6,69 @@ commit, or of an earlier one with the same build inputs, is built from the
 sources to GDS and signed off, and the commands with their output are
 recorded in ``runs/release.rst``.
 
+Release 1.8
+-----------
+
+Release 1.8 rests on commit ``2c68fbd``, which adds the record rows to
+``73a7adf`` and changes no build input. It adds revision 5, revision 4's
+function with one more mend laid out afresh, lays out the 130 MHz grade,
+the low-power layout and the compact layout again on it, and takes
+revision 3 out of the release (block specification, Revision 5;
+``runs/rev5.rst``):
+
+- A ``NEW`` or ``APPEND`` taken in the first cycle of an append's open host
+  port aborts the append's rebuild as one cycle later does: the rest of
+  its readback is taken and dropped through ``rdbk_tlast``, no ``ERROR``
+  bit is set, and an ``APPEND`` rebuilds from its own readback. Every
+  earlier revision stopped the rebuild there without its drain and left
+  the readback waiting at the port for the next append.
+
+``ID`` reads 0x48524505. Six runs that the bench patch adds to the rebuild
+testbench reach that cycle after the hash clear and after an earlier
+readback's drain, at 115 and 130 MHz; each fails on revision 4 and passes
+on revision 5, on the released and the low-power function (verification
+document, Revision 5 tests).
+
+.. image:: layout_rev5.png
+   :width: 480
+   :alt: Revision 5's routed layout, hash banks west, history copies east,
+         staging FIFOs on the south edge
+
+Revision 5 is laid out at 115 MHz with the 130 MHz grade's stages in
+revision 3's frame. Setup at the slow corner is +1.278 ns, the workload
+takes 69.44 mW, and the core reset reaches its registers through 4 to 5
+buffers. The grade, the low-power layout and the compact layout are laid
+out again on revision 5's function (+0.274, +0.996 and +0.931 ns; 55.25
+and 56.00 mW against 62.4 and 56.5 mW). The grade's reset tree cuts place
+the second buffer halfway to its loads below the root (a level setting),
+and the compact layout's electrical stage takes the clock leaves of its
+latest readback port registers a size up, so that clk reaches them at
+1.981 ns against 2.0 ns. Every reset tree net of the four layouts is under
+the crosstalk repair level. The compact layout's starting utilization is
+56.48% against 56% and its pclk arrival 1.061 ns against 0.8 ns, both in
+``signoff/pending``.
+
+Revision 3, the layout of the current mask set, carries the faults that
+revisions 4 and 5 mend and leaves ``make signoff``, ``make handoff`` and
+CI; ``make signoff`` builds its final layout only as the frame of the
+frozen checks, and its targets stay. Revision 4's level became revision
+5's.
+
+A clean clone of ``fdb33f8``, pulled to ``73a7adf``, ran ``make signoff
+SIGNOFF_ARGS=--record``: SIGNOFF PASS on revision 5 and the grade, and
+SIGNOFF OPEN on the low-power and compact layouts, whose only open item is
+the mutant check's draw at 25 of 30. One survivor there differs from the
+design only while the output FIFO's skid pointer holds 3, which it never
+does, and the command's proof of it stops at a fixed 20 s of CPU; it
+stands in ``signoff/pending`` with a ``tool:`` reason, and ``make
+skid-write-proof`` proves that the pointer never holds 3. The four final
+DEFs are byte for byte the working build's, on whose GDS the extra DRC
+rules ran clean, and revision 3's frame is release 1.3's layout. Two
+earlier recordings are in ``runs/release.rst``. On the same build
+``signoff run --release`` passed on revision 5 (31 checks), and ``make
+handoff`` built and read back the views of the four layouts. CI ended
+``ci: 24 passed, 0 failed`` on a clean clone of ``73a7adf``.
+
 Release 1.7
 -----------
 

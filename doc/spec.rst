@@ -14,13 +14,15 @@ where two requests meet on one resource, are in the interface specification
 (``doc/interface.rst``). Integration notes are in ``doc/integration.rst``, and
 the review of this plan is in ``doc/design_review.rst``.
 
-It describes revision 4. Revision 2 is release 1.1 with a check of the
+It describes revision 5. Revision 2 is release 1.1 with a check of the
 readback keep (see Readback keep check), built as a functional ECO on
 release 1.1's routed layout. Revision 3 is revision 2 with an error answer
 for unlisted APB addresses (see Revision 3), built as a metal-only ECO on
 spare cells that were added to revision 2's layout (see Spare cells).
 Revision 4 is revision 3 with three mends (see Revision 4), laid out
-afresh. Where an earlier revision behaves differently, each is given.
+afresh, and revision 5 is revision 4 with one more (see Revision 5), laid
+out afresh again. Where an earlier revision behaves differently, each is
+given.
 
 SLDC format
 -----------
@@ -569,6 +571,15 @@ no rebuild is active and holds while one is. A start loads the next
 dataset's N at the edge that registers the abort, so a rebuild that
 ``NEW`` or ``APPEND`` aborts checks, lands and inserts its last cycle
 against its own N and sets no ``ERROR`` bit.
+
+A start aborts a running rebuild from the cycle in which ``rb_start`` is
+high, the first cycle of the append's open host port: the decoder raises
+``rb_active`` one cycle after ``rb_start``, so the sequencer counts
+``rb_start`` as a running rebuild in that cycle. The abort comes one cycle
+into the rebuild, the readback drains through ``rdbk_tlast``, and the
+start's flush waits for the drain. Nothing else meets the rebuild in that
+cycle: the decoder sets an error bit or its end only while active, and the
+edge that registers ``rb_start`` clears its error bits and drain flag.
 
 Pipeline
 --------
@@ -1209,10 +1220,9 @@ is added, and ``apb_pready`` rises in the same cycle as in revision 2.
 Revision 4
 ----------
 
-Revision 4 mends three faults of revision 3's function and is laid out
+Revision 4 mends three faults of revision 3's function and was laid out
 afresh at 115 MHz with the 130 MHz grade's stages, on revision 3's outline,
-pins and pin order. The grade, the low-power and the compact layouts take
-the same function. ``ID`` reads 0x48524504.
+pins and pin order (release 1.7). ``ID`` reads 0x48524504.
 
 - The output credit counts ten pairs that can still reach the packer (see
   Output packer). With nine, one-byte records against a slow output could
@@ -1226,17 +1236,30 @@ the same function. ``ID`` reads 0x48524504.
 
 Revision 4's patch also moves the parser's latency assertion to the host
 handshake (see Pipeline). Its layout keeps the grade's planned reset trees
-and spare rooms of four rows, and its reset tree cuts place the second
-buffer beside its driver.
+and spare rooms of four rows.
+
+Revision 5
+----------
+
+Revision 5 mends one fault of revision 4's function and is laid out afresh
+in the same way, on revision 3's outline, pins and pin order. The grade,
+the low-power and the compact layouts take the same function. ``ID`` reads
+0x48524505.
+
+- A start aborts an append's rebuild from the cycle in which the append's
+  host port opens (see End of the rebuild). In revision 4 a start in that
+  cycle stopped the rebuild without its drain, and the rest of the
+  readback waited at the port for the next append, which then set
+  ``ERROR.FIRST``.
 
 130 MHz grade
 -------------
 
-The 130 MHz grade is revision 4's function laid out afresh with a 7.692 ns
+The 130 MHz grade is revision 5's function laid out afresh with a 7.692 ns
 core clock, on revision 3's outline, pins and pin order, so that the chip
 floorplan takes either grade. The 16 KB rebuild then takes 34.9 us at its
 4,536 cycles, and the encoder takes host data at 260 MB/s. The RTL, the
-``ID`` (0x48524504), the benches and the bench patches are revision 4's.
+``ID`` (0x48524505), the benches and the bench patches are revision 5's.
 This section is the grade's plan, with the figures of revision 3's routed
 layout timed at the new period and the headrooms of the grade's first
 synthesis and floorplan.
@@ -1423,8 +1446,12 @@ routed at twice the width and spacing, and the muxes and tree buffers are
 locked in place. Since timing repair still moves the registers, the
 electrical stage reads each tree net with repair's own crosstalk count on
 extracted wires and moves a far load to a nearer driver of its tree and
-depth (or adds a second buffer beside its driver) until no tree net is
-over the level at which repair acts on an ordinary net. The crosstalk
+depth, or adds a second buffer for half of its loads, until no tree net
+is over the level at which repair acts on an ordinary net. The second
+buffer stands beside its driver where the net's input comes from the reset
+mux, and halfway between the driver and the middle of its loads where it
+comes from a tree buffer, because repair's estimate rises with the wire per
+load. The crosstalk
 check reads every tree net of the final layout so and fails on any over
 that level. The same stage puts a buffer in front of every load of a reset
 port whose net holds anything but a single buffer, since the clock tree
@@ -1461,8 +1488,8 @@ is the sustained workload, which prints ``FIGURE encode_bytes_per_kcycle N``
 Low-power layout
 ----------------
 
-The low-power layout is the function of revision 4 (revision 3 with the
-mends of Revision 4) laid out again with register clock gates to take
+The low-power layout is the function of revision 5 (revision 3 with the
+mends of Revisions 4 and 5) laid out again with register clock gates to take
 62.4 mW or less on the sustained workload at the typical corner, 6.95 mW
 under the 69.35 mW of revision 3. This section records, before any change,
 where the power of revision 3 goes and what each planned measure can save.

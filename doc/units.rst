@@ -260,6 +260,11 @@ token once the host record is discarded, and reports ``DRAINED`` when
 ``al_discard_done`` and ``rb_drained`` have been seen, every command token
 has reached the packer, and ``pk_idle`` is high.
 
+A ``NEW`` or ``APPEND`` while a rebuild runs raises ``rb_abort`` in the next
+cycle and holds its own ``rb_flush`` until ``rb_drained``. From revision 5
+a rebuild counts as running from the cycle of ``rb_start``, one cycle
+before ``rb_active`` rises.
+
 ``hre_core_ctrl`` keeps ``ERROR`` and the copy ``rb_err_seen``, six bits
 each in revision 2 and five in revision 1. ``rb_err_seen`` follows
 ``rb_err`` every cycle, so ``rb_err & ~rb_err_seen`` gives the bits that

@@ -750,6 +750,73 @@ The packer's unit test (``tests/unit/pack``, and with the entry edge check
 keeps a word on offer at a restart. All seven phases pass there, and on
 revision 3's packer the restart phases fail.
 
+Revision 5 tests
+----------------
+
+Revision 5's mend has tests that fail on revision 4's RTL and pass on
+revision 5's, on the released function and on the low-power function.
+``eco/rev5_bench.patch`` adds six runs to the level's copy of the rebuild
+decoder testbench and gives that copy, the locked testbench and the APB
+decode testbench the new ``ID``; the keep check testbench takes it from
+``HEBE_REVISION``. The sign-off configurations of revision 5, the
+low-power and the compact layouts run all six. The grade's runs its
+benches at its 7.692 ns clock, where the sweep of the write alone cannot
+reach the cycle (below), and runs ``drain_new`` and ``drain_append``
+there. A point hits the cycle in which the append's host port opens
+when ``host_tready`` is high in that cycle alone; a start that meets
+``BUSY`` is ignored, the aborted append then runs to its end, and the
+start is written again. A readback that stops for 20,000 cycles ends the
+run, and a run with no hit fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Run
+     - What it drives and checks
+     - Revision 4
+     - Revision 5
+   * - ``open_new``
+     - An append at N = 5,878 (732 readback words, offered from before
+       the command at full rate), and ``NEW`` written 112 to 121 cycles
+       after the ``APPEND`` write, each from five pclk phases: 50 points
+       around the port's opening after the hash clear. The rest of the
+       readback is taken through ``rdbk_tlast``, the new dataset decodes,
+       ``STATUS`` reads ``OPEN`` alone, and ``ERROR``, ``IRQ_STATUS`` and
+       ``apb_irq`` stay low.
+     - stops at the first hit (2 of 732 words taken)
+     - pass: 4 hits, 18 ignored
+   * - ``open_append``
+     - The same, with ``APPEND`` at N = 2,120 in place of ``NEW`` and its
+       own 336 words behind the first readback. The second rebuild ends
+       with ``REBUILT`` from its own readback, no error, and an exact
+       output.
+     - stops at the first hit (732 of 1,068 words taken)
+     - pass: 1 hit, 18 ignored
+   * - ``drain_new``
+     - An append A0 with the last word of its readback held back, an
+       ``APPEND`` A1 that aborts it and waits for the drain, and ``NEW``
+       written at a fixed moment while the held word is offered 0 to 8
+       cycles after one clk edge: A1's host port opens one cycle later at
+       each point. The same checks over A0's and A1's readbacks.
+     - stops at the hit (734 of 1,464 words taken)
+     - pass: 1 hit, 4 ignored
+   * - ``drain_append``
+     - The same with ``APPEND`` at N = 2,120, its readback behind A1's.
+     - stops at the hit (1,464 of 1,800 words taken)
+     - pass: 1 hit, 4 ignored
+   * - ``drain_new_130``, ``drain_append_130``
+     - ``drain_new`` and ``drain_append`` with a 7.692 ns clk. A sweep of
+       the write alone cannot reach the cycle there, since 20 ns is 2.6
+       clk cycles and both starts take the same crossing.
+     - stop at the hit, as at 115 MHz
+     - pass: 1 hit each, 4 ignored
+
+The same verdicts hold on the low-power function's sources with and
+without the mend. The sweep of the write alone hits the cycle at 4 of its
+50 points with ``NEW`` and at 1 with ``APPEND``, and the held-word runs at
+one point of nine at either clock ratio.
+
 Not covered
 -----------
 

@@ -429,6 +429,78 @@ without fill.
      - 0
      - 799,688
      - ``rev4.rst``
+   * - 130 MHz grade on revision 5, cuts beside the driver
+     - electrical, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rev5.rst``
+   * - revision 5's four layouts, cuts halfway below the root
+     - electrical, low-power and compact stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rev5.rst``
+   * - compact layout on revision 5, no leaf change
+     - final, clk arrival 2.014 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rev5.rst``
+   * - compact layout, two rounds of leaf changes
+     - final, clk arrival 2.000 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rev5.rst``
+   * - revision 5, release 1.8
+     - sign-off
+     - +1.278
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 833,058
+     - ``rev5.rst``
+   * - 130 MHz grade, release 1.8
+     - sign-off
+     - +0.274
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 833,604
+     - ``rev5.rst``
+   * - low-power layout, release 1.8
+     - sign-off, OPEN (mutants)
+     - +0.996
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 798,768
+     - ``rev5.rst``
+   * - compact layout, release 1.8
+     - sign-off, OPEN (mutants)
+     - +0.931
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 798,574
+     - ``rev5.rst``
 
 The first full run took every unit of the RTL (39,389 cells after
 synthesis, 713,836 um2 of scan-netlist cells, 55.8% utilization, core
@@ -517,3 +589,11 @@ estimate there. The release 1.7 rows are the sign-off runs of ``make
 signoff`` on a clean clone (``release.rst``), whose final DEFs are byte for
 byte the working build's, and their area is sign-off's cell area with the
 spares (``rev4.rst``).
+
+The release 1.8 runs build revision 5's function. The trials are the
+working build's, on the way to commit ``73a7adf``; a stopped run names the
+stage where it stopped. The release 1.8 rows are the sign-off runs of
+``make signoff`` on a clean clone of ``fdb33f8`` pulled to ``73a7adf``
+(``release.rst``), whose final DEFs are byte for byte the working
+build's, and their area is sign-off's cell area with the spares
+(``rev5.rst``).

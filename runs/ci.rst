@@ -151,6 +151,17 @@ and changes no build input since ``2a29bac``, beside the end of the
 release build's ``make handoff`` and two drc runs, CI ended ``ci: 23
 passed, 0 failed`` in 13 min 7 s (787 s).
 
+Release 1.8 runs revision 5's steps in the first lane in place of revision
+4's and takes revision 3's lock, design and bench checks out; the second
+lane adds the skid pointer proof of the gated output FIFO
+(``skid-write-proof``) and its failure on a bad copy
+(``check-selftest-skid-write``): 24 steps. On a clean clone of
+``73a7adf``, ``.ci/run`` with an empty home folder, beside the release
+build's third ``make signoff``, ended ``ci: 24 passed, 0 failed`` in 18
+min 13 s (1,093 s). The first lane was the longest: the mutant step took
+768 s (its bench and coverage runs include the six new rebuild runs) and
+revision 5's own checks 172 s; the two new steps took 2 s and 4 s.
+
 Timing
 ------
 

@@ -313,3 +313,42 @@ clean-clone ``make signoff``, the other two beside the last one,
 The SRAMs are black boxes, and density was not checked, as the command
 notes. Revision 3's GDS is release 1.3's, whose extra rules ran clean in
 release 1.5.
+
+Extra rules on the layouts of release 1.8
+-----------------------------------------
+
+The commands of ``make drc-extra-NAME`` ran on the final GDS of revision 5,
+the grade, the low-power layout and the compact layout in the working
+build, whose final DEFs are byte for byte those of both clean-clone
+``make signoff`` runs of release 1.8 (``release.rst``). The four ran side
+by side, beside the first of those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Layout
+     - Verdict
+     - Maximum rule set
+     - Time
+   * - Revision 5
+     - PASS, 3 of 3 items
+     - 0 errors, 862 rules
+     - 1,980 s
+   * - 130 MHz grade
+     - PASS, 3 of 3 items
+     - 0 errors, 862 rules
+     - 1,979 s
+   * - Low-power layout
+     - PASS, 3 of 3 items
+     - 0 errors, 862 rules
+     - 1,957 s
+   * - Compact layout
+     - PASS, 3 of 3 items
+     - 0 errors, 862 rules
+     - 1,912 s
+
+``gds/wires`` and ``gds/cells`` found each GDS equal to its database. The
+SRAMs are black boxes, and density was not checked, as the command notes.
+Revision 3's GDS is release 1.3's, whose extra rules ran clean in release
+1.5.

@@ -958,3 +958,137 @@ The views' fast hold reads 2 to 13 ps under sign-off's, which a top keeps
 as margin, as in earlier releases. The LEF and Liberty views are byte for
 byte those of the working build, from which the integration notes take
 their figures.
+
+Release 1.8
+===========
+
+Release 1.8 adds revision 5, lays out the grade, the low-power layout and
+the compact layout again on its function, and takes revision 3 out of the
+release (``rev5.rst``). Commit ``73a7adf`` holds every build input of the
+release.
+
+Runs on clean clones
+--------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone with an empty
+build folder twice, and the second clone ran it again after one commit
+that changed only the sign-off configurations, ``signoff/pending`` and the
+proof that stands in for the pending item; each failure led to a change
+recorded in ``rev5.rst``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Commit
+     - Time
+     - Outcome
+   * - ``86b6dcf``
+     - 4,994 s
+     - Four runs beside the extra DRC runs of the four layouts in the
+       working build; revision 5 passed, the grade failed the coverage and
+       mutant checks (``open_new`` found no hit at the grade's clock), and
+       the low-power and compact layouts failed the mutant check (25 of
+       30).
+   * - ``fdb33f8``
+     - 4,068 s
+     - Alone on the machine; revision 5 and the grade passed, and the
+       low-power and compact layouts failed the mutant check again (25 of
+       30, the same undecided equivalent mutant).
+   * - ``73a7adf``
+     - 3,151 s
+     - On the clone of ``fdb33f8`` pulled to ``73a7adf``: revision 5 and the grade passed, and the low-power and
+       compact layouts ended OPEN on the pending mutant item; the
+       layouts were up to date, and CI ran beside for its first 18
+       minutes.
+
+The last run ended:
+
+::
+
+    SIGNOFF PASS hebe_hre_rev5: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hebe_hre_130: 30 passed; not applicable: rebuilt, levels, faults, record
+    OPEN  mutants      1 of 2 items passed, 2596 s
+    SIGNOFF OPEN hebe_hre_lp (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+    OPEN  mutants      1 of 2 items passed, 2524 s
+    SIGNOFF OPEN hebe_hre_compact (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+    signoff: 0 of 4 configurations failed
+
+The record that it wrote adds revision 5's 15 rows, renews the grade's,
+the low-power layout's and the compact layout's, and leaves the rows of
+revision 4, revision 3 and the earlier layouts unchanged. The final DEFs
+(SHA-256) are byte for byte those of the first two recordings and of the
+working build, and revision 3's, the frame of the frozen checks, is
+release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Configuration and DEF
+     - SHA-256
+   * - revision 3 (frame), ``build/rev3/final/hebe_hre.def``
+     - ``4cf1a80221ac68c72b7b100f72e27223c69535398e8c237abff6a8692110bc32``
+   * - revision 5, ``build/rev5_spare/final/hebe_hre.def``
+     - ``2cf8ac4392befd3a3a4010e71fbc14614298d70347d81f0037d9db9d093a0e98``
+   * - 130 MHz grade, ``build/g130_spare/final/hebe_hre.def``
+     - ``c9f6559585b3aed0bddec88e31ec21af421c07ead4f93bf8b30e21fcba9dd28c``
+   * - low-power layout, ``build/lp_spare/final/hebe_hre.def``
+     - ``7fbbcae47df88a5edf265afaf3ba282adb637f3824d639e55bdc87cec524102e``
+   * - compact layout, ``build/compact_spare/final/hebe_hre.def``
+     - ``97937ddeaf72362b36884d64df37a3c75b645daeb3e34ca9da0e0c0badd58742``
+
+The own checks in the same runs read every tree net of the four layouts
+under the crosstalk level, the compact layout's starting utilization as
+open (56.48%, ``utilization_compact``) and its pclk arrival as open
+(1.061 ns), its clk arrival at 1.981 ns against 2.0 ns, and passed every
+other check.
+
+On the same build, with the rows that the run had recorded, ``signoff run
+-j 5 --release`` ran on revision 5 with its own output folder, beside
+``make handoff``:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 209 s
+    PASS  lvs          11 of 11 items passed, 756 s
+    PASS  drc          3 of 3 items passed, 908 s
+    PASS  mutants      2 of 2 items passed, 983 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hebe_hre_rev5: 31 passed; not applicable: rebuilt, levels, faults
+
+The grade, the low-power layout and the compact layout were not run with
+``--release`` in this release; the latter two would stop on the pending
+item, which a release run does not allow. ``make handoff`` on the same build
+(1,113 s) built and read back the views of revision 5, the grade, the
+low-power layout and the compact layout, each with its level's sign-off
+reports. The views' timing models read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Layout
+     - Slow setup
+     - Fast hold
+     - Sign-off's fast hold
+   * - Revision 5
+     - +1.277 ns
+     - +0.085 ns
+     - +0.101 ns
+   * - 130 MHz grade
+     - +0.275 ns
+     - +0.090 ns
+     - +0.099 ns
+   * - Low-power layout
+     - +0.995 ns
+     - +0.088 ns
+     - +0.095 ns
+   * - Compact layout
+     - +0.936 ns
+     - +0.086 ns
+     - +0.097 ns
+
+The views' fast hold reads 7 to 16 ps under sign-off's, which a top keeps
+as margin, as in earlier releases.
