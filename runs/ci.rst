@@ -161,6 +161,9 @@ build's third ``make signoff``, ended ``ci: 24 passed, 0 failed`` in 18
 min 13 s (1,093 s). The first lane was the longest: the mutant step took
 768 s (its bench and coverage runs include the six new rebuild runs) and
 revision 5's own checks 172 s; the two new steps took 2 s and 4 s.
+On a clean clone of ``1cdca61``, which carries the release 1.8 record and
+documents and changes no build input since ``73a7adf``, CI ended ``ci: 24
+passed, 0 failed`` in 13 min 40 s (820 s) alone.
 
 Timing
 ------
