@@ -352,3 +352,76 @@ by side, beside the first of those runs.
 SRAMs are black boxes, and density was not checked, as the command notes.
 Revision 3's GDS is release 1.3's, whose extra rules ran clean in release
 1.5.
+
+Density of the layouts of release 1.8
+-------------------------------------
+
+The kit's density deck (``run_drc.py --density_only --density_thr=4``)
+ran by hand on the four final GDS of the working build, byte for byte
+those of the release 1.8 build, side by side in 410 to 438 s each. On each
+only the global Metal2 rule (M2.j) fails, as on every earlier layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Layer
+     - Limits (%)
+     - Revision 5
+     - 130 MHz grade
+     - Low-power layout
+     - Compact layout
+   * - Activ
+     - 35 to 55
+     - 35.31
+     - 35.33
+     - 35.11
+     - 35.44
+   * - GatPoly
+     - at least 15
+     - 17.82
+     - 17.84
+     - 18.12
+     - 17.80
+   * - Metal1
+     - 35 to 60
+     - 39.40
+     - 39.41
+     - 39.67
+     - 39.20
+   * - Metal2
+     - 35 to 60
+     - 33.66 (fails)
+     - 33.59 (fails)
+     - 34.38 (fails)
+     - 33.68 (fails)
+   * - Metal3
+     - 35 to 60
+     - 35.81
+     - 35.68
+     - 36.44
+     - 35.94
+   * - Metal4
+     - 35 to 60
+     - 44.18
+     - 44.11
+     - 44.14
+     - 43.89
+   * - Metal5
+     - 35 to 60
+     - 35.96
+     - 36.04
+     - 35.49
+     - 35.42
+   * - TopMetal1
+     - 25 to 70
+     - 35.50
+     - 35.50
+     - 35.50
+     - 35.63
+   * - TopMetal2
+     - 25 to 70
+     - 35.82
+     - 35.82
+     - 35.82
+     - 35.86
