@@ -435,9 +435,10 @@ for at least 4 pclk cycles, with the clock running.
 
 - ``rst_n`` alone returns the whole core to idle: no dataset is open, the
   host and readback ports are not ready, ``comp_tvalid`` is low and the
-  sticky errors clear. The APB side sees the core in reset up to 3 pclk
-  cycles after ``rst_n`` changes, answers every access to a core register
-  with ``apb_pslverr`` and drops a command that waits for the core.
+  sticky errors clear. The APB side sees ``rst_n`` fall by the third rising
+  edge of ``pclk`` after it and rise by the fifth. While it sees the core in
+  reset, it answers every access to a core register with ``apb_pslverr``
+  and drops a command that waits for the core.
 - ``presetn`` alone clears the APB registers (``IRQ_ENABLE`` and pending
   commands) and drives ``apb_irq`` low. The core finishes its dataset, and
   ``IRQ_STATUS`` and ``ERROR`` survive. A command that the core has already

@@ -276,29 +276,35 @@ A write to ``COMMAND``, ``APPEND_N`` or a W1C register is carried to the
 core by a handshake. ``apb_pready`` stays low until the core has taken the
 write, which takes at most 10 wait states when the core is running, apart
 from the first accesses after a reset (below), and the registers read
-afterwards show the write. A read of a core register returns a copy that
-the core refreshes continuously, so it can lag the core by up to 10 pclk
-cycles. It has no wait state once the APB side holds a copy. Writes to the
-read-only core registers complete at once and have no effect.
+afterwards show the write. A read of a core register is answered from a
+copy that the core refreshes continuously, and shows the core registers as
+they stood at most 14 pclk cycles before the read completes. ``apb_irq`` is
+registered from the same copy, so it changes one pclk cycle before a read
+can show the change. A read has no wait state once the APB side holds a
+copy. Writes to the read-only core registers complete at once and have no
+effect.
 
-The APB side sees a core reset up to 3 pclk cycles after ``rst_n`` changes.
-An access that starts within 3 pclk cycles after ``rst_n`` rises can still
-end with ``apb_pslverr``. A read that ends without ``apb_pslverr`` after a
-core reset shows the core as it is after that reset, never a copy taken
-before it. The APB side leaves reset at the second rising edge of ``pclk``
-at which ``presetn`` is high, and its answer is registered, so
-``apb_pready`` is low at the first three of these edges. An access that
+The APB side sees ``rst_n`` fall by the third rising edge of ``pclk`` after
+it, and rise by the fifth. An access that starts within 4 pclk cycles after
+``rst_n`` rises can still end with ``apb_pslverr``. A read that ends without
+``apb_pslverr`` after a core reset shows the core as it is after that reset,
+never a copy taken before it. The APB side leaves reset at the second rising
+edge of ``pclk`` at which ``presetn`` is high, and its answer is registered,
+so ``apb_pready`` is low at the first three of these edges. An access that
 starts in the first cycle after ``presetn`` rises therefore completes no
 earlier than the fourth. An access to a core register also waits for the
 crossing to settle and, for a read, for the first copy, so a read completes
-by the 15th of these edges and a write by the 14th. After ``rst_n`` rises,
+by the 16th of these edges and a write by the 15th. After ``rst_n`` rises,
 a read of a core register that starts in the first cycle and is repeated
-after each ``apb_pslverr`` completes without it by the 16th rising edge of
-``pclk`` after the rise, and a write by the 15th. These bounds hold for clk
-at 115 MHz or faster. A write that
-``presetn`` cuts is either taken once or dropped, never taken twice.
-``IRQ_STATUS`` and ``ERROR`` survive ``presetn`` and clear with ``rst_n``,
-and ``apb_irq`` is low while ``IRQ_ENABLE`` is clear.
+after each ``apb_pslverr`` completes without it by the 18th rising edge of
+``pclk`` after the rise, and a write by the 17th. A write that ``presetn``
+cuts is either taken once or dropped, never taken twice. ``IRQ_STATUS``
+and ``ERROR`` survive ``presetn`` and clear with ``rst_n``, and ``apb_irq``
+is low while ``IRQ_ENABLE`` is clear.
+
+The cycle counts of this section hold for clk at 115 MHz or faster and
+pclk at 50 MHz or slower. They allow each synchronizer one cycle more than
+its two flops, which a metastable first flop can take.
 
 Commands
 ~~~~~~~~

@@ -309,6 +309,90 @@ in bits [5:0] in revision 2 and as ``snapshot[43:39]`` in bits [4:0] in
 revision 1. ``ID`` is a constant of the APB side, 0x48524503 in revision 3,
 0x48524502 in revision 2 and 0x48524501 in revision 1.
 
+Each link of the crossing sends a toggle through a two-flop synchronizer
+in the other domain, and the acknowledge passes one pclk flop more
+(``ack_delayed``). The core applies a request in the cycle after its toggle
+arrives and captures ``response_data`` in the next, so a request is captured
+at the fifth clk edge after it is sent, or the sixth when the synchronizer
+takes a cycle more. Six clk cycles at 115 MHz are under three pclk periods,
+so the first pclk edge after the capture is at most the third after the
+send. A refresh is sent again at the edge at which its answer is taken. A
+write pauses the refresh, and a refresh that was in flight when the write
+was sent is dropped, since its capture may predate the write's. After a
+write the next refresh is sent one pclk cycle after the write's answer.
+
+A read lags the core most after a write whose response is captured just
+before a change in the core. The table counts pclk edges from A, the first
+after that capture, once in simulation, where each synchronizer takes two
+cycles, and once with one cycle more at each of the three synchronizers on
+the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Simulation
+     - Late synchronizers
+   * - ``snapshot`` takes the write's response
+     - A + 3
+     - A + 4
+   * - Next refresh sent
+     - A + 4
+     - A + 5
+   * - First pclk edge after the refresh's capture
+     - A + 7
+     - A + 8
+   * - ``snapshot`` takes the refresh
+     - A + 10
+     - A + 12
+   * - Last read that still shows the old copy completes
+     - A + 11
+     - A + 13
+
+The read's answer is registered, so a read that completes at the edge
+after ``snapshot`` loads still carries the old copy. A is at most one pclk
+cycle after the capture, so a read shows the core as it stood at most 12
+pclk cycles before it completes in simulation and at most 14 with late
+synchronizers. A second write sent before that refresh's answer drops it,
+but a read between the two writes completes before the answer was due.
+Without a write the bound is one cycle shorter.
+
+After either reset both links wait in ``LINK_ALIGN`` until the APB side
+sees the core running and the acknowledge equals the toggle. ``presetn``
+returns both toggles to 0, and the core adopts that level before the APB
+side leaves reset. ``rst_n`` returns the core's acknowledges to 0,
+so a link whose toggle is 1 waits until the core has adopted it, at the
+third clk edge after the core reset's release, and the acknowledge has come
+back. The adoption is at most five clk edges after ``rst_n`` rises, six
+with a late reset synchronizer, so the first pclk edge after it is at most
+the fourth. The table counts pclk edges from E1, the first at which
+``presetn`` is high, and from P1, the first after ``rst_n`` rises. Late
+synchronizer figures are in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - After ``presetn``
+     - After ``rst_n``
+   * - APB side sees the core running
+     - E5
+     - P3 (P5)
+   * - Links leave ``LINK_ALIGN``
+     - E6
+     - P7 (P8)
+   * - Write or first refresh sent
+     - E7
+     - P8 (P9)
+   * - Write completes
+     - E14 (E15)
+     - P15 (P17)
+   * - Read completes
+     - E15 (E16)
+     - P16 (P18)
+
 APB decode
 ~~~~~~~~~~
 
