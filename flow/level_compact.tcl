@@ -61,7 +61,7 @@ set cts_trunk_options {-root_buf sg13g2_buf_16 -tree_buf {sg13g2_buf_8 sg13g2_bu
 set stitch_setup_repair 0
 
 # UTILIZATION
-# Revision 4's function takes 702,055 um2 of cells on the scan netlist,
-# 56.79% of this core against 56%, and the die bar leaves no room to grow
-# the outline to it. The miss stands in signoff/pending under this key.
+# The gated function takes more of this core than the specification's 56%,
+# and the die bar leaves no room to grow the outline to it. The miss and its
+# figure stand in signoff/pending under this key.
 set utilization_key utilization_compact
