@@ -164,6 +164,11 @@ revision 5's own checks 172 s; the two new steps took 2 s and 4 s.
 On a clean clone of ``1cdca61``, which carries the release 1.8 record and
 documents and changes no build input since ``73a7adf``, CI ended ``ci: 24
 passed, 0 failed`` in 13 min 40 s (820 s) alone.
+On a clean clone of ``a32b221``, which changes documents and one comment
+since ``2e54005``, CI ended ``ci: 24 passed, 0 failed`` in 18 min 12 s
+(1,092 s) alone. Every step took about a third longer than on
+``1cdca61`` (the mutant step 777 s against 583 s, revision 5's checks
+185 s against 144 s), so the first lane, at 1,091 s, sets the time.
 
 Timing
 ------
